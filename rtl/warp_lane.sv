@@ -1,0 +1,626 @@
+module warp_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [15:0]  heading,
+  input  logic [23:0]  pos_x,
+  input  logic [23:0]  pos_y,
+  input  logic [15:0]  fan_half,
+  input  logic [15:0]  beam_scale,
+  input  logic [15:0]  range_scale,
+  input  logic [7:0]   range_min,
+  input  logic         task_valid,
+  output logic         task_ready,
+  input  logic [10:0]  task_tile_x,
+  input  logic [10:0]  task_tile_y,
+  input  logic [4:0]   task_row,
+  input  logic [2:0]   task_slot,
+  output logic [3:0]   lane_req_valid,
+  output logic [11:0]  lane_req_bank,
+  output logic [35:0]  lane_req_addr,
+  input  logic [3:0]   lane_req_grant,
+  input  logic [3:0]   lane_ret_valid,
+  input  logic [255:0] lane_ret_data,
+  output logic         creq_valid,
+  output logic         creq_we,
+  output logic [10:0]  creq_addr,
+  output logic [63:0]  creq_wdata,
+  input  logic         cgnt,
+  input  logic         crsp_valid,
+  input  logic [63:0]  crsp_data,
+  output logic         row_done,
+  output logic [2:0]   row_done_slot,
+  output logic         lane_busy
+);
+
+  localparam int BUFFERS = 6;
+  localparam int INDEX = $clog2(BUFFERS);
+  localparam int RETURN_DELAY = 3;
+  localparam int TRAIL = 4;
+  localparam int TAIL = 5;
+
+  typedef struct packed {
+    logic       in_frame;
+    logic [1:0] column;
+    logic [6:0] beam;
+    logic [6:0] beam_next;
+    logic [4:0] bin_word;
+    logic [4:0] bin_word_next;
+    logic       word_cross;
+    logic [2:0] lane_byte;
+    logic [2:0] bank;
+    logic [7:0] beam_fraction;
+    logic [7:0] range_fraction;
+  } cell_entry_t;
+
+  typedef struct packed {
+    logic       in_frame;
+    logic [1:0] column;
+    logic [INDEX-1:0] buffer;
+    logic [1:0] entry;
+    logic       word_cross;
+    logic [2:0] lane_byte;
+    logic [7:0] beam_fraction;
+    logic [7:0] range_fraction;
+  } cell_trail_t;
+
+  // ring pointers carry a lap bit above the index
+  function automatic logic [INDEX:0] step(input logic [INDEX:0] pointer);
+    if (pointer[INDEX-1:0] == INDEX'(BUFFERS - 1)) begin
+      return {!pointer[INDEX], {INDEX{1'b0}}};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // task queue
+  logic [10:0] queue_tile_x [2];
+  logic [10:0] queue_tile_y [2];
+  logic [4:0]  queue_row    [2];
+  logic [2:0]  queue_slot   [2];
+  logic [1:0]  task_head;
+  logic [1:0]  task_tail;
+  logic [1:0]  cell_task;
+  logic [1:0]  read_task;
+  logic        task_accept;
+  logic        task_release;
+
+  assign task_ready = (task_tail - task_head) != 2'd2;
+  assign task_accept = task_valid && task_ready;
+  assign task_release = (task_head != task_tail) && (task_head != cell_task) && (task_head != read_task);
+
+  always_ff @(posedge clk) begin
+    if (task_accept) begin
+      queue_tile_x[task_tail[0]] <= task_tile_x;
+      queue_tile_y[task_tail[0]] <= task_tile_y;
+      queue_row[task_tail[0]] <= task_row;
+      queue_slot[task_tail[0]] <= task_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      task_head <= 2'd0;
+      task_tail <= 2'd0;
+    end else begin
+      if (task_accept) begin
+        task_tail <= task_tail + 2'd1;
+      end
+      if (task_release) begin
+        task_head <= task_head + 2'd1;
+      end
+    end
+  end
+
+  // cell generator
+  logic        advance;
+  logic        cell_active;
+  logic [4:0]  cell_x;
+  logic        cell_valid;
+  logic [1:0]  cell_column;
+  logic [23:0] cell_dx;
+  logic [23:0] cell_dy;
+
+  assign cell_active = cell_task != task_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_task <= 2'd0;
+      cell_x <= 5'd0;
+      cell_valid <= 1'b0;
+    end else if (advance) begin
+      cell_valid <= cell_active;
+      if (cell_active) begin
+        cell_x <= cell_x + 5'd1;
+        if (cell_x == 5'd31) begin
+          cell_task <= cell_task + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      cell_column <= cell_x[1:0];
+      cell_dx <= {queue_tile_x[cell_task[0]], cell_x, 8'h80} - pos_x;
+      cell_dy <= {queue_tile_y[cell_task[0]], queue_row[cell_task[0]], 8'h80} - pos_y;
+    end
+  end
+
+  // polar coordinates
+  logic        polar_valid;
+  logic [1:0]  polar_column;
+  logic        polar_outside;
+  logic [23:0] polar_rho;
+  logic [15:0] polar_phi;
+
+  lane_cordic #(
+    .SIDE_WIDTH(2)
+  ) u_cordic (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (advance),
+    .in_valid   (cell_valid),
+    .in_side    (cell_column),
+    .in_x       (cell_dx),
+    .in_y       (cell_dy),
+    .out_valid  (polar_valid),
+    .out_side   (polar_column),
+    .out_outside(polar_outside),
+    .out_rho    (polar_rho),
+    .out_phi    (polar_phi)
+  );
+
+  // frame coordinates
+  logic        scaled_valid;
+  logic [1:0]  scaled_column;
+  logic        scaled_inside;
+  logic [6:0]  scaled_beam;
+  logic [7:0]  scaled_beam_fraction;
+  logic [7:0]  scaled_range;
+  logic [7:0]  scaled_range_fraction;
+
+  lane_scale #(
+    .SIDE_WIDTH(2)
+  ) u_scale (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .enable            (advance),
+    .heading           (heading),
+    .fan_half          (fan_half),
+    .beam_scale        (beam_scale),
+    .range_scale       (range_scale),
+    .range_min         (range_min),
+    .in_valid          (polar_valid),
+    .in_side           (polar_column),
+    .in_outside        (polar_outside),
+    .in_rho            (polar_rho),
+    .in_phi            (polar_phi),
+    .out_valid         (scaled_valid),
+    .out_side          (scaled_column),
+    .out_inside        (scaled_inside),
+    .out_beam          (scaled_beam),
+    .out_beam_fraction (scaled_beam_fraction),
+    .out_range         (scaled_range),
+    .out_range_fraction(scaled_range_fraction)
+  );
+
+  // bank word fields
+  cell_entry_t scaled_entry;
+
+  always_comb begin
+    scaled_entry.in_frame = scaled_inside;
+    scaled_entry.column = scaled_column;
+    scaled_entry.beam = scaled_beam;
+    scaled_entry.beam_next = scaled_beam + 7'd1;
+    scaled_entry.bin_word = scaled_range[7:3];
+    scaled_entry.bin_word_next = scaled_range[7:3] + 5'd1;
+    scaled_entry.word_cross = &scaled_range[2:0];
+    scaled_entry.lane_byte = scaled_range[2:0];
+    scaled_entry.bank = scaled_beam[2:0] + {scaled_range[4:3], 1'b0};
+    scaled_entry.beam_fraction = scaled_beam_fraction;
+    scaled_entry.range_fraction = scaled_range_fraction;
+  end
+
+  // fetch queue
+  // the head entry is the fetch stage, and the second entry lets the upstream
+  // enable come from a register instead of the bank grants.
+  cell_entry_t waiting [2];
+  logic [1:0]  waiting_count;
+  logic        waiting_write;
+  logic        waiting_read;
+  logic        waiting_push;
+  logic        leave;
+  cell_entry_t head;
+  logic        head_valid;
+
+  assign advance = waiting_count != 2'd2;
+  assign waiting_push = advance && scaled_valid;
+  assign head = waiting[waiting_read];
+  assign head_valid = waiting_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (waiting_push) begin
+      waiting[waiting_write] <= scaled_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_count <= 2'd0;
+      waiting_write <= 1'b0;
+      waiting_read <= 1'b0;
+    end else begin
+      waiting_count <= waiting_count + {1'b0, waiting_push} - {1'b0, leave};
+      if (waiting_push) begin
+        waiting_write <= !waiting_write;
+      end
+      if (leave) begin
+        waiting_read <= !waiting_read;
+      end
+    end
+  end
+
+  // held bank words
+  // a word is kept in entry bank & 3, and the four words of a neighborhood lie in
+  // four consecutive banks, so they never compete for an entry.
+  logic        held_valid [4];
+  logic [6:0]  held_beam  [4];
+  logic [4:0]  held_word  [4];
+  logic [63:0] held_data  [4];
+  logic [1:0]  slot_entry [4];
+  logic [6:0]  want_beam  [4];
+  logic [4:0]  want_word  [4];
+  logic [3:0]  slot_used;
+  logic [3:0]  slot_hit;
+  logic [3:0]  slot_granted;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_entry[s] = head.bank[1:0] + 2'(s);
+      want_beam[s] = s[0] ? head.beam_next : head.beam;
+      want_word[s] = s[1] ? head.bin_word_next : head.bin_word;
+      slot_used[s] = head_valid && head.in_frame && (s < 2 || head.word_cross);
+      slot_hit[s] = held_valid[slot_entry[s]] && held_beam[slot_entry[s]] == want_beam[s]
+                    && held_word[slot_entry[s]] == want_word[s];
+      lane_req_valid[s] = slot_used[s] && !slot_hit[s];
+      lane_req_bank[3*s +: 3] = head.bank + 3'(s);
+      lane_req_addr[9*s +: 9] = {want_beam[s][6:3], want_word[s]};
+    end
+  end
+
+  assign slot_granted = lane_req_valid & lane_req_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        held_valid[e] <= 1'b0;
+      end
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (slot_granted[s]) begin
+          held_valid[slot_entry[s]] <= 1'b1;
+        end
+      end
+      // the banks are rewritten by the next frame while every lane is idle
+      if (!lane_busy) begin
+        for (int e = 0; e < 4; e++) begin
+          held_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_granted[s]) begin
+        held_beam[slot_entry[s]] <= want_beam[s];
+        held_word[slot_entry[s]] <= want_word[s];
+      end
+    end
+  end
+
+  // bank returns
+  logic [3:0] return_pending [1:RETURN_DELAY];
+  logic [7:0] return_entry   [1:RETURN_DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= RETURN_DELAY; k++) begin
+        return_pending[k] <= 4'd0;
+      end
+    end else begin
+      return_pending[1] <= slot_granted;
+      for (int k = 2; k <= RETURN_DELAY; k++) begin
+        return_pending[k] <= return_pending[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_entry[1] <= {slot_entry[3], slot_entry[2], slot_entry[1], slot_entry[0]};
+    for (int k = 2; k <= RETURN_DELAY; k++) begin
+      return_entry[k] <= return_entry[k-1];
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (return_pending[RETURN_DELAY][s]) begin
+        held_data[return_entry[RETURN_DELAY][2*s +: 2]] <= lane_ret_data[64*s +: 64];
+      end
+    end
+  end
+
+  // fetch stage
+  logic [INDEX:0] fetch_buffer;
+  logic [INDEX:0] load_buffer;
+  logic       buffer_ready;
+
+  assign buffer_ready = fetch_buffer != load_buffer;
+  assign leave = head_valid && buffer_ready && ((lane_req_valid & ~lane_req_grant) == 4'd0);
+
+  // trail to the held words
+  // a cell reads the held words four cycles after it leaves, when the data of
+  // its last granted request has just been registered.
+  logic        trail_valid [1:TRAIL];
+  cell_trail_t trail       [1:TRAIL];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_buffer <= '0;
+      for (int k = 1; k <= TRAIL; k++) begin
+        trail_valid[k] <= 1'b0;
+      end
+    end else begin
+      if (leave && head.column == 2'd3) begin
+        fetch_buffer <= step(fetch_buffer);
+      end
+      trail_valid[1] <= leave;
+      for (int k = 2; k <= TRAIL; k++) begin
+        trail_valid[k] <= trail_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trail[1].in_frame <= head.in_frame;
+    trail[1].column <= head.column;
+    trail[1].buffer <= fetch_buffer[INDEX-1:0];
+    trail[1].entry <= head.bank[1:0];
+    trail[1].word_cross <= head.word_cross;
+    trail[1].lane_byte <= head.lane_byte;
+    trail[1].beam_fraction <= head.beam_fraction;
+    trail[1].range_fraction <= head.range_fraction;
+    for (int k = 2; k <= TRAIL; k++) begin
+      trail[k] <= trail[k-1];
+    end
+  end
+
+  // neighborhood samples
+  // bytes are picked in every held word before the words are put in slot
+  // order, and when the neighborhood crosses a word, the next byte wraps to byte 0
+  // of the words two entries on.
+  logic [2:0]  next_byte;
+  logic [1:0]  next_entry;
+  logic [7:0]  this_bin [4];
+  logic [7:0]  next_bin [4];
+  logic [7:0]  s00;
+  logic [7:0]  s10;
+  logic [7:0]  s01;
+  logic [7:0]  s11;
+  logic [7:0]  beam_fraction_q;
+  logic [7:0]  range_fraction_q;
+
+  assign next_byte = trail[TRAIL].lane_byte + 3'd1;
+  assign next_entry = trail[TRAIL].entry + {trail[TRAIL].word_cross, 1'b0};
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      this_bin[e] = held_data[e][8*trail[TRAIL].lane_byte +: 8];
+      next_bin[e] = held_data[e][8*next_byte +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s00 <= this_bin[trail[TRAIL].entry];
+    s10 <= this_bin[trail[TRAIL].entry + 2'd1];
+    s01 <= next_bin[next_entry];
+    s11 <= next_bin[next_entry + 2'd1];
+    beam_fraction_q <= trail[TRAIL].beam_fraction;
+    range_fraction_q <= trail[TRAIL].range_fraction;
+  end
+
+  // interpolation and blend
+  logic       tail_valid  [0:TAIL];
+  logic       tail_inside [0:TAIL];
+  logic [1:0] tail_column [0:TAIL];
+  logic [INDEX-1:0] tail_buffer [0:TAIL];
+  logic [7:0] sample;
+  logic [7:0] new_intensity;
+  logic [7:0] new_count;
+  logic [15:0] old_cell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k <= TAIL; k++) begin
+        tail_valid[k] <= 1'b0;
+      end
+    end else begin
+      tail_valid[0] <= trail_valid[TRAIL];
+      for (int k = 1; k <= TAIL; k++) begin
+        tail_valid[k] <= tail_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_inside[0] <= trail[TRAIL].in_frame;
+    tail_column[0] <= trail[TRAIL].column;
+    tail_buffer[0] <= trail[TRAIL].buffer;
+    for (int k = 1; k <= TAIL; k++) begin
+      tail_inside[k] <= tail_inside[k-1];
+      tail_column[k] <= tail_column[k-1];
+      tail_buffer[k] <= tail_buffer[k-1];
+    end
+  end
+
+  lane_interp u_interp (
+    .clk           (clk),
+    .s00           (s00),
+    .s10           (s10),
+    .s01           (s01),
+    .s11           (s11),
+    .beam_fraction (beam_fraction_q),
+    .range_fraction(range_fraction_q),
+    .sample        (sample)
+  );
+
+  logic [63:0] word_buffer [BUFFERS];
+  logic [63:0] blend_word;
+
+  assign old_cell = blend_word[16*tail_column[3] +: 16];
+
+  lane_blend u_blend (
+    .clk          (clk),
+    .sample       (sample),
+    .intensity    (old_cell[7:0]),
+    .count        (old_cell[15:8]),
+    .new_intensity(new_intensity),
+    .new_count    (new_count)
+  );
+
+  // tile word buffers
+  logic [INDEX:0]  alloc_buffer;
+  logic [INDEX:0]  blend_buffer;
+  logic [INDEX:0]  free_buffer;
+  logic [INDEX-1:0] free_index;
+  logic [10:0] buffer_address  [BUFFERS];
+  logic [BUFFERS-1:0] buffer_modified;
+  logic [63:0] free_word;
+  logic [10:0] free_address;
+  logic        free_modified;
+  logic [2:0]  read_group;
+  logic        read_active;
+  logic        buffers_full;
+  logic        free_pending;
+  logic        write_request;
+  logic        read_request;
+  logic        skip;
+  logic        release_buffer;
+  logic        read_granted;
+  logic [RETURN_DELAY:1] read_pending;
+  logic        blend_write;
+
+  assign free_index = free_buffer[INDEX-1:0];
+
+  // reads decoded by hand because BUFFERS need not be a power of two
+  always_comb begin
+    free_word = '0;
+    free_address = '0;
+    free_modified = 1'b0;
+    blend_word = '0;
+    for (int e = 0; e < BUFFERS; e++) begin
+      if (free_index == INDEX'(e)) begin
+        free_word = word_buffer[e];
+        free_address = buffer_address[e];
+        free_modified = buffer_modified[e];
+      end
+      if (tail_buffer[3] == INDEX'(e)) begin
+        blend_word = word_buffer[e];
+      end
+    end
+  end
+
+  assign read_active = read_task != task_tail;
+  assign buffers_full = alloc_buffer == {!free_buffer[INDEX], free_buffer[INDEX-1:0]};
+  assign free_pending = free_buffer != blend_buffer;
+  assign write_request = free_pending && free_modified;
+  assign skip = free_pending && !free_modified;
+  assign read_request = read_active && !buffers_full && !write_request;
+  assign read_granted = read_request && cgnt;
+  assign release_buffer = skip || (write_request && cgnt);
+  assign blend_write = tail_valid[TAIL] && tail_inside[TAIL];
+
+  // cache port, writes first
+  assign creq_valid = write_request || read_request;
+  assign creq_we = write_request;
+  assign creq_addr = write_request ? free_address
+                                   : {queue_slot[read_task[0]], queue_row[read_task[0]], read_group};
+  assign creq_wdata = free_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_task <= 2'd0;
+      read_group <= 3'd0;
+      alloc_buffer <= '0;
+      load_buffer <= '0;
+      blend_buffer <= '0;
+      free_buffer <= '0;
+      read_pending <= '0;
+      buffer_modified <= '0;
+    end else begin
+      read_pending <= {read_pending[RETURN_DELAY-1:1], read_granted};
+      if (read_granted) begin
+        alloc_buffer <= step(alloc_buffer);
+        read_group <= read_group + 3'd1;
+        buffer_modified[alloc_buffer[INDEX-1:0]] <= 1'b0;
+        if (read_group == 3'd7) begin
+          read_task <= read_task + 2'd1;
+        end
+      end
+      if (read_pending[RETURN_DELAY]) begin
+        load_buffer <= step(load_buffer);
+      end
+      if (blend_write) begin
+        buffer_modified[tail_buffer[TAIL]] <= 1'b1;
+      end
+      if (tail_valid[TAIL] && tail_column[TAIL] == 2'd3) begin
+        blend_buffer <= step(blend_buffer);
+      end
+      if (release_buffer) begin
+        free_buffer <= step(free_buffer);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_granted) begin
+      buffer_address[alloc_buffer[INDEX-1:0]] <= creq_addr;
+    end
+    if (read_pending[RETURN_DELAY]) begin
+      word_buffer[load_buffer[INDEX-1:0]] <= crsp_data;
+    end
+    if (blend_write) begin
+      word_buffer[tail_buffer[TAIL]][16*tail_column[TAIL] +: 16] <= {new_count, new_intensity};
+    end
+  end
+
+  // row completion
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_done <= 1'b0;
+      row_done_slot <= 3'd0;
+    end else begin
+      row_done <= release_buffer && free_address[2:0] == 3'd7;
+      row_done_slot <= free_address[10:8];
+    end
+  end
+
+  // occupancy
+  logic [6:0] in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 7'd0;
+    end else begin
+      in_flight <= in_flight + {6'd0, advance && cell_active} - {6'd0, tail_valid[TAIL]};
+    end
+  end
+
+  assign lane_busy = (task_head != task_tail) || (in_flight != 7'd0) || (alloc_buffer != free_buffer);
+
+  // fixed return latency
+  assert property (@(posedge clk) disable iff (!rst_n) (return_pending[RETURN_DELAY] & ~lane_ret_valid) == 4'd0)
+    else $error("lane %0d: bank word missing in its return cycle", LANE);
+  assert property (@(posedge clk) disable iff (!rst_n) read_pending[RETURN_DELAY] |-> crsp_valid)
+    else $error("lane %0d: tile word missing in its return cycle", LANE);
+
+endmodule
