@@ -1,0 +1,199 @@
+module config_ring (
+    input  logic         ring_clk,
+    input  logic         ring_rst_n,
+    input  logic         ring_din,
+    output logic         ring_dout,
+    input  logic         ring_shift,
+    input  logic         ring_update,
+    input  logic         ring_capture,
+    input  logic         scan_mode,
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         frame_start,
+    output logic [175:0] settings_active,
+    output logic         settings_ready,
+    input  logic [63:0]  status
+);
+
+    // ring side
+    logic         ring_reset_n;
+    logic [175:0] shift_register;
+    logic [175:0] holding;
+    logic         holding_loaded;
+    logic         update_pending;
+    logic         send_pending;
+    logic         request;
+    logic         acknowledge_ring;
+    logic         want_ring;
+    logic         idle;
+    logic         load;
+    logic [63:0]  status_ring;
+    logic         status_request_ring;
+    logic         status_acknowledge;
+
+    // core side
+    logic         request_core;
+    logic         ring_live;
+    logic         acknowledge;
+    logic         want;
+    logic [175:0] settings_pending;
+    logic [63:0]  status_hold;
+    logic         status_request;
+    logic         status_acknowledge_core;
+
+    reset_sync ring_reset (
+        .clk      (ring_clk),
+        .rst_n    (ring_rst_n),
+        .scan_mode(scan_mode),
+        .rst_n_out(ring_reset_n)
+    );
+
+    // crossings into ring_clk
+    sync_cell acknowledge_sync (
+        .clk  (ring_clk),
+        .rst_n(ring_reset_n),
+        .d    (acknowledge),
+        .q    (acknowledge_ring)
+    );
+
+    sync_cell want_sync (
+        .clk  (ring_clk),
+        .rst_n(ring_reset_n),
+        .d    (want),
+        .q    (want_ring)
+    );
+
+    sync_cell status_request_sync (
+        .clk  (ring_clk),
+        .rst_n(ring_reset_n),
+        .d    (status_request),
+        .q    (status_request_ring)
+    );
+
+    // crossings into clk
+    sync_cell request_sync (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .d    (request),
+        .q    (request_core)
+    );
+
+    sync_cell ring_reset_sync (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .d    (ring_reset_n),
+        .q    (ring_live)
+    );
+
+    sync_cell status_acknowledge_sync (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .d    (status_acknowledge),
+        .q    (status_acknowledge_core)
+    );
+
+    // shift register
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            shift_register <= '0;
+        end else if (ring_capture) begin
+            shift_register <= {112'd0, status_ring};
+        end else if (ring_shift) begin
+            shift_register <= {ring_din, shift_register[175:1]};
+        end
+    end
+
+    assign ring_dout = shift_register[0];
+
+    // holding register and settings request
+    assign idle = !request && !acknowledge_ring;
+    assign load = (ring_update || update_pending) && idle;
+
+    // the holding register has no reset because a ring reset must not change it
+    // while the core is copying it
+    always_ff @(posedge ring_clk) begin
+        if (load) begin
+            holding <= shift_register;
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            holding_loaded <= 1'b0;
+            update_pending <= 1'b0;
+            send_pending <= 1'b0;
+            request <= 1'b0;
+        end else begin
+            if (load) begin
+                holding_loaded <= 1'b1;
+                update_pending <= 1'b0;
+                send_pending <= 1'b1;
+            end else if (ring_update) begin
+                update_pending <= 1'b1;
+            end
+
+            // request rises one cycle after a load to let the holding register settle
+            if (request && acknowledge_ring) begin
+                request <= 1'b0;
+            end else if (idle && !load && (send_pending || (want_ring && holding_loaded))) begin
+                request <= 1'b1;
+                send_pending <= 1'b0;
+            end
+        end
+    end
+
+    // status into the ring
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            status_ring <= '0;
+            status_acknowledge <= 1'b0;
+        end else if (status_request_ring && !status_acknowledge) begin
+            status_ring <= status_hold;
+            status_acknowledge <= 1'b1;
+        end else if (!status_request_ring && status_acknowledge) begin
+            status_acknowledge <= 1'b0;
+        end
+    end
+
+    // core side settings
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acknowledge <= 1'b0;
+            want <= 1'b1;
+            settings_pending <= '0;
+            settings_active <= '0;
+        end else begin
+            if (!ring_live) begin
+                settings_pending[175] <= 1'b0;
+            end else if (request_core && !acknowledge) begin
+                settings_pending <= holding;
+                acknowledge <= 1'b1;
+                want <= 1'b0;
+            end
+
+            if (!request_core && acknowledge) begin
+                acknowledge <= 1'b0;
+            end
+
+            if (frame_start) begin
+                settings_active <= settings_pending;
+            end
+        end
+    end
+
+    assign settings_ready = settings_pending[175];
+
+    // core side status
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_hold <= '0;
+            status_request <= 1'b0;
+        end else if (!status_request && !status_acknowledge_core) begin
+            status_hold <= status;
+            status_request <= 1'b1;
+        end else if (status_request && status_acknowledge_core) begin
+            status_request <= 1'b0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,227 @@
+module map_dma_port (
+    input  logic           clk,
+    input  logic           rst_n,
+
+    // map streams
+    input  logic [127:0]   tile_in_tdata,
+    input  logic           tile_in_tvalid,
+    input  logic           tile_in_tlast,
+    input  logic [22:0]    tile_in_tuser,
+    output logic           tile_in_tready,
+    output logic [127:0]   tile_out_tdata,
+    output logic           tile_out_tvalid,
+    output logic           tile_out_tlast,
+    output logic [22:0]    tile_out_tuser,
+    input  logic           tile_out_tready,
+    output logic [23:0]    tile_req_tdata,
+    output logic           tile_req_tvalid,
+    input  logic           tile_req_tready,
+
+    // tile sequencer
+    input  logic           req_valid,
+    output logic           req_ready,
+    input  logic [21:0]    req_tile,
+    input  logic [8*22-1:0] slot_tile,
+    input  logic [7:0]     slot_wait_in,
+    output logic           tile_arrived,
+    output logic [2:0]     arrived_slot,
+    input  logic           wb_valid,
+    output logic           wb_ready,
+    input  logic [2:0]     wb_slot,
+    input  logic [21:0]    wb_tile,
+    output logic           writeback_done,
+    output logic [2:0]     writeback_slot,
+    output logic [15:0]    writeback_count,
+
+    // tile cache
+    output logic           sin_valid,
+    input  logic           sin_ready,
+    output logic [2:0]     sin_slot,
+    output logic [6:0]     sin_beat,
+    output logic [127:0]   sin_data,
+    output logic           sout_valid,
+    input  logic           sout_ready,
+    output logic [2:0]     sout_slot,
+    output logic [6:0]     sout_beat,
+    input  logic           sout_rsp_valid,
+    input  logic [127:0]   sout_rsp_data
+);
+
+    // tile requests
+    logic [21:0] request_tile;
+
+    map_skid_buffer #(.WIDTH(22)) request_buffer (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_valid (req_valid),
+        .in_ready (req_ready),
+        .in_data  (req_tile),
+        .out_valid(tile_req_tvalid),
+        .out_ready(tile_req_tready),
+        .out_data (request_tile)
+    );
+
+    assign tile_req_tdata = {2'b00, request_tile};
+
+    // tile input
+    logic         beat_valid;
+    logic         beat_ready;
+    logic [127:0] beat_data;
+    logic         beat_last;
+    logic [22:0]  beat_user;
+
+    map_skid_buffer #(.WIDTH(152)) input_buffer (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_valid (tile_in_tvalid),
+        .in_ready (tile_in_tready),
+        .in_data  ({tile_in_tlast, tile_in_tuser, tile_in_tdata}),
+        .out_valid(beat_valid),
+        .out_ready(beat_ready),
+        .out_data ({beat_last, beat_user, beat_data})
+    );
+
+    logic       beat_first;
+    logic [7:0] slot_match;
+    logic [2:0] match_slot;
+    logic       in_packet;
+    logic [2:0] packet_slot;
+    logic [6:0] packet_beat;
+    logic       write_beat;
+    logic       beat_done;
+
+    assign beat_first = beat_user[22];
+
+    always_comb begin
+        match_slot = '0;
+        for (int s = 0; s < 8; s++) begin
+            slot_match[s] = slot_wait_in[s] && (slot_tile[22*s +: 22] == beat_user[21:0]);
+            if (slot_match[s]) begin
+                match_slot = 3'(s);
+            end
+        end
+    end
+
+    // a first beat always opens a new packet, and packets that no slot waits for are dropped
+    assign write_beat = beat_first ? |slot_match : in_packet;
+    assign sin_valid = beat_valid && write_beat;
+    assign sin_slot = beat_first ? match_slot : packet_slot;
+    assign sin_beat = beat_first ? 7'd0 : packet_beat;
+    assign sin_data = beat_data;
+    assign beat_ready = write_beat ? sin_ready : 1'b1;
+    assign beat_done = beat_valid && beat_ready;
+    assign tile_arrived = sin_valid && sin_ready && (sin_beat == 7'd127);
+    assign arrived_slot = sin_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_packet <= 1'b0;
+            packet_beat <= '0;
+        end else if (beat_done) begin
+            if (write_beat) begin
+                in_packet <= !beat_last && (sin_beat != 7'd127);
+                packet_beat <= sin_beat + 7'd1;
+            end else begin
+                in_packet <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (beat_done && beat_first) begin
+            packet_slot <= match_slot;
+        end
+    end
+
+    // tile output
+    localparam int OUT_DEPTH = 4;
+
+    logic         out_active;
+    logic [2:0]   out_slot;
+    logic [21:0]  out_tile;
+    logic [7:0]   read_beat;
+    logic [2:0]   in_flight;
+    logic [2:0]   queued;
+    logic         read_issue;
+    logic         out_pop;
+    logic [129:0] queue_entry [OUT_DEPTH];
+    logic         response_first;
+    logic         response_last;
+    logic [6:0]   response_beat;
+
+    assign wb_ready = !out_active;
+    assign sout_valid = out_active && !read_beat[7] && (32'(in_flight) + 32'(queued) < OUT_DEPTH);
+    assign sout_slot = out_slot;
+    assign sout_beat = read_beat[6:0];
+    assign read_issue = sout_valid && sout_ready;
+    assign out_pop = tile_out_tvalid && tile_out_tready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_active <= 1'b0;
+            read_beat <= '0;
+            in_flight <= '0;
+            response_beat <= '0;
+            writeback_done <= 1'b0;
+            writeback_count <= '0;
+        end else begin
+            writeback_done <= 1'b0;
+            if (wb_valid && wb_ready) begin
+                out_active <= 1'b1;
+                read_beat <= '0;
+                response_beat <= '0;
+            end else begin
+                if (read_issue) begin
+                    read_beat <= read_beat + 8'd1;
+                end
+                if (sout_rsp_valid) begin
+                    response_beat <= response_beat + 7'd1;
+                end
+                if (out_pop && tile_out_tlast) begin
+                    out_active <= 1'b0;
+                    writeback_done <= 1'b1;
+                    writeback_count <= writeback_count + 16'd1;
+                end
+            end
+            in_flight <= in_flight + 3'(read_issue) - 3'(sout_rsp_valid);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (wb_valid && wb_ready) begin
+            out_slot <= wb_slot;
+            out_tile <= wb_tile;
+        end
+        if (out_pop && tile_out_tlast) begin
+            writeback_slot <= out_slot;
+        end
+    end
+
+    assign response_first = (response_beat == 7'd0);
+    assign response_last = (response_beat == 7'd127);
+
+    // output queue with entry 0 on the port
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued <= '0;
+        end else begin
+            queued <= queued + 3'(sout_rsp_valid) - 3'(out_pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < OUT_DEPTH; i++) begin
+            if (sout_rsp_valid && 32'(queued) - 32'(out_pop) == i) begin
+                queue_entry[i] <= {response_last, response_first, sout_rsp_data};
+            end else if (out_pop && i < OUT_DEPTH - 1) begin
+                queue_entry[i] <= queue_entry[i + 1];
+            end
+        end
+    end
+
+    assign tile_out_tvalid = (queued != 3'd0);
+    assign tile_out_tdata = queue_entry[0][127:0];
+    assign tile_out_tuser = {queue_entry[0][128], out_tile};
+    assign tile_out_tlast = queue_entry[0][129];
+
+endmodule
