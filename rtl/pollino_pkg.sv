@@ -34,7 +34,7 @@ package pollino_pkg;
   localparam int STATUS_W = 64;
 
   // sizing
-  localparam int LANES = 6;
+  localparam int LANES = 4;
 
   // frame geometry
   localparam int BEAMS          = 128;
