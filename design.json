@@ -4,6 +4,7 @@
     "rtl/pollino_pkg.sv",
     "rtl/bank_crossbar.sv",
     "rtl/clock_gate.sv",
+    "rtl/config_ring.sv",
     "rtl/corr_cordic_rotate.sv",
     "rtl/corr_cordic_vector.sv",
     "rtl/corr_multiply.sv",
@@ -24,6 +25,7 @@
     "rtl/lane_cordic.sv",
     "rtl/lane_interp.sv",
     "rtl/lane_scale.sv",
+    "rtl/map_dma_port.sv",
     "rtl/map_skid_buffer.sv",
     "rtl/phase_correlator.sv",
     "rtl/pose_port.sv",
@@ -86,7 +88,7 @@
       "+test=stalls +seed=3",
       "+test=core_reset +seed=5",
       "+test=ring_reset +seed=7",
-      "+test=reset_min +seed=11",
+      "+test=reset_min +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=writeback_reset",
       "+test=writeback_stall"
     ]
