@@ -1,0 +1,57 @@
+DESIGN := pollino_mos
+BUILD ?= build
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+BLOCK_BUILD := $(BUILD)/$(DESIGN)
+SYNTH_DIR := $(BLOCK_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+WORK_HOME := $(abspath $(BLOCK_BUILD)/orfs)
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+
+include tools/tools.mk
+
+# the netlist comes from synthesis, so the flow never remakes its own
+FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place ci check-floorplan
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) flow/constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# a new netlist restarts the layout from its first stage
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $@
+	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/floorplan.def $(ODB_TO_DEF)
+
+place: floorplan
+	$(FLOW) place
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/global_placed.def $(ODB_TO_DEF)
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/placed.def $(ODB_TO_DEF)
+
+check-floorplan:
+	CHECK_DEF=$(BLOCK_BUILD)/placed.def CHECK_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
+	$(MAKE) check-floorplan
+	$(MAKE) equiv

@@ -1,0 +1,81 @@
+# core clock
+create_clock -name clk -period 40.0 [get_ports clk]
+
+# ring clock
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# margins
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# the flow sets clock_tree_built once the tree exists, and sign-off always does
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# the tester drives the resets straight through the synchronizer bypass during test
+set_case_analysis 1 [get_ports scan_mode]
+
+# port environment
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.2 [current_design]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# every port has the same budget while shifting
+set ring_ports [get_ports {ring_din ring_shift ring_update ring_capture scan_in[16]}]
+set core_inputs [get_ports {frame_tdata* frame_tvalid frame_tlast frame_tuser tile_in_tdata* tile_in_tvalid
+  tile_in_tlast tile_in_tuser* tile_out_tready tile_req_tready pose_tready scan_en scan_mode}]
+set core_outputs [get_ports {frame_tready tile_in_tready tile_out_tdata* tile_out_tvalid tile_out_tlast
+  tile_out_tuser* tile_req_tdata* tile_req_tvalid pose_tdata* pose_tvalid}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 10.0 $core_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_inputs
+set_output_delay {*}$core_edge -max 10.0 $core_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_outputs
+set_input_delay {*}$ring_edge -max 10.0 $ring_ports
+set_input_delay {*}$ring_edge -min 0.0 $ring_ports
+set_output_delay {*}$ring_edge -max 10.0 [get_ports {ring_dout scan_out[16]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_dout scan_out[16]}]
+
+# resets
+# both resets are asserted asynchronously and released through synchronizers in their own domain, so their
+# ports carry no input delay and the path to the synchronizers is bounded by one core period
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the release is synchronized, so a hold check on the raw reset means nothing
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock domain crossings
+set sync_inputs [get_pins -hierarchical *sync*stage1*/D]
+# control signals between clk and ring_clk enter the data pin of a synchronizer first stage, so those
+# paths are bounded by one core period without clock latency
+set_max_delay 8.0 -ignore_clock_latency -to $sync_inputs
+# the launching and capturing clocks are asynchronous, so hold into a first stage is not checked
+set_false_path -hold -to $sync_inputs
+
+# handshake words
+set ring_words [get_cells -hierarchical *config_ring.holding*]
+set core_words [get_cells -hierarchical *config_ring.settings_pending*]
+# the settings word stays still from before the request is raised until the acknowledge returns, so its path
+# into the core is bounded like a synchronizer input
+set_max_delay 8.0 -ignore_clock_latency -from $ring_words -to $core_words
+# the two clocks are asynchronous, so hold on the settings word is not checked
+set_false_path -hold -from $ring_words -to $core_words
+set status_words [get_cells -hierarchical *config_ring.status_hold*]
+set ring_status [get_cells -hierarchical *config_ring.status_ring*]
+# the status word stays still while its request crosses to the ring side, so its path is bounded the same way
+set_max_delay 8.0 -ignore_clock_latency -from $status_words -to $ring_status
+# the two clocks are asynchronous, so hold on the status word is not checked
+set_false_path -hold -from $status_words -to $ring_status
