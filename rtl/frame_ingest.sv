@@ -37,6 +37,8 @@ module frame_ingest (
   logic [63:0] skid_data;
   logic        skid_user;
   logic        skid_last;
+  logic        input_open;
+  logic        closing;
 
   logic        in_frame;
   logic [11:0] beat_index;
@@ -63,8 +65,30 @@ module frame_ingest (
 
   // input buffer
   // frame_tready depends on state only, so one beat can arrive after the head stalls and waits in the skid
-  assign frame_tready = !skid_valid && (in_frame || frame_allow);
+  assign frame_tready = !skid_valid && !closing && (input_open || frame_allow);
   assign accept = frame_tvalid && frame_tready;
+
+  // input side of a frame
+  // after a last beat nothing more is taken until that beat has left the buffer, because frame_allow only
+  // falls once its frame_done is out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_open <= 1'b0;
+      closing <= 1'b0;
+    end else begin
+      if (accept && frame_tlast) begin
+        input_open <= 1'b0;
+      end else if (accept && frame_tuser) begin
+        input_open <= 1'b1;
+      end
+
+      if (accept && frame_tlast) begin
+        closing <= 1'b1;
+      end else if (consume && head_last) begin
+        closing <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -15,24 +15,27 @@ module map_skid_buffer #(
     logic             spare_valid;
     logic             push;
     logic             pop;
+    logic             ready_q;
 
+    // nothing is taken while the logic behind the buffer is in reset
+    assign in_ready = ready_q && rst_n;
     assign push = in_valid && in_ready;
     assign pop = out_valid && out_ready;
 
-    // both handshake outputs come straight from registers
+    // both handshake outputs come from registers, the ready gated by the reset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             spare_valid <= 1'b0;
-            in_ready <= 1'b1;
+            ready_q <= 1'b1;
         end else begin
             if (!out_valid || pop) begin
                 out_valid <= spare_valid || push;
                 spare_valid <= spare_valid && push;
-                in_ready <= !(spare_valid && push);
+                ready_q <= !(spare_valid && push);
             end else if (push) begin
                 spare_valid <= 1'b1;
-                in_ready <= 1'b0;
+                ready_q <= 1'b0;
             end
         end
     end

@@ -3,8 +3,9 @@
 module pollino_tb;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // the resets start high and fall at time zero, so their flip-flops see an edge from any start state
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   logic [63:0]  frame_tdata;
   logic         frame_tvalid;
@@ -529,6 +530,8 @@ module pollino_tb;
   // minimum resets from a random state, alone and together, in every cycle of a transfer
   task automatic run_reset_min();
     watchdog = 200000;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     fork
       source.send(0, 1);
     join_none
