@@ -40,10 +40,12 @@ floorplan: $(RESULTS)/1_2_yosys.v
 	$(FLOW) floorplan
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/floorplan.def $(ODB_TO_DEF)
 
+# timing is judged after the placement stage's own setup repair
 place: floorplan
 	$(FLOW) place
+	$(FLOW) place_repair_timing
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/global_placed.def $(ODB_TO_DEF)
-	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/placed.def $(ODB_TO_DEF)
+	ODB_FILE=$(RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/placed.def $(ODB_TO_DEF)
 
 check-floorplan:
 	CHECK_DEF=$(BLOCK_BUILD)/placed.def CHECK_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \

@@ -79,6 +79,11 @@ set_input_delay {*}$ring_edge -max 3.2 [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_edge -max 3.2 [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[16]}]
+if {[info exists ::env(TEST_INPUTS_FREE)]} {
+  # layout flow only: scan_en and scan_mode are timed against clk above and meet the ring registers in the
+  # shift mode's own constraints, where both clocks run at 40 ns, so the clk-to-ring_clk edge pair is cut here
+  set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+}
 
 # resets
 # both resets are asserted asynchronously and released through synchronizers in their own domain, so their
