@@ -21,7 +21,7 @@ SIMULATE = $(POPPY) sim --top $(BENCH_TOP) --seed $(SEED) $(RTL_FILES) $(BENCH_F
 # equivalence of the last layout netlist with the RTL
 # eqcheck refuses symbolic links in its paths, so it runs in the real folder with its inputs one below
 EQUIV_DIR = $(abspath $(BLOCK_BUILD))/equiv
-EQUIV_ODB ?= $(RESULTS)/3_place.odb
+EQUIV_ODB ?= $(RESULTS)/3_6_place_repair_timing.odb
 
 .PHONY: equiv
 equiv:
