@@ -19,37 +19,25 @@ module lane_blend (
   localparam logic [256*16-1:0] RECIPROCAL = reciprocal_table();
 
   // difference and table lookup
+  // An empty cell has a zero reciprocal, so its step is zero and the base
+  // register alone carries the sample into the cell.
   logic signed [8:0] delta;
   logic [15:0] reciprocal;
-  logic [7:0] sample_q1;
-  logic [7:0] intensity_q1;
-  logic [7:0] count_q1;
+  logic [7:0]  base;
+  logic [7:0]  count_q;
 
   always_ff @(posedge clk) begin
     delta <= $signed({1'b0, sample}) - $signed({1'b0, intensity});
     reciprocal <= RECIPROCAL[16*count +: 16];
-    sample_q1 <= sample;
-    intensity_q1 <= intensity;
-    count_q1 <= count;
+    base <= (count == 8'd0) ? sample : intensity;
+    count_q <= (count == 8'd255) ? 8'd255 : count + 8'd1;
   end
 
   // weighted step
   logic signed [25:0] product;
-  logic [7:0] step;
-  logic [7:0] sample_q2;
-  logic [7:0] intensity_q2;
-  logic [7:0] count_q2;
 
   assign product = delta * $signed({1'b0, reciprocal}) + 26'sd32768;
-
-  always_ff @(posedge clk) begin
-    step <= product[23:16];
-    sample_q2 <= sample_q1;
-    intensity_q2 <= intensity_q1;
-    count_q2 <= count_q1;
-  end
-
-  assign new_intensity = (count_q2 == 8'd0) ? sample_q2 : intensity_q2 + step;
-  assign new_count = (count_q2 == 8'd255) ? 8'd255 : count_q2 + 8'd1;
+  assign new_intensity = base + product[23:16];
+  assign new_count = count_q;
 
 endmodule

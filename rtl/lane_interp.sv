@@ -10,39 +10,35 @@ module lane_interp (
 );
 
   // along the beam
-  logic [8:0]  beam_weight;
-  logic [16:0] top_sum;
-  logic [16:0] bottom_sum;
+  // s00 * (256 - fb) + s10 * fb is formed as s00 * 256 + (s10 - s00) * fb,
+  // which is the same integer with one multiplier instead of two.
+  logic signed [8:0]  top_difference;
+  logic signed [8:0]  bottom_difference;
+  logic signed [16:0] top_step;
+  logic signed [16:0] bottom_step;
   logic [15:0] top;
   logic [15:0] bottom;
   logic [7:0]  range_fraction_q;
 
-  assign beam_weight = 9'd256 - {1'b0, beam_fraction};
-  assign top_sum = s00 * beam_weight + s10 * beam_fraction;
-  assign bottom_sum = s01 * beam_weight + s11 * beam_fraction;
+  assign top_difference = $signed({1'b0, s10}) - $signed({1'b0, s00});
+  assign bottom_difference = $signed({1'b0, s11}) - $signed({1'b0, s01});
+  assign top_step = 17'(top_difference) * 17'($signed({1'b0, beam_fraction}));
+  assign bottom_step = 17'(bottom_difference) * 17'($signed({1'b0, beam_fraction}));
 
   always_ff @(posedge clk) begin
-    top <= top_sum[15:0];
-    bottom <= bottom_sum[15:0];
+    top <= 16'({s00, 8'd0} + top_step);
+    bottom <= 16'({s01, 8'd0} + bottom_step);
     range_fraction_q <= range_fraction;
   end
 
-  // along the range
-  logic [8:0]  range_weight;
-  logic [24:0] upper;
-  logic [23:0] lower;
+  // along the range, rounded
+  logic signed [16:0] range_difference;
+  logic signed [25:0] range_step;
+  logic [25:0] total;
 
-  assign range_weight = 9'd256 - {1'b0, range_fraction_q};
-
-  always_ff @(posedge clk) begin
-    upper <= top * range_weight;
-    lower <= bottom * range_fraction_q;
-  end
-
-  // round
-  logic [24:0] total;
-
-  assign total = upper + {1'b0, lower} + 25'd32768;
+  assign range_difference = $signed({1'b0, bottom}) - $signed({1'b0, top});
+  assign range_step = 26'(range_difference) * 26'($signed({1'b0, range_fraction_q}));
+  assign total = {2'b00, top, 8'd0} + range_step + 26'd32768;
 
   always_ff @(posedge clk) begin
     sample <= total[23:16];

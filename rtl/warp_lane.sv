@@ -34,21 +34,17 @@ module warp_lane #(
   output logic         lane_busy
 );
 
-  localparam int BUFFERS = 6;
+  localparam int BUFFERS = 4;
   localparam int INDEX = $clog2(BUFFERS);
   localparam int RETURN_DELAY = 3;
   localparam int TRAIL = 4;
-  localparam int TAIL = 5;
+  localparam int SAMPLE = 1;
+  localparam int TAIL = 2;
 
   typedef struct packed {
     logic       in_frame;
-    logic [1:0] column;
     logic [6:0] beam;
-    logic [6:0] beam_next;
-    logic [4:0] bin_word;
-    logic [4:0] bin_word_next;
-    logic       word_cross;
-    logic [2:0] lane_byte;
+    logic [7:0] range;
     logic [2:0] bank;
     logic [7:0] beam_fraction;
     logic [7:0] range_fraction;
@@ -56,8 +52,6 @@ module warp_lane #(
 
   typedef struct packed {
     logic       in_frame;
-    logic [1:0] column;
-    logic [INDEX-1:0] buffer;
     logic [1:0] entry;
     logic       word_cross;
     logic [2:0] lane_byte;
@@ -82,12 +76,14 @@ module warp_lane #(
   logic [1:0]  task_tail;
   logic [1:0]  cell_task;
   logic [1:0]  read_task;
+  logic [1:0]  free_task;
   logic        task_accept;
   logic        task_release;
 
   assign task_ready = (task_tail - task_head) != 2'd2;
   assign task_accept = task_valid && task_ready;
-  assign task_release = (task_head != task_tail) && (task_head != cell_task) && (task_head != read_task);
+  assign task_release = (task_head != task_tail) && (task_head != cell_task) && (task_head != read_task)
+                        && (task_head != free_task);
 
   always_ff @(posedge clk) begin
     if (task_accept) begin
@@ -113,59 +109,44 @@ module warp_lane #(
   end
 
   // cell generator
+  // Cells carry no column or buffer index. Every cell of a task passes every
+  // stage in order, so the stages that need them keep their own counters.
   logic        advance;
   logic        cell_active;
   logic [4:0]  cell_x;
-  logic        cell_valid;
-  logic [1:0]  cell_column;
   logic [23:0] cell_dx;
   logic [23:0] cell_dy;
 
   assign cell_active = cell_task != task_tail;
+  assign cell_dx = {queue_tile_x[cell_task[0]], cell_x, 8'h80} - pos_x;
+  assign cell_dy = {queue_tile_y[cell_task[0]], queue_row[cell_task[0]], 8'h80} - pos_y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_task <= 2'd0;
       cell_x <= 5'd0;
-      cell_valid <= 1'b0;
-    end else if (advance) begin
-      cell_valid <= cell_active;
-      if (cell_active) begin
-        cell_x <= cell_x + 5'd1;
-        if (cell_x == 5'd31) begin
-          cell_task <= cell_task + 2'd1;
-        end
+    end else if (advance && cell_active) begin
+      cell_x <= cell_x + 5'd1;
+      if (cell_x == 5'd31) begin
+        cell_task <= cell_task + 2'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      cell_column <= cell_x[1:0];
-      cell_dx <= {queue_tile_x[cell_task[0]], cell_x, 8'h80} - pos_x;
-      cell_dy <= {queue_tile_y[cell_task[0]], queue_row[cell_task[0]], 8'h80} - pos_y;
     end
   end
 
   // polar coordinates
   logic        polar_valid;
-  logic [1:0]  polar_column;
   logic        polar_outside;
-  logic [23:0] polar_rho;
+  logic [21:0] polar_rho;
   logic [15:0] polar_phi;
 
-  lane_cordic #(
-    .SIDE_WIDTH(2)
-  ) u_cordic (
+  lane_cordic u_cordic (
     .clk        (clk),
     .rst_n      (rst_n),
     .enable     (advance),
-    .in_valid   (cell_valid),
-    .in_side    (cell_column),
+    .in_valid   (cell_active),
     .in_x       (cell_dx),
     .in_y       (cell_dy),
     .out_valid  (polar_valid),
-    .out_side   (polar_column),
     .out_outside(polar_outside),
     .out_rho    (polar_rho),
     .out_phi    (polar_phi)
@@ -173,16 +154,13 @@ module warp_lane #(
 
   // frame coordinates
   logic        scaled_valid;
-  logic [1:0]  scaled_column;
   logic        scaled_inside;
   logic [6:0]  scaled_beam;
   logic [7:0]  scaled_beam_fraction;
   logic [7:0]  scaled_range;
   logic [7:0]  scaled_range_fraction;
 
-  lane_scale #(
-    .SIDE_WIDTH(2)
-  ) u_scale (
+  lane_scale u_scale (
     .clk               (clk),
     .rst_n             (rst_n),
     .enable            (advance),
@@ -192,12 +170,10 @@ module warp_lane #(
     .range_scale       (range_scale),
     .range_min         (range_min),
     .in_valid          (polar_valid),
-    .in_side           (polar_column),
     .in_outside        (polar_outside),
     .in_rho            (polar_rho),
     .in_phi            (polar_phi),
     .out_valid         (scaled_valid),
-    .out_side          (scaled_column),
     .out_inside        (scaled_inside),
     .out_beam          (scaled_beam),
     .out_beam_fraction (scaled_beam_fraction),
@@ -210,13 +186,8 @@ module warp_lane #(
 
   always_comb begin
     scaled_entry.in_frame = scaled_inside;
-    scaled_entry.column = scaled_column;
     scaled_entry.beam = scaled_beam;
-    scaled_entry.beam_next = scaled_beam + 7'd1;
-    scaled_entry.bin_word = scaled_range[7:3];
-    scaled_entry.bin_word_next = scaled_range[7:3] + 5'd1;
-    scaled_entry.word_cross = &scaled_range[2:0];
-    scaled_entry.lane_byte = scaled_range[2:0];
+    scaled_entry.range = scaled_range;
     scaled_entry.bank = scaled_beam[2:0] + {scaled_range[4:3], 1'b0};
     scaled_entry.beam_fraction = scaled_beam_fraction;
     scaled_entry.range_fraction = scaled_range_fraction;
@@ -233,11 +204,19 @@ module warp_lane #(
   logic        leave;
   cell_entry_t head;
   logic        head_valid;
+  logic [6:0]  head_beam_next;
+  logic [4:0]  head_word;
+  logic [4:0]  head_word_next;
+  logic        head_word_cross;
 
   assign advance = waiting_count != 2'd2;
   assign waiting_push = advance && scaled_valid;
   assign head = waiting[waiting_read];
   assign head_valid = waiting_count != 2'd0;
+  assign head_beam_next = head.beam + 7'd1;
+  assign head_word = head.range[7:3];
+  assign head_word_next = head.range[7:3] + 5'd1;
+  assign head_word_cross = &head.range[2:0];
 
   always_ff @(posedge clk) begin
     if (waiting_push) begin
@@ -262,29 +241,35 @@ module warp_lane #(
   end
 
   // held bank words
-  // a word is kept in entry bank & 3, and the four words of a neighborhood lie in
-  // four consecutive banks, so they never compete for an entry.
+  // The four words of a neighborhood lie in four consecutive banks, so the word
+  // of bank j is requested on slot j & 3 and kept in held entry j & 3. The bank
+  // returns then need no steering into the entries.
   logic        held_valid [4];
   logic [6:0]  held_beam  [4];
   logic [4:0]  held_word  [4];
   logic [63:0] held_data  [4];
-  logic [1:0]  slot_entry [4];
+  logic [1:0]  corner     [4];
   logic [6:0]  want_beam  [4];
   logic [4:0]  want_word  [4];
   logic [3:0]  slot_used;
+  logic [3:0]  beam_match;
+  logic [3:0]  word_match;
   logic [3:0]  slot_hit;
   logic [3:0]  slot_granted;
 
+  // corner 0 is (b, r), 1 is (b+1, r), 2 is (b, r+1) and 3 is (b+1, r+1)
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slot_entry[s] = head.bank[1:0] + 2'(s);
-      want_beam[s] = s[0] ? head.beam_next : head.beam;
-      want_word[s] = s[1] ? head.bin_word_next : head.bin_word;
-      slot_used[s] = head_valid && head.in_frame && (s < 2 || head.word_cross);
-      slot_hit[s] = held_valid[slot_entry[s]] && held_beam[slot_entry[s]] == want_beam[s]
-                    && held_word[slot_entry[s]] == want_word[s];
+      corner[s] = 2'(s) - head.bank[1:0];
+      want_beam[s] = corner[s][0] ? head_beam_next : head.beam;
+      want_word[s] = corner[s][1] ? head_word_next : head_word;
+      slot_used[s] = head_valid && head.in_frame && (!corner[s][1] || head_word_cross);
+      // both compares are made ahead of the corner select to keep the grant path short
+      beam_match[s] = corner[s][0] ? held_beam[s] == head_beam_next : held_beam[s] == head.beam;
+      word_match[s] = corner[s][1] ? held_word[s] == head_word_next : held_word[s] == head_word;
+      slot_hit[s] = held_valid[s] && beam_match[s] && word_match[s];
       lane_req_valid[s] = slot_used[s] && !slot_hit[s];
-      lane_req_bank[3*s +: 3] = head.bank + 3'(s);
+      lane_req_bank[3*s +: 3] = head.bank + {1'b0, corner[s]};
       lane_req_addr[9*s +: 9] = {want_beam[s][6:3], want_word[s]};
     end
   end
@@ -299,7 +284,7 @@ module warp_lane #(
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (slot_granted[s]) begin
-          held_valid[slot_entry[s]] <= 1'b1;
+          held_valid[s] <= 1'b1;
         end
       end
       // the banks are rewritten by the next frame while every lane is idle
@@ -314,15 +299,14 @@ module warp_lane #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (slot_granted[s]) begin
-        held_beam[slot_entry[s]] <= want_beam[s];
-        held_word[slot_entry[s]] <= want_word[s];
+        held_beam[s] <= want_beam[s];
+        held_word[s] <= want_word[s];
       end
     end
   end
 
   // bank returns
   logic [3:0] return_pending [1:RETURN_DELAY];
-  logic [7:0] return_entry   [1:RETURN_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,21 +322,18 @@ module warp_lane #(
   end
 
   always_ff @(posedge clk) begin
-    return_entry[1] <= {slot_entry[3], slot_entry[2], slot_entry[1], slot_entry[0]};
-    for (int k = 2; k <= RETURN_DELAY; k++) begin
-      return_entry[k] <= return_entry[k-1];
-    end
     for (int s = 0; s < 4; s++) begin
       if (return_pending[RETURN_DELAY][s]) begin
-        held_data[return_entry[RETURN_DELAY][2*s +: 2]] <= lane_ret_data[64*s +: 64];
+        held_data[s] <= lane_ret_data[64*s +: 64];
       end
     end
   end
 
   // fetch stage
   logic [INDEX:0] fetch_buffer;
+  logic [1:0]     fetch_column;
   logic [INDEX:0] load_buffer;
-  logic       buffer_ready;
+  logic           buffer_ready;
 
   assign buffer_ready = fetch_buffer != load_buffer;
   assign leave = head_valid && buffer_ready && ((lane_req_valid & ~lane_req_grant) == 4'd0);
@@ -366,12 +347,16 @@ module warp_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_buffer <= '0;
+      fetch_column <= 2'd0;
       for (int k = 1; k <= TRAIL; k++) begin
         trail_valid[k] <= 1'b0;
       end
     end else begin
-      if (leave && head.column == 2'd3) begin
-        fetch_buffer <= step(fetch_buffer);
+      if (leave) begin
+        fetch_column <= fetch_column + 2'd1;
+        if (fetch_column == 2'd3) begin
+          fetch_buffer <= step(fetch_buffer);
+        end
       end
       trail_valid[1] <= leave;
       for (int k = 2; k <= TRAIL; k++) begin
@@ -382,11 +367,9 @@ module warp_lane #(
 
   always_ff @(posedge clk) begin
     trail[1].in_frame <= head.in_frame;
-    trail[1].column <= head.column;
-    trail[1].buffer <= fetch_buffer[INDEX-1:0];
     trail[1].entry <= head.bank[1:0];
-    trail[1].word_cross <= head.word_cross;
-    trail[1].lane_byte <= head.lane_byte;
+    trail[1].word_cross <= head_word_cross;
+    trail[1].lane_byte <= head.range[2:0];
     trail[1].beam_fraction <= head.beam_fraction;
     trail[1].range_fraction <= head.range_fraction;
     for (int k = 2; k <= TRAIL; k++) begin
@@ -395,19 +378,13 @@ module warp_lane #(
   end
 
   // neighborhood samples
-  // bytes are picked in every held word before the words are put in slot
+  // bytes are picked in every held word before the words are put in corner
   // order, and when the neighborhood crosses a word, the next byte wraps to byte 0
   // of the words two entries on.
   logic [2:0]  next_byte;
   logic [1:0]  next_entry;
   logic [7:0]  this_bin [4];
   logic [7:0]  next_bin [4];
-  logic [7:0]  s00;
-  logic [7:0]  s10;
-  logic [7:0]  s01;
-  logic [7:0]  s11;
-  logic [7:0]  beam_fraction_q;
-  logic [7:0]  range_fraction_q;
 
   assign next_byte = trail[TRAIL].lane_byte + 3'd1;
   assign next_entry = trail[TRAIL].entry + {trail[TRAIL].word_cross, 1'b0};
@@ -419,20 +396,9 @@ module warp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    s00 <= this_bin[trail[TRAIL].entry];
-    s10 <= this_bin[trail[TRAIL].entry + 2'd1];
-    s01 <= next_bin[next_entry];
-    s11 <= next_bin[next_entry + 2'd1];
-    beam_fraction_q <= trail[TRAIL].beam_fraction;
-    range_fraction_q <= trail[TRAIL].range_fraction;
-  end
-
   // interpolation and blend
   logic       tail_valid  [0:TAIL];
   logic       tail_inside [0:TAIL];
-  logic [1:0] tail_column [0:TAIL];
-  logic [INDEX-1:0] tail_buffer [0:TAIL];
   logic [7:0] sample;
   logic [7:0] new_intensity;
   logic [7:0] new_count;
@@ -453,30 +419,28 @@ module warp_lane #(
 
   always_ff @(posedge clk) begin
     tail_inside[0] <= trail[TRAIL].in_frame;
-    tail_column[0] <= trail[TRAIL].column;
-    tail_buffer[0] <= trail[TRAIL].buffer;
     for (int k = 1; k <= TAIL; k++) begin
       tail_inside[k] <= tail_inside[k-1];
-      tail_column[k] <= tail_column[k-1];
-      tail_buffer[k] <= tail_buffer[k-1];
     end
   end
 
   lane_interp u_interp (
     .clk           (clk),
-    .s00           (s00),
-    .s10           (s10),
-    .s01           (s01),
-    .s11           (s11),
-    .beam_fraction (beam_fraction_q),
-    .range_fraction(range_fraction_q),
+    .s00           (this_bin[trail[TRAIL].entry]),
+    .s10           (this_bin[trail[TRAIL].entry + 2'd1]),
+    .s01           (next_bin[next_entry]),
+    .s11           (next_bin[next_entry + 2'd1]),
+    .beam_fraction (trail[TRAIL].beam_fraction),
+    .range_fraction(trail[TRAIL].range_fraction),
     .sample        (sample)
   );
 
-  logic [63:0] word_buffer [BUFFERS];
-  logic [63:0] blend_word;
+  logic [63:0]      word_buffer [BUFFERS];
+  logic [63:0]      sample_word;
+  logic [INDEX:0]   sample_buffer;
+  logic [1:0]       sample_column;
 
-  assign old_cell = blend_word[16*tail_column[3] +: 16];
+  assign old_cell = sample_word[16*sample_column +: 16];
 
   lane_blend u_blend (
     .clk          (clk),
@@ -490,13 +454,13 @@ module warp_lane #(
   // tile word buffers
   logic [INDEX:0]  alloc_buffer;
   logic [INDEX:0]  blend_buffer;
+  logic [1:0]      blend_column;
   logic [INDEX:0]  free_buffer;
   logic [INDEX-1:0] free_index;
-  logic [10:0] buffer_address  [BUFFERS];
   logic [BUFFERS-1:0] buffer_modified;
   logic [63:0] free_word;
-  logic [10:0] free_address;
   logic        free_modified;
+  logic [2:0]  free_group;
   logic [2:0]  read_group;
   logic        read_active;
   logic        buffers_full;
@@ -514,17 +478,15 @@ module warp_lane #(
   // reads decoded by hand because BUFFERS need not be a power of two
   always_comb begin
     free_word = '0;
-    free_address = '0;
     free_modified = 1'b0;
-    blend_word = '0;
+    sample_word = '0;
     for (int e = 0; e < BUFFERS; e++) begin
       if (free_index == INDEX'(e)) begin
         free_word = word_buffer[e];
-        free_address = buffer_address[e];
         free_modified = buffer_modified[e];
       end
-      if (tail_buffer[3] == INDEX'(e)) begin
-        blend_word = word_buffer[e];
+      if (sample_buffer[INDEX-1:0] == INDEX'(e)) begin
+        sample_word = word_buffer[e];
       end
     end
   end
@@ -542,7 +504,7 @@ module warp_lane #(
   // cache port, writes first
   assign creq_valid = write_request || read_request;
   assign creq_we = write_request;
-  assign creq_addr = write_request ? free_address
+  assign creq_addr = write_request ? {queue_slot[free_task[0]], queue_row[free_task[0]], free_group}
                                    : {queue_slot[read_task[0]], queue_row[read_task[0]], read_group};
   assign creq_wdata = free_word;
 
@@ -550,9 +512,14 @@ module warp_lane #(
     if (!rst_n) begin
       read_task <= 2'd0;
       read_group <= 3'd0;
+      free_task <= 2'd0;
+      free_group <= 3'd0;
       alloc_buffer <= '0;
       load_buffer <= '0;
+      sample_buffer <= '0;
+      sample_column <= 2'd0;
       blend_buffer <= '0;
+      blend_column <= 2'd0;
       free_buffer <= '0;
       read_pending <= '0;
       buffer_modified <= '0;
@@ -569,27 +536,37 @@ module warp_lane #(
       if (read_pending[RETURN_DELAY]) begin
         load_buffer <= step(load_buffer);
       end
-      if (blend_write) begin
-        buffer_modified[tail_buffer[TAIL]] <= 1'b1;
+      if (tail_valid[SAMPLE]) begin
+        sample_column <= sample_column + 2'd1;
+        if (sample_column == 2'd3) begin
+          sample_buffer <= step(sample_buffer);
+        end
       end
-      if (tail_valid[TAIL] && tail_column[TAIL] == 2'd3) begin
-        blend_buffer <= step(blend_buffer);
+      if (blend_write) begin
+        buffer_modified[blend_buffer[INDEX-1:0]] <= 1'b1;
+      end
+      if (tail_valid[TAIL]) begin
+        blend_column <= blend_column + 2'd1;
+        if (blend_column == 2'd3) begin
+          blend_buffer <= step(blend_buffer);
+        end
       end
       if (release_buffer) begin
         free_buffer <= step(free_buffer);
+        free_group <= free_group + 3'd1;
+        if (free_group == 3'd7) begin
+          free_task <= free_task + 2'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_granted) begin
-      buffer_address[alloc_buffer[INDEX-1:0]] <= creq_addr;
-    end
     if (read_pending[RETURN_DELAY]) begin
       word_buffer[load_buffer[INDEX-1:0]] <= crsp_data;
     end
     if (blend_write) begin
-      word_buffer[tail_buffer[TAIL]][16*tail_column[TAIL] +: 16] <= {new_count, new_intensity};
+      word_buffer[blend_buffer[INDEX-1:0]][16*blend_column +: 16] <= {new_count, new_intensity};
     end
   end
 
@@ -599,23 +576,23 @@ module warp_lane #(
       row_done <= 1'b0;
       row_done_slot <= 3'd0;
     end else begin
-      row_done <= release_buffer && free_address[2:0] == 3'd7;
-      row_done_slot <= free_address[10:8];
+      row_done <= release_buffer && free_group == 3'd7;
+      row_done_slot <= queue_slot[free_task[0]];
     end
   end
 
   // occupancy
-  logic [6:0] in_flight;
+  logic [5:0] in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_flight <= 7'd0;
+      in_flight <= 6'd0;
     end else begin
-      in_flight <= in_flight + {6'd0, advance && cell_active} - {6'd0, tail_valid[TAIL]};
+      in_flight <= in_flight + {5'd0, advance && cell_active} - {5'd0, tail_valid[TAIL]};
     end
   end
 
-  assign lane_busy = (task_head != task_tail) || (in_flight != 7'd0) || (alloc_buffer != free_buffer);
+  assign lane_busy = (task_head != task_tail) || (in_flight != 6'd0) || (alloc_buffer != free_buffer);
 
   // fixed return latency
   assert property (@(posedge clk) disable iff (!rst_n) (return_pending[RETURN_DELAY] & ~lane_ret_valid) == 4'd0)

@@ -57,11 +57,12 @@ def address_of(b, r):
 
 
 def bank_words(b, r):
-    # (slot, bank, address) of every bank word that the neighborhood of (b, r) reads
-    words = [(0, b, r), (1, b + 1, r)]
+    # (slot, bank, address) of every bank word that the neighborhood of (b, r) reads.
+    # The words lie in consecutive banks, and each is requested on slot bank & 3.
+    words = [(b, r), (b + 1, r)]
     if r & 7 == 7:
-        words += [(2, b, r + 1), (3, b + 1, r + 1)]
-    return [(slot, bank_of(beam, bin_), address_of(beam, bin_)) for slot, beam, bin_ in words]
+        words += [(b, r + 1), (b + 1, r + 1)]
+    return [(bank_of(beam, bin_) & 3, bank_of(beam, bin_), address_of(beam, bin_)) for beam, bin_ in words]
 
 
 def bank_images(frame):

@@ -2,6 +2,7 @@
 """Writes warp lane bench vectors and the tile words that the model expects."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -231,6 +232,19 @@ def main():
             slot = warp.add_tile(rng, 157, 157)
             for row in rng.sample(range(32), 3):
                 warp.tasks.append((157, 157, row, slot))
+            warps.append(warp)
+
+        # cells out to the 4096-cell limit, where the vectoring words are widest
+        for heading in (20, 110, 200, 290):
+            distant = make_settings(rng, 30000, 30000, heading, 170, 0.06, 0, 127.0)
+            warp = Warp(rng, distant)
+            for distance in (700, 1600, 2500, 3400, 4040):
+                bearing = math.radians(heading + rng.uniform(-80, 80))
+                tile_x = int(30000 + distance * math.cos(bearing)) >> 5
+                tile_y = int(30000 + distance * math.sin(bearing)) >> 5
+                slot = warp.add_tile(rng, tile_x, tile_y)
+                for row in rng.sample(range(32), 2):
+                    warp.tasks.append((tile_x, tile_y, row, slot))
             warps.append(warp)
 
         # far cells and position wrap
