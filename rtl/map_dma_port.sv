@@ -48,18 +48,27 @@ module map_dma_port (
 );
 
     // tile requests
+    // a single register takes at most every other request, which is enough because the sequencer
+    // offers one at most every fifth cycle, and req_ready then depends on no input
     logic [21:0] request_tile;
 
-    map_skid_buffer #(.WIDTH(22)) request_buffer (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .in_valid (req_valid),
-        .in_ready (req_ready),
-        .in_data  (req_tile),
-        .out_valid(tile_req_tvalid),
-        .out_ready(tile_req_tready),
-        .out_data (request_tile)
-    );
+    assign req_ready = !tile_req_tvalid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tile_req_tvalid <= 1'b0;
+        end else if (tile_req_tvalid) begin
+            tile_req_tvalid <= !tile_req_tready;
+        end else begin
+            tile_req_tvalid <= req_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!tile_req_tvalid) begin
+            request_tile <= req_tile;
+        end
+    end
 
     assign tile_req_tdata = {2'b00, request_tile};
 

@@ -14,33 +14,25 @@ module tile_list_builder (
     output logic        list_end
 );
 
-    localparam int DEPTH = 4;
+    // the edge sums need 41 bits, the rest is headroom
+    localparam int CROSS_W = 42;
 
     typedef enum logic [3:0] {
-        IDLE, BOX, ROTATE_CW, ROTATE_CCW, MULTIPLY, LIMITS_MARGIN, LIMITS_SIN, LIMITS_COS,
-        SCAN, DRAIN, DONE
+        IDLE, BOX, ROTATE_CW, ROTATE_CCW, MULTIPLY, LIMITS_MARGIN, LIMITS_SIN_HIGH, LIMITS_SIN_LOW,
+        LIMITS_COS_HIGH, LIMITS_COS_LOW, SCAN, DONE
     } state_t;
-
-    typedef enum logic [1:0] {
-        KIND_LIMITS, KIND_ROW, KIND_CANDIDATE
-    } kind_t;
 
     state_t state;
     state_t state_next;
 
     // frame parameters
-    logic [23:0] apex_x;
-    logic [23:0] apex_y;
-    logic [15:0] edge_heading;
+    // the pose comes from the warp registers, which load in the same cycle as these
     logic [15:0] edge_half;
     logic [15:0] limit_outer;
     logic [7:0]  limit_inner;
 
     always_ff @(posedge clk) begin
         if (start && (state == IDLE || state == DONE)) begin
-            apex_x <= pos_x;
-            apex_y <= pos_y;
-            edge_heading <= heading;
             edge_half <= fan_half;
             limit_outer <= range_max;
             limit_inner <= (range_min == 8'd0) ? 8'd0 : range_min - 8'd1;
@@ -57,10 +49,10 @@ module tile_list_builder (
     logic [10:0] tile_y_first;
     logic [10:0] tile_y_last;
 
-    assign box_x_low = {1'b0, apex_x[23:8]} - {1'b0, limit_outer};
-    assign box_x_high = {1'b0, apex_x[23:8]} + {1'b0, limit_outer};
-    assign box_y_low = {1'b0, apex_y[23:8]} - {1'b0, limit_outer};
-    assign box_y_high = {1'b0, apex_y[23:8]} + {1'b0, limit_outer};
+    assign box_x_low = {1'b0, pos_x[23:8]} - {1'b0, limit_outer};
+    assign box_x_high = {1'b0, pos_x[23:8]} + {1'b0, limit_outer};
+    assign box_y_low = {1'b0, pos_y[23:8]} - {1'b0, limit_outer};
+    assign box_y_high = {1'b0, pos_y[23:8]} + {1'b0, limit_outer};
 
     always_ff @(posedge clk) begin
         if (state == BOX) begin
@@ -87,7 +79,7 @@ module tile_list_builder (
         .clk    (clk),
         .rst_n  (rst_n),
         .start  (rotate_start),
-        .angle  (state == BOX ? edge_heading - edge_half : edge_heading + edge_half),
+        .angle  (state == BOX ? heading - edge_half : heading + edge_half),
         .done   (rotate_done),
         .cos_out(rotate_cos),
         .sin_out(rotate_sin)
@@ -98,32 +90,33 @@ module tile_list_builder (
             cw_cos <= rotate_cos;
             cw_sin <= rotate_sin;
         end
-        if (state == ROTATE_CCW && rotate_done) begin
-            ccw_cos <= rotate_cos;
-            ccw_sin <= rotate_sin;
-        end
     end
 
-    // cross products at the first candidate, bit-serial from the top bit
-    logic signed [25:0] offset_x;
-    logic signed [25:0] offset_y;
-    logic        [4:0]  bit_index;
-    logic               subtract_phase;
-    logic signed [47:0] cross_cw;
-    logic signed [47:0] cross_ccw;
+    // the rotation holds the counter-clockwise result until the next frame
+    assign ccw_cos = rotate_cos;
+    assign ccw_sin = rotate_sin;
 
-    always_ff @(posedge clk) begin
-        if (state == BOX) begin
-            offset_x <= signed'({2'b00, box_x_low[16] ? 11'd0 : box_x_low[15:5], 13'd128}) -
-                        signed'({2'b00, apex_x});
-            offset_y <= signed'({2'b00, box_y_low[16] ? 11'd0 : box_y_low[15:5], 13'd128}) -
-                        signed'({2'b00, apex_y});
-        end
-    end
+    // cross products at the first candidate, from the top bit down
+    // the offset is the tile corner less the pose, so every bit position adds a digit of -1, 0 or 1
+    // and the offset itself is never formed
+    logic [31:0] corner_x;
+    logic [31:0] corner_y;
+    logic [31:0] pose_x;
+    logic [31:0] pose_y;
+    logic [4:0]  bit_index;
+    logic        subtract_phase;
+    logic        digit_nonzero;
+    logic        digit_negative;
+
+    // padded to 32 bits so that no index passes the end
+    assign corner_x = {8'd0, tile_x_first, 13'd128};
+    assign corner_y = {8'd0, tile_y_first, 13'd128};
+    assign pose_x = {8'd0, pos_x};
+    assign pose_y = {8'd0, pos_y};
 
     always_ff @(posedge clk) begin
         if (state == ROTATE_CCW) begin
-            bit_index <= 5'd25;
+            bit_index <= 5'd23;
             subtract_phase <= 1'b0;
         end else if (state == MULTIPLY) begin
             subtract_phase <= !subtract_phase;
@@ -133,142 +126,227 @@ module tile_list_builder (
         end
     end
 
-    // limits, built up over three cycles
-    logic signed [47:0] margin;
-    logic signed [31:0] cw_corner;
-    logic signed [31:0] ccw_corner;
-    logic signed [47:0] cw_reach;
-    logic signed [47:0] ccw_reach;
-    logic signed [47:0] cw_limit;
-    logic signed [47:0] ccw_limit;
-
-    assign margin = signed'({18'd0, {1'b0, limit_outer} + 17'd256, 13'd0});
-
-    // corner offsets are 31 cells, 7936 = 8192 - 256 in Q.8
     always_comb begin
-        if (state == LIMITS_SIN) begin
-            cw_corner = -((32'(cw_sin) <<< 13) - (32'(cw_sin) <<< 8));
-            ccw_corner = -((32'(ccw_sin) <<< 13) - (32'(ccw_sin) <<< 8));
+        if (subtract_phase) begin
+            digit_nonzero = corner_x[bit_index] != pose_x[bit_index];
+            digit_negative = pose_x[bit_index];
         end else begin
-            cw_corner = (32'(cw_cos) <<< 13) - (32'(cw_cos) <<< 8);
-            ccw_corner = (32'(ccw_cos) <<< 13) - (32'(ccw_cos) <<< 8);
-        end
-        cw_reach = (cw_corner > 0) ? 48'(cw_corner) : 48'sd0;
-        ccw_reach = (ccw_corner < 0) ? 48'(ccw_corner) : 48'sd0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (state == LIMITS_MARGIN) begin
-            cw_limit <= -margin;
-            ccw_limit <= margin;
-        end else if (state == LIMITS_SIN || state == LIMITS_COS) begin
-            cw_limit <= cw_limit - cw_reach;
-            ccw_limit <= ccw_limit - ccw_reach;
+            digit_nonzero = corner_y[bit_index] != pose_y[bit_index];
+            digit_negative = pose_y[bit_index];
         end
     end
 
-    // scan
-    logic [1:0]         scan_phase;
-    logic [10:0]        scan_x;
-    logic [10:0]        scan_y;
-    logic signed [47:0] row_cw;
-    logic signed [47:0] row_ccw;
-    logic [2:0]         occupancy;
-    logic               issue;
-    logic [1:0]         issue_kind;
-    logic               row_last;
-    logic               scan_last;
-    logic               candidate_issue;
-    logic               candidate_reject;
-    logic               pipeline_busy;
+    // scan control
+    logic [2:0]  phase;
+    logic        row_setup;
+    logic        offer;
+    logic [10:0] scan_x;
+    logic [10:0] scan_y;
+    logic        row_last;
+    logic        scan_last;
+    logic        rewind;
+    logic        edge_out;
+    logic        near_fail;
+    logic        far_fail;
+    logic        accept;
+    logic        advance;
 
-    always_comb begin
-        issue = 1'b0;
-        issue_kind = KIND_CANDIDATE;
-        if (state == SCAN) begin
-            case (scan_phase)
-                2'd0: begin
-                    issue = 1'b1;
-                    issue_kind = KIND_LIMITS;
-                end
-                2'd1: begin
-                    issue = 1'b1;
-                    issue_kind = KIND_ROW;
-                end
-                default: issue = (occupancy < 3'(DEPTH));
-            endcase
-        end
-    end
-
-    assign candidate_issue = issue && issue_kind == KIND_CANDIDATE;
     assign row_last = (scan_x == tile_x_last);
     assign scan_last = row_last && (scan_y == tile_y_last);
 
-    // one adder per edge serves the setup multiply and the scan steps
-    logic signed [47:0] cw_base;
-    logic signed [47:0] cw_step;
-    logic signed [47:0] ccw_base;
-    logic signed [47:0] ccw_step;
-    logic signed [47:0] cw_sum;
-    logic signed [47:0] ccw_sum;
-    logic               sign_bit;
-    logic               multiplier_bit;
+    // a new row steps back to the first column during its setup, one column a cycle
+    assign rewind = (state == SCAN) && row_setup && (scan_x != tile_x_first);
 
-    assign sign_bit = (bit_index == 5'd25);
-    assign multiplier_bit = subtract_phase ? offset_x[bit_index] : offset_y[bit_index];
+    // a candidate moves on as soon as one test fails, and an accepted one when the sequencer takes it
+    assign advance = (state == SCAN) && !row_setup &&
+                     ((phase == 3'd0 && edge_out) || (phase == 3'd2 && near_fail) ||
+                      (phase == 3'd3 && (offer ? list_pop : !accept)));
 
-    // c * offset_y - s * offset_x, with the sign bit weighted negative
+    // edge sums
+    // each sum holds the cross product minus its limit, with the counter-clockwise one negated,
+    // so that a tile lies outside an edge exactly when the sum is negative
+    logic signed [CROSS_W-1:0] cw_sum;
+    logic signed [CROSS_W-1:0] ccw_sum;
+    logic signed [CROSS_W-1:0] cw_base;
+    logic signed [CROSS_W-1:0] ccw_base;
+    logic signed [CROSS_W-1:0] cw_operand;
+    logic signed [CROSS_W-1:0] ccw_operand;
+    logic                      cw_negate;
+    logic                      ccw_negate;
+    logic signed [CROSS_W-1:0] cw_next;
+    logic signed [CROSS_W-1:0] ccw_next;
+    logic signed [CROSS_W-1:0] margin;
+
+    assign margin = signed'(CROSS_W'({1'b0, limit_outer} + 17'd256) << 13);
+
+    // a corner term of the limits, max(0, +-7936 * sin or cos), is added as a step of 8192 less one of 256
     always_comb begin
-        if (state == MULTIPLY) begin
-            cw_base = subtract_phase ? cross_cw : (cross_cw <<< 1);
-            ccw_base = subtract_phase ? cross_ccw : (cross_ccw <<< 1);
-            cw_step = '0;
-            ccw_step = '0;
-            if (multiplier_bit) begin
-                if (sign_bit) begin
-                    cw_step = subtract_phase ? 48'(cw_sin) : -48'(cw_cos);
-                    ccw_step = subtract_phase ? 48'(ccw_sin) : -48'(ccw_cos);
+        cw_base = cw_sum;
+        ccw_base = ccw_sum;
+        cw_operand = '0;
+        ccw_operand = '0;
+        cw_negate = 1'b0;
+        ccw_negate = 1'b0;
+        case (state)
+            MULTIPLY: begin
+                if (!subtract_phase) begin
+                    cw_base = cw_sum <<< 1;
+                    ccw_base = ccw_sum <<< 1;
+                end
+                if (digit_nonzero) begin
+                    cw_operand = CROSS_W'(subtract_phase ? cw_sin : cw_cos);
+                    ccw_operand = CROSS_W'(subtract_phase ? ccw_sin : ccw_cos);
+                end
+                cw_negate = digit_negative != subtract_phase;
+                ccw_negate = digit_negative == subtract_phase;
+            end
+            LIMITS_MARGIN: begin
+                cw_operand = margin;
+                ccw_operand = margin;
+            end
+            LIMITS_SIN_HIGH, LIMITS_SIN_LOW: begin
+                if (cw_sin < 0) begin
+                    cw_operand = CROSS_W'(cw_sin) <<< ((state == LIMITS_SIN_HIGH) ? 13 : 8);
+                end
+                if (ccw_sin > 0) begin
+                    ccw_operand = CROSS_W'(ccw_sin) <<< ((state == LIMITS_SIN_HIGH) ? 13 : 8);
+                end
+                cw_negate = (state == LIMITS_SIN_HIGH);
+                ccw_negate = (state == LIMITS_SIN_LOW);
+            end
+            LIMITS_COS_HIGH, LIMITS_COS_LOW: begin
+                if (cw_cos > 0) begin
+                    cw_operand = CROSS_W'(cw_cos) <<< ((state == LIMITS_COS_HIGH) ? 13 : 8);
+                end
+                if (ccw_cos < 0) begin
+                    ccw_operand = CROSS_W'(ccw_cos) <<< ((state == LIMITS_COS_HIGH) ? 13 : 8);
+                end
+                cw_negate = (state == LIMITS_COS_LOW);
+                ccw_negate = (state == LIMITS_COS_HIGH);
+            end
+            default: begin
+                if (rewind) begin
+                    cw_operand = CROSS_W'(cw_sin) <<< 13;
+                    ccw_operand = CROSS_W'(ccw_sin) <<< 13;
+                    ccw_negate = 1'b1;
+                end else if (row_last) begin
+                    cw_operand = CROSS_W'(cw_cos) <<< 13;
+                    ccw_operand = CROSS_W'(ccw_cos) <<< 13;
+                    ccw_negate = 1'b1;
                 end else begin
-                    cw_step = subtract_phase ? -48'(cw_sin) : 48'(cw_cos);
-                    ccw_step = subtract_phase ? -48'(ccw_sin) : 48'(ccw_cos);
+                    cw_operand = CROSS_W'(cw_sin) <<< 13;
+                    ccw_operand = CROSS_W'(ccw_sin) <<< 13;
+                    cw_negate = 1'b1;
                 end
             end
-        end else if (row_last) begin
-            cw_base = row_cw;
-            ccw_base = row_ccw;
-            cw_step = 48'(cw_cos) <<< 13;
-            ccw_step = 48'(ccw_cos) <<< 13;
-        end else begin
-            cw_base = cross_cw;
-            ccw_base = cross_ccw;
-            cw_step = -(48'(cw_sin) <<< 13);
-            ccw_step = -(48'(ccw_sin) <<< 13);
-        end
+        endcase
     end
 
-    assign cw_sum = cw_base + cw_step;
-    assign ccw_sum = ccw_base + ccw_step;
+    assign cw_next = cw_base + (cw_operand ^ {CROSS_W{cw_negate}}) + CROSS_W'(cw_negate);
+    assign ccw_next = ccw_base + (ccw_operand ^ {CROSS_W{ccw_negate}}) + CROSS_W'(ccw_negate);
 
     always_ff @(posedge clk) begin
         if (state == ROTATE_CCW) begin
-            cross_cw <= '0;
-            cross_ccw <= '0;
-        end else if (state == MULTIPLY) begin
-            cross_cw <= cw_sum;
-            cross_ccw <= ccw_sum;
-        end else if (state == LIMITS_COS) begin
-            row_cw <= cross_cw;
-            row_ccw <= cross_ccw;
+            cw_sum <= '0;
+            ccw_sum <= '0;
+        end else if ((state >= MULTIPLY && state <= LIMITS_COS_LOW) || (advance && !scan_last) || rewind) begin
+            cw_sum <= cw_next;
+            ccw_sum <= ccw_next;
+        end
+    end
+
+    // distances along one axis, in whole cells
+    // below and beyond are the rounded-down distances past the low and the high cell centre of the tile,
+    // and they always add up to -31 or -32, so the larger one is the near side and the smaller the far side
+    logic [10:0]        axis_tile;
+    logic [23:0]        axis_apex;
+    logic signed [17:0] below;
+    logic signed [17:0] beyond;
+    logic signed [17:0] near_side;
+    logic signed [17:0] far_side;
+    logic [15:0]        near_cells;
+    logic [8:0]         far_cells;
+
+    assign axis_tile = row_setup ? scan_y : scan_x;
+    assign axis_apex = row_setup ? pos_y : pos_x;
+    assign below = signed'({2'b00, axis_tile, 5'd0}) - signed'({2'b00, axis_apex[23:8]})
+                 - 18'(axis_apex[7:0] > 8'd128);
+    assign beyond = -18'sd31 - 18'(axis_apex[7:0] != 8'd128) - below;
+
+    always_comb begin
+        if (below >= -18'sd15) begin
+            near_side = below;
+            far_side = beyond;
+        end else begin
+            near_side = beyond;
+            far_side = below;
+        end
+        near_cells = near_side[17] ? 16'd0 : near_side[15:0];
+        far_cells = (far_side < -18'sd256) ? 9'd256 : 9'(-far_side);
+    end
+
+    // range tests through a single squarer
+    // a row starts with the squares of the limits, less the squares of its own distances,
+    // and each candidate then compares its squares with what is left
+    logic [15:0]        near_value;
+    logic [8:0]         far_value;
+    logic               near_over;
+    logic               take_far;
+    logic [15:0]        square_input;
+    logic [31:0]        square;
+    logic [31:0]        near_budget;
+    logic signed [17:0] far_budget;
+    logic               row_near_over;
+
+    assign take_far = (phase == 3'd2) || (phase == 3'd4);
+    assign square_input = take_far ? {7'd0, far_value} : near_value;
+    assign square = square_input * square_input;
+
+    always_ff @(posedge clk) begin
+        if (state == SCAN) begin
+            if (row_setup && phase == 3'd0) begin
+                near_value <= limit_outer;
+                far_value <= {1'b0, limit_inner};
+            end else if (phase == (row_setup ? 3'd2 : 3'd0)) begin
+                near_value <= near_cells;
+                far_value <= far_cells;
+                near_over <= near_cells > limit_outer;
+            end
+
+            if (row_setup) begin
+                case (phase)
+                    3'd1: near_budget <= square;
+                    3'd2: far_budget <= signed'({1'b0, square[16:0]});
+                    3'd3: begin
+                        near_budget <= near_budget - square;
+                        row_near_over <= near_over;
+                    end
+                    3'd4: far_budget <= far_budget - signed'({1'b0, square[16:0]});
+                    default: ;
+                endcase
+            end else begin
+                if (phase == 3'd1) begin
+                    near_fail <= near_over || row_near_over || (square > near_budget);
+                end
+                if (phase == 3'd2) begin
+                    far_fail <= signed'({1'b0, square[16:0]}) < far_budget;
+                end
+            end
+        end
+    end
+
+    assign edge_out = cw_sum[CROSS_W-1] || ccw_sum[CROSS_W-1];
+    assign accept = !near_fail && !far_fail;
+
+    always_ff @(posedge clk) begin
+        if (state == LIMITS_COS_LOW) begin
             scan_x <= tile_x_first;
             scan_y <= tile_y_first;
-        end else if (candidate_issue) begin
-            cross_cw <= cw_sum;
-            cross_ccw <= ccw_sum;
+        end else if (rewind) begin
+            scan_x <= scan_x - 11'd1;
+        end else if (advance && !scan_last) begin
             if (row_last) begin
-                scan_x <= tile_x_first;
                 scan_y <= scan_y + 11'd1;
-                row_cw <= cw_sum;
-                row_ccw <= ccw_sum;
             end else begin
                 scan_x <= scan_x + 11'd1;
             end
@@ -277,200 +355,36 @@ module tile_list_builder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_phase <= '0;
-        end else if (state == LIMITS_COS) begin
-            scan_phase <= 2'd0;
-        end else if (issue) begin
-            if (issue_kind == KIND_LIMITS) begin
-                scan_phase <= 2'd1;
-            end else if (issue_kind == KIND_ROW) begin
-                scan_phase <= 2'd2;
-            end else if (row_last) begin
-                scan_phase <= 2'd1;
+            phase <= '0;
+            row_setup <= 1'b0;
+            offer <= 1'b0;
+        end else if (state == LIMITS_COS_LOW) begin
+            phase <= '0;
+            row_setup <= 1'b1;
+            offer <= 1'b0;
+        end else if (state == SCAN) begin
+            if (row_setup) begin
+                if (phase < 3'd4 || (phase == 3'd4 && rewind)) begin
+                    phase <= phase + 3'd1;
+                end else if (!rewind) begin
+                    phase <= '0;
+                    row_setup <= 1'b0;
+                end
+            end else if (advance) begin
+                phase <= '0;
+                row_setup <= row_last;
+                offer <= 1'b0;
+            end else if (phase != 3'd3) begin
+                phase <= phase + 3'd1;
+            end else begin
+                offer <= 1'b1;
             end
         end
     end
 
-    // stage 1: edge test
-    logic         stage1_valid;
-    logic [1:0]   stage1_kind;
-    logic [23:0]  stage1_apex;
-    logic [10:0]  stage1_axis;
-    logic [21:0]  stage1_tile;
-    logic         stage1_edge_out;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1_valid <= 1'b0;
-        end else begin
-            stage1_valid <= issue;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        stage1_kind <= issue_kind;
-        stage1_apex <= (issue_kind == KIND_ROW) ? apex_y : apex_x;
-        stage1_axis <= (issue_kind == KIND_ROW) ? scan_y : scan_x;
-        stage1_tile <= {scan_y, scan_x};
-        stage1_edge_out <= (cross_cw < cw_limit) || (cross_ccw > ccw_limit);
-    end
-
-    // stage 2: offsets to the cell-center rectangle
-    logic signed [24:0] offset_low;
-    logic signed [24:0] offset_high;
-    logic         stage2_valid;
-    logic [1:0]   stage2_kind;
-    logic [21:0]  stage2_tile;
-    logic         stage2_edge_out;
-    logic [24:0]  stage2_near;
-    logic [24:0]  stage2_far;
-
-    assign offset_low = signed'({1'b0, stage1_apex}) - signed'({1'b0, stage1_axis, 13'd128});
-    assign offset_high = signed'({1'b0, stage1_axis, 5'b11111, 8'd128}) - signed'({1'b0, stage1_apex});
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage2_valid <= 1'b0;
-        end else begin
-            stage2_valid <= stage1_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        stage2_kind <= stage1_kind;
-        stage2_tile <= stage1_tile;
-        stage2_edge_out <= stage1_edge_out;
-        if (offset_low < 0) begin
-            stage2_near <= -offset_low;
-        end else if (offset_high < 0) begin
-            stage2_near <= -offset_high;
-        end else begin
-            stage2_near <= '0;
-        end
-        stage2_far <= (offset_low > offset_high) ? offset_low : offset_high;
-    end
-
-    // stage 3: whole cells
-    logic [16:0]  far_rounded;
-    logic         stage3_valid;
-    logic [1:0]   stage3_kind;
-    logic [21:0]  stage3_tile;
-    logic         stage3_edge_out;
-    logic         stage3_near_over;
-    logic [15:0]  stage3_near;
-    logic [8:0]   stage3_far;
-
-    assign far_rounded = 17'((stage2_far + 25'd255) >> 8);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage3_valid <= 1'b0;
-        end else begin
-            stage3_valid <= stage2_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        stage3_kind <= stage2_kind;
-        stage3_tile <= stage2_tile;
-        stage3_edge_out <= stage2_edge_out;
-        if (stage2_kind == KIND_LIMITS) begin
-            stage3_near_over <= 1'b0;
-            stage3_near <= limit_outer;
-            stage3_far <= {1'b0, limit_inner};
-        end else begin
-            stage3_near_over <= stage2_near[24:8] > {1'b0, limit_outer};
-            stage3_near <= stage2_near[23:8];
-            stage3_far <= (far_rounded > 17'd256) ? 9'd256 : far_rounded[8:0];
-        end
-    end
-
-    // stage 4: squares
-    logic         stage4_valid;
-    logic [1:0]   stage4_kind;
-    logic [21:0]  stage4_tile;
-    logic         stage4_edge_out;
-    logic         stage4_near_over;
-    logic [31:0]  stage4_near_square;
-    logic [17:0]  stage4_far_square;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage4_valid <= 1'b0;
-        end else begin
-            stage4_valid <= stage3_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        stage4_kind <= stage3_kind;
-        stage4_tile <= stage3_tile;
-        stage4_edge_out <= stage3_edge_out;
-        stage4_near_over <= stage3_near_over;
-        stage4_near_square <= stage3_near * stage3_near;
-        stage4_far_square <= {9'd0, stage3_far} * {9'd0, stage3_far};
-    end
-
-    // stage 5: decision
-    logic [31:0] outer_square;
-    logic [17:0] inner_square;
-    logic [31:0] row_near_square;
-    logic [17:0] row_far_square;
-    logic        row_near_over;
-    logic        accept;
-
-    always_ff @(posedge clk) begin
-        if (stage4_valid && stage4_kind == KIND_LIMITS) begin
-            outer_square <= stage4_near_square;
-            inner_square <= stage4_far_square;
-        end
-        if (stage4_valid && stage4_kind == KIND_ROW) begin
-            row_near_square <= stage4_near_square;
-            row_far_square <= stage4_far_square;
-            row_near_over <= stage4_near_over;
-        end
-    end
-
-    assign accept = stage4_valid && stage4_kind == KIND_CANDIDATE && !stage4_edge_out &&
-                    !stage4_near_over && !row_near_over &&
-                    ({1'b0, stage4_near_square} + {1'b0, row_near_square} <= {1'b0, outer_square}) &&
-                    ({1'b0, stage4_far_square} + {1'b0, row_far_square} >= {1'b0, inner_square});
-    assign candidate_reject = stage4_valid && stage4_kind == KIND_CANDIDATE && !accept;
-    assign pipeline_busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid;
-
-    // list fifo
-    logic [21:0] fifo_tile [DEPTH];
-    logic [1:0]  fifo_read;
-    logic [1:0]  fifo_write;
-    logic [2:0]  fifo_count;
-
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            fifo_tile[fifo_write] <= stage4_tile;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fifo_read <= '0;
-            fifo_write <= '0;
-            fifo_count <= '0;
-            occupancy <= '0;
-        end else begin
-            if (accept) begin
-                fifo_write <= fifo_write + 2'd1;
-            end
-            if (list_pop) begin
-                fifo_read <= fifo_read + 2'd1;
-            end
-            fifo_count <= fifo_count + 3'(accept) - 3'(list_pop);
-            occupancy <= occupancy + 3'(candidate_issue) - 3'(candidate_reject) - 3'(list_pop);
-        end
-    end
-
-    assign list_valid = (fifo_count != 3'd0);
-    assign list_tile = fifo_tile[fifo_read];
-    assign list_end = (state == DONE) && (fifo_count == 3'd0);
+    assign list_valid = offer;
+    assign list_tile = {scan_y, scan_x};
+    assign list_end = (state == DONE);
 
     // registered next-state coding, as in "Practical VHDL Optimization for
     // Timing-Critical FPGA Applications", section 3
@@ -482,11 +396,12 @@ module tile_list_builder (
             ROTATE_CW: if (rotate_done) state_next = ROTATE_CCW;
             ROTATE_CCW: if (rotate_done) state_next = MULTIPLY;
             MULTIPLY: if (bit_index == 5'd0 && subtract_phase) state_next = LIMITS_MARGIN;
-            LIMITS_MARGIN: state_next = LIMITS_SIN;
-            LIMITS_SIN: state_next = LIMITS_COS;
-            LIMITS_COS: state_next = SCAN;
-            SCAN: if (candidate_issue && scan_last) state_next = DRAIN;
-            DRAIN: if (!pipeline_busy) state_next = DONE;
+            LIMITS_MARGIN: state_next = LIMITS_SIN_HIGH;
+            LIMITS_SIN_HIGH: state_next = LIMITS_SIN_LOW;
+            LIMITS_SIN_LOW: state_next = LIMITS_COS_HIGH;
+            LIMITS_COS_HIGH: state_next = LIMITS_COS_LOW;
+            LIMITS_COS_LOW: state_next = SCAN;
+            SCAN: if (advance && scan_last) state_next = DONE;
             default: state_next = IDLE;
         endcase
     end

@@ -73,9 +73,9 @@ module tile_sequencer #(
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (start),
-        .pos_x     (pose_x),
-        .pos_y     (pose_y),
-        .heading   (pose_heading),
+        .pos_x     (warp_pos_x),
+        .pos_y     (warp_pos_y),
+        .heading   (warp_heading),
         .fan_half  (fan_half),
         .range_min (range_min),
         .range_max (range_max),
@@ -265,12 +265,14 @@ module tile_sequencer #(
         end
     end
 
+    // a slot keeps its tile until the writeback is done
     always_ff @(posedge clk) begin
         if (writeback_load) begin
             wb_slot <= writeback_pick;
-            wb_tile <= slot_index[writeback_pick];
         end
     end
+
+    assign wb_tile = slot_index[wb_slot];
 
     // warp end
     logic warp_active_slots;

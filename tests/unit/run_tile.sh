@@ -58,7 +58,7 @@ done
 
 # planted faults: bench, file, original text, faulty text
 faults=(
-    "tile_sequencer@tile_list_builder.sv@stage3_near <= stage2_near[23:8];@stage3_near <= stage2_near[23:8] + 16'd1;"
+    "tile_sequencer@tile_list_builder.sv@near_cells = near_side[17] ? 16'd0 : near_side[15:0];@near_cells = (near_side[17] ? 16'd0 : near_side[15:0]) + 16'd1;"
     "tile_sequencer@tile_sequencer.sv@slot_conflict[s] = !slot_free[s] && (slot_index[s] == list_tile);@slot_conflict[s] = 1'b0;"
     "tile_cache@tile_cache.sv@macro_rdata[lane_macro[1][l]]@macro_rdata[lane_macro[0][l]]"
     "tile_cache@tile_cache.sv@lanes_first_next[p] = (pair_write[p] || pair_read[p]) && pair_lanes[p];@lanes_first_next[p] = 1'b0;"
