@@ -17,7 +17,6 @@
     "rtl/fft_pass_control.sv",
     "rtl/fft_pipeline.sv",
     "rtl/fft_r22_stage.sv",
-    "rtl/fft_row_align.sv",
     "rtl/fft_twiddle.sv",
     "rtl/frame_ingest.sv",
     "rtl/frame_store.sv",

@@ -1,5 +1,5 @@
 module corr_cordic_vector #(
-  parameter int TAG_W = 11
+  parameter int TAG_W = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,9 +23,12 @@ module corr_cordic_vector #(
     16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
   };
 
-  logic signed [17:0] x_q [15];
-  logic signed [17:0] y_q [16];
-  logic        [15:0] z_q [STAGES];
+  // an exhaustive run over all 2^32 inputs bounds y below these widths, and x is never
+  // negative and stays below 2^17 after the fold
+  localparam int Y_W [16] = '{17, 16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 5};
+
+  logic [16:0]        x_q [15];
+  logic [15:0]        z_q [STAGES];
   logic [TAG_W-1:0]   tag_q [STAGES];
   logic [STAGES-1:0]  valid_q;
 
@@ -38,49 +41,69 @@ module corr_cordic_vector #(
     end
   end
 
-  // fold into the right half plane
   always_ff @(posedge clk) begin
-    if (in_x[15]) begin
-      x_q[0] <= -{{2{in_x[15]}}, in_x};
-      y_q[0] <= -{{2{in_y[15]}}, in_y};
-      z_q[0] <= 16'h8000;
-    end else begin
-      x_q[0] <= {{2{in_x[15]}}, in_x};
-      y_q[0] <= {{2{in_y[15]}}, in_y};
-      z_q[0] <= 16'h0000;
-    end
+    z_q[0] <= in_x[15] ? 16'h8000 : 16'h0000;
     tag_q[0] <= in_tag;
   end
 
   // micro-rotations
   for (genvar i = 0; i < 16; i++) begin : g_iteration
+    logic signed [Y_W[i]-1:0] y_q;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [17:0] y;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    if (i == 0) begin : g_fold
+      // fold into the right half plane
+      always_ff @(posedge clk) begin
+        if (in_x[15]) begin
+          x_q[0] <= 17'(-{in_x[15], in_x});
+          y_q <= -{in_y[15], in_y};
+        end else begin
+          x_q[0] <= {1'b0, in_x};
+          y_q <= {in_y[15], in_y};
+        end
+      end
+    end else begin : g_step
+      logic signed [17:0] x_previous;
+      logic signed [17:0] y_previous;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic signed [17:0] y_next;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign x_previous = {1'b0, x_q[i-1]};
+      assign y_previous = g_iteration[i-1].y;
+
+      assign y_next = y_previous[17] ? y_previous + (x_previous >>> (i - 1))
+                                     : y_previous - (x_previous >>> (i - 1));
+
+      always_ff @(posedge clk) begin
+        y_q <= y_next[Y_W[i]-1:0];
+      end
+
+      if (i < 15) begin : g_magnitude
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic signed [17:0] x_next;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign x_next = y_previous[17] ? x_previous - (y_previous >>> (i - 1))
+                                       : x_previous + (y_previous >>> (i - 1));
+
+        always_ff @(posedge clk) begin
+          x_q[i] <= x_next[16:0];
+        end
+      end
+    end
+
+    assign y = 18'(y_q);
+
     always_ff @(posedge clk) begin
-      if (!y_q[i][17]) begin
+      if (!y[17]) begin
         z_q[i+1] <= z_q[i] + ANGLES[i];
       end else begin
         z_q[i+1] <= z_q[i] - ANGLES[i];
       end
       tag_q[i+1] <= tag_q[i];
-    end
-
-    if (i < 15) begin : g_vector
-      always_ff @(posedge clk) begin
-        if (!y_q[i][17]) begin
-          y_q[i+1] <= y_q[i] - (x_q[i] >>> i);
-        end else begin
-          y_q[i+1] <= y_q[i] + (x_q[i] >>> i);
-        end
-      end
-    end
-
-    if (i < 14) begin : g_magnitude
-      always_ff @(posedge clk) begin
-        if (!y_q[i][17]) begin
-          x_q[i+1] <= x_q[i] + (y_q[i] >>> i);
-        end else begin
-          x_q[i+1] <= x_q[i] - (y_q[i] >>> i);
-        end
-      end
     end
   end
 

@@ -35,10 +35,10 @@ module corr_peak (
   logic signed [15:0] best_q;
   logic [5:0]         peak_u_q;
   logic [4:0]         peak_v_q;
-  logic [5:0]         u_minus_index_q;
-  logic [5:0]         u_plus_index_q;
-  logic [4:0]         v_minus_index_q;
-  logic [4:0]         v_plus_index_q;
+  logic [5:0]         u_minus_index;
+  logic [5:0]         u_plus_index;
+  logic [4:0]         v_minus_index;
+  logic [4:0]         v_plus_index;
   logic signed [15:0] value_q [5];
   logic [4:0]         captured_q;
   logic [4:0]         hit;
@@ -98,24 +98,21 @@ module corr_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (settle_q) begin
-      u_minus_index_q <= peak_u_q - 1'b1;
-      u_plus_index_q <= peak_u_q + 1'b1;
-      v_minus_index_q <= peak_v_q - 1'b1;
-      v_plus_index_q <= peak_v_q + 1'b1;
-    end
-  end
+  // the peak holds still once the pass is over
+  assign u_minus_index = peak_u_q - 1'b1;
+  assign u_plus_index = peak_u_q + 1'b1;
+  assign v_minus_index = peak_v_q - 1'b1;
+  assign v_plus_index = peak_v_q + 1'b1;
 
   // neighbor capture
   assign capture = sample_valid_q & sample_neighbor_q;
 
   always_comb begin
     hit[0] = sample_u_q == peak_u_q && sample_v_q == peak_v_q;
-    hit[1] = sample_u_q == u_minus_index_q && sample_v_q == peak_v_q;
-    hit[2] = sample_u_q == u_plus_index_q && sample_v_q == peak_v_q;
-    hit[3] = sample_u_q == peak_u_q && sample_v_q == v_minus_index_q;
-    hit[4] = sample_u_q == peak_u_q && sample_v_q == v_plus_index_q;
+    hit[1] = sample_u_q == u_minus_index && sample_v_q == peak_v_q;
+    hit[2] = sample_u_q == u_plus_index && sample_v_q == peak_v_q;
+    hit[3] = sample_u_q == peak_u_q && sample_v_q == v_minus_index;
+    hit[4] = sample_u_q == peak_u_q && sample_v_q == v_plus_index;
     captured_next = captured_q | ({5{capture}} & hit);
   end
 

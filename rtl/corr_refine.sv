@@ -9,8 +9,6 @@ module corr_refine (
   output logic signed [8:0]  offset
 );
 
-  localparam int DIVIDEND_W = 23;
-
   typedef enum logic [2:0] {
     IDLE,
     SCALE,
@@ -20,22 +18,20 @@ module corr_refine (
   } state_t;
 
   state_t                  state_q;
-  logic [4:0]              count_q;
+  logic [2:0]              count_q;
   logic signed [16:0]      sum_q;
   logic signed [16:0]      difference_q;
   logic signed [15:0]      center_q;
   logic signed [18:0]      divisor_q;
   logic [16:0]             divisor_magnitude_q;
-  logic [DIVIDEND_W-1:0]   quotient_q;
-  logic [16:0]             remainder_q;
+  logic [7:0]              quotient_q;
+  logic [17:0]             remainder_q;
   logic                    negative_q;
   logic                    zero_q;
-  logic [17:0]             shifted;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [18:0]      trial;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]             difference_magnitude;
-  logic                    saturate;
   logic [7:0]              magnitude;
   logic signed [8:0]       offset_q;
   logic                    done_q;
@@ -43,13 +39,11 @@ module corr_refine (
   // |cm - cp| is at most 65535 and the divisor magnitude at most 131070
   assign difference_magnitude = difference_q[16] ? 16'(-difference_q) : difference_q[15:0];
 
-  // restoring step
-  assign shifted = {remainder_q, quotient_q[DIVIDEND_W-1]};
-  assign trial = $signed({1'b0, shifted}) - $signed({2'b00, divisor_magnitude_q});
+  // restoring step, the first one only tells whether the quotient reaches one bin
+  assign trial = $signed({1'b0, remainder_q}) - $signed({2'b00, divisor_magnitude_q});
 
   // clamp to one bin
-  assign saturate = (|quotient_q[DIVIDEND_W-1:8]) | (quotient_q[7] & (|quotient_q[6:0]));
-  assign magnitude = saturate ? 8'd128 : quotient_q[7:0];
+  assign magnitude = quotient_q[7] ? 8'd128 : {1'b0, quotient_q[6:0]};
 
   // operands
   always_ff @(posedge clk) begin
@@ -61,22 +55,21 @@ module corr_refine (
       end
       SCALE: begin
         divisor_q <= 19'(sum_q) - {center_q[15], center_q[15], center_q, 1'b0};
-        quotient_q <= {difference_magnitude, 7'd0};
+        remainder_q <= {2'b00, difference_magnitude};
         negative_q <= difference_q[16];
       end
       MAGNITUDE: begin
         divisor_magnitude_q <= divisor_q[18] ? 17'(-divisor_q) : divisor_q[16:0];
         negative_q <= negative_q ^ divisor_q[18];
         zero_q <= divisor_q == '0;
-        remainder_q <= '0;
       end
       DIVIDE: begin
         if (!trial[18]) begin
-          remainder_q <= trial[16:0];
-          quotient_q <= {quotient_q[DIVIDEND_W-2:0], 1'b1};
+          remainder_q <= {trial[16:0], 1'b0};
+          quotient_q <= {quotient_q[6:0], 1'b1};
         end else begin
-          remainder_q <= shifted[16:0];
-          quotient_q <= {quotient_q[DIVIDEND_W-2:0], 1'b0};
+          remainder_q <= {remainder_q[16:0], 1'b0};
+          quotient_q <= {quotient_q[6:0], 1'b0};
         end
       end
       default: begin
@@ -104,7 +97,7 @@ module corr_refine (
         end
         MAGNITUDE: begin
           state_q <= DIVIDE;
-          count_q <= 5'(DIVIDEND_W - 1);
+          count_q <= 3'd7;
         end
         DIVIDE: begin
           count_q <= count_q - 1'b1;
@@ -129,5 +122,9 @@ module corr_refine (
 
   assign done = done_q;
   assign offset = offset_q;
+
+  // a second start while busy would be lost
+  no_start_while_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> state_q == IDLE);
 
 endmodule

@@ -3,7 +3,7 @@ module fft_butterfly #(
   parameter bit QUARTER = 1'b0
 ) (
   input  logic               clk,
-  input  logic               bypass,
+  input  logic               delay_only,
   input  logic               quarter_enable,
   input  logic               inverse,
   input  logic signed [15:0] in_re,
@@ -21,8 +21,14 @@ module fft_butterfly #(
   logic signed [15:0] held_im;
   logic second;
   logic rotate;
-  logic signed [16:0] b_re;
-  logic signed [16:0] b_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic negate_re;
+  logic negate_im;
+  logic signed [16:0] plus_re;
+  logic signed [16:0] plus_im;
+  logic signed [16:0] minus_re;
+  logic signed [16:0] minus_im;
   logic signed [16:0] sum_re;
   logic signed [16:0] sum_im;
   logic signed [16:0] diff_re;
@@ -35,7 +41,7 @@ module fft_butterfly #(
   assign held_im = line[DELAY-1][31:16];
 
   // sample at position n pairs with the one held from n - DELAY
-  assign second = in_tag[SPAN_BIT];
+  assign second = in_tag[SPAN_BIT] && !delay_only;
 
   if (QUARTER && SPAN_BIT < 5) begin : g_quarter
     assign rotate = quarter_enable && second && in_tag[SPAN_BIT+1];
@@ -43,32 +49,25 @@ module fft_butterfly #(
     assign rotate = 1'b0;
   end
 
-  // exact -j, or +j for the inverse
-  always_comb begin
-    if (!rotate) begin
-      b_re = 17'(in_re);
-      b_im = 17'(in_im);
-    end else if (inverse) begin
-      b_re = -17'(in_im);
-      b_im = 17'(in_re);
-    end else begin
-      b_re = 17'(in_im);
-      b_im = -17'(in_re);
-    end
-  end
+  // exact -j, or +j for the inverse, by swapping the parts and the sum with the difference
+  assign b_re = rotate ? in_im : in_re;
+  assign b_im = rotate ? in_re : in_im;
+  assign negate_re = rotate && inverse;
+  assign negate_im = rotate && !inverse;
 
   // halved sums always fit 16 bits, even with a rotated -32768
-  assign sum_re = 17'(held_re) + b_re;
-  assign sum_im = 17'(held_im) + b_im;
-  assign diff_re = 17'(held_re) - b_re;
-  assign diff_im = 17'(held_im) - b_im;
+  assign plus_re = 17'(held_re) + 17'(b_re);
+  assign plus_im = 17'(held_im) + 17'(b_im);
+  assign minus_re = 17'(held_re) - 17'(b_re);
+  assign minus_im = 17'(held_im) - 17'(b_im);
+
+  assign sum_re = negate_re ? minus_re : plus_re;
+  assign sum_im = negate_im ? minus_im : plus_im;
+  assign diff_re = negate_re ? plus_re : minus_re;
+  assign diff_im = negate_im ? plus_im : minus_im;
 
   always_comb begin
-    if (bypass) begin
-      next_re = in_re;
-      next_im = in_im;
-      line_in = {in_im, in_re};
-    end else if (second) begin
+    if (second) begin
       next_re = sum_re[16:1];
       next_im = sum_im[16:1];
       line_in = {diff_im[16:1], diff_re[16:1]};
@@ -87,10 +86,8 @@ module fft_butterfly #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    out_re <= next_re;
-    out_im <= next_im;
-    out_tag <= bypass ? in_tag : in_tag - 6'(DELAY);
-  end
+  assign out_re = next_re;
+  assign out_im = next_im;
+  assign out_tag = in_tag - 6'(DELAY);
 
 endmodule

@@ -47,10 +47,10 @@ module fft_engine (
   logic feed_valid;
   logic [5:0] pipe_tag;
   logic window_valid;
-  logic [7:0] window_data;
+  logic window_first;
   logic feed_window;
   logic feed_high;
-  logic capture_word;
+  logic feed_held;
   logic pair_clear;
   logic pair_pop;
   logic out_valid;
@@ -68,6 +68,7 @@ module fft_engine (
   logic neighbor_done;
   logic control_busy;
   logic pair_valid;
+  logic pairs_done;
   logic pair_macro;
   logic [8:0] pair_addr;
   logic [63:0] pair_data;
@@ -79,17 +80,19 @@ module fft_engine (
     .frame_abort     (frame_abort),
     .frame_done      (frame_done),
     .window_valid    (window_valid),
+    .window_first    (window_first),
     .has_reference   (has_reference),
     .nb_req          (nb_req),
     .nb_row          (nb_row),
     .pair_valid      (pair_valid),
+    .pairs_done      (pairs_done),
     .size64          (size64),
     .inverse         (inverse),
     .feed_valid      (feed_valid),
     .pipe_tag        (pipe_tag),
     .feed_window     (feed_window),
     .feed_high       (feed_high),
-    .capture_word    (capture_word),
+    .feed_held       (feed_held),
     .rd_en           (buf_rd_en),
     .rd_macro        (buf_rd_macro),
     .rd_addr         (buf_rd_addr),
@@ -111,41 +114,29 @@ module fft_engine (
     .busy            (control_busy)
   );
 
-  fft_row_align u_align (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .clear      (frame_start || frame_abort),
-    .active     (write_bearing),
-    .tag        (pipe_tag),
-    .win_valid  (win_valid),
-    .win_col    (win_col),
-    .win_row    (win_row),
-    .win_data   (win_data),
-    .feed_valid (window_valid),
-    .feed_data  (window_data)
-  );
+  // rows feed the pipeline as they arrive, and the pass control restarts the tag at each row
+  assign window_valid = win_valid;
+  assign window_first = win_col == 6'd0;
 
   // input select and pass shift
-  logic [63:0] read_word;
+  logic [31:0] held_high;
   logic [3:0] input_shift;
   logic [31:0] read_bin;
   logic signed [15:0] feed_re;
   logic signed [15:0] feed_im;
 
   always_ff @(posedge clk) begin
-    if (capture_word) begin
-      read_word <= buf_rd_data;
-    end
+    held_high <= buf_rd_data[63:32];
   end
 
-  assign read_bin = feed_high ? read_word[63:32] : read_word[31:0];
+  assign read_bin = feed_held ? held_high : (feed_high ? buf_rd_data[63:32] : buf_rd_data[31:0]);
 
   always_comb begin
     if (!feed_valid) begin
       feed_re = '0;
       feed_im = '0;
     end else if (feed_window) begin
-      feed_re = {2'b00, window_data, 6'd0};
+      feed_re = {2'b00, win_data, 6'd0};
       feed_im = '0;
     end else begin
       feed_re = read_bin[15:0] <<< input_shift;
@@ -184,6 +175,7 @@ module fft_engine (
     .in_bin     (pair_in_bin),
     .pop        (pair_pop),
     .pair_valid (pair_valid),
+    .pairs_done (pairs_done),
     .pair_macro (pair_macro),
     .pair_addr  (pair_addr),
     .pair_data  (pair_data)
@@ -203,27 +195,13 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buf_wr_en <= 1'b0;
-    end else begin
-      buf_wr_en <= (write_bearing && out_valid) || pair_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_pop) begin
-      buf_wr_macro <= pair_macro;
-      buf_wr_addr <= pair_addr;
-      buf_wr_data <= pair_data;
-      buf_wr_mask <= '1;
-    end else begin
-      buf_wr_macro <= position[5];
-      buf_wr_addr <= {reversed_low, row[4:1]};
-      buf_wr_data <= {out_im, out_re, out_im, out_re};
-      buf_wr_mask <= row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    end
-  end
+  // writes go straight to the macros, pairs on odd cycles between the reads
+  // outside a pair write the high half carries the pipeline output through the pair writer
+  assign buf_wr_en = (write_bearing && out_valid) || pair_pop;
+  assign buf_wr_macro = pair_pop ? pair_macro : position[5];
+  assign buf_wr_addr = pair_pop ? pair_addr : {reversed_low, row[4:1]};
+  assign buf_wr_data = {pair_data[63:32], pair_pop ? pair_data[31:0] : {out_im, out_re}};
+  assign buf_wr_mask = pair_pop ? '1 : (row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
   // pass maximum and the next pass shift
   function automatic logic [14:0] magnitude(input logic signed [15:0] value);
@@ -270,24 +248,7 @@ module fft_engine (
     end
   end
 
-  // correlator stream
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fwd_valid <= 1'b0;
-    end else begin
-      fwd_valid <= to_correlator && out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (to_correlator && out_valid) begin
-      fwd_re <= out_re;
-      fwd_im <= out_im;
-      fwd_index <= out_index;
-    end
-  end
-
-  // peak search stream
+  // correlator and peak search streams
   logic [5:0] lag;
 
   always_comb begin
@@ -296,33 +257,45 @@ module fft_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inv_valid <= 1'b0;
-      inv_pass_done <= 1'b0;
-      nb_done <= 1'b0;
-    end else begin
-      inv_valid <= to_peak && out_valid;
-      inv_pass_done <= bearing_done;
-      nb_done <= neighbor_done;
-    end
-  end
+  assign fwd_valid = to_correlator && out_valid;
+  assign fwd_re = out_re;
+  assign fwd_im = out_im;
+  assign fwd_index = out_index;
 
-  always_ff @(posedge clk) begin
-    if (to_peak && out_valid) begin
-      inv_re <= out_re;
-      inv_im <= out_im;
-      inv_u <= lag;
-      inv_v <= out_row;
-      inv_neighbor <= neighbor;
-    end
-  end
+  assign inv_valid = to_peak && out_valid;
+  assign inv_re = out_re;
+  assign inv_im = out_im;
+  assign inv_u = lag;
+  assign inv_v = out_row;
+  assign inv_neighbor = neighbor;
+  assign inv_pass_done = bearing_done;
+  assign nb_done = neighbor_done;
 
   // stay busy until the last pulse has left, because the clock may stop when busy falls
   assign spectrum_busy = control_busy || fwd_valid || inv_valid || buf_wr_en || inv_pass_done || nb_done;
 
   output_in_order : assert property (@(posedge clk) disable iff (!rst_n)
     out_valid |-> (out_tag[4:0] == out_index[4:0]) && (!size64 || out_tag[5] == out_index[5]));
+
+  // rows come whole, in order, and so at least 64 cycles apart
+  logic [4:0] next_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row <= '0;
+    end else if (frame_start || frame_abort) begin
+      next_row <= '0;
+    end else if (write_bearing && win_valid && window_first) begin
+      next_row <= next_row + 5'd1;
+    end
+  end
+
+  rows_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    write_bearing && win_valid && window_first |-> win_row == next_row);
+
+  rows_contiguous : assert property (@(posedge clk) disable iff (!rst_n)
+    write_bearing && win_valid && (win_col != 6'd63) && !frame_start && !frame_abort
+    |=> frame_start || frame_abort || (win_valid && (win_col == $past(win_col) + 6'd1)));
 
   reads_even_writes_odd : assert property (@(posedge clk) disable iff (!rst_n)
     (phasor_pairs || transform_pairs) && buf_rd_en |-> !(buf_wr_en));

@@ -5,17 +5,19 @@ module fft_pass_control (
   input  logic        frame_abort,
   input  logic        frame_done,
   input  logic        window_valid,
+  input  logic        window_first,
   input  logic        has_reference,
   input  logic        nb_req,
   input  logic [4:0]  nb_row,
   input  logic        pair_valid,
+  input  logic        pairs_done,
   output logic        size64,
   output logic        inverse,
   output logic        feed_valid,
   output logic [5:0]  pipe_tag,
   output logic        feed_window,
   output logic        feed_high,
-  output logic        capture_word,
+  output logic        feed_held,
   output logic        rd_en,
   output logic        rd_macro,
   output logic [8:0]  rd_addr,
@@ -48,20 +50,23 @@ module fft_pass_control (
     TURN
   } state_t;
 
-  // cycles from a feed to its output, 13 registers plus the feedback delays
-  localparam int LATENCY64 = 13 + 63;
-  localparam int LATENCY32 = 13 + 31;
+  // cycles from a feed to its output, 7 registers plus the feedback delays, for both sizes
+  localparam int LATENCY = 7 + 63;
+  localparam int SHORT = LATENCY - 64;
 
   state_t state;
   state_t next_pass;
   logic even;
   logic [5:0] tag;
   logic tag_running;
-  logic [LATENCY64-1:0] valid_line;
+  logic [SHORT-1:0] valid_line;
+  logic delayed;
+  logic [6:0] run_length;
+  logic [6:0] since_run;
+  logic [6:0] since_run_next;
   logic [10:0] out_count;
   logic [11:0] total;
   logic [11:0] read_count;
-  logic [10:0] pairs_written;
   logic outputs_done;
   logic done_seen;
   logic has_reference_q;
@@ -75,6 +80,7 @@ module fft_pass_control (
   logic last_output;
   logic pass_over;
   logic clear;
+  logic row_start;
 
   // read flags by cycle after the request
   logic r1_valid;
@@ -83,12 +89,7 @@ module fft_pass_control (
   logic r2_valid;
   logic r2_half;
   logic r2_range;
-  logic r3_valid;
-  logic r3_half;
-  logic r3_range;
-  logic r4_high;
-  logic rd_half;
-  logic rd_range;
+  logic r3_high;
 
   assign range_pass = (state == RANGE_FWD) || (state == RANGE_INV);
   assign buffer_pass = range_pass || (state == BEARING_INV) || (state == NEIGHBOR);
@@ -105,14 +106,27 @@ module fft_pass_control (
   assign busy = (state != IDLE) || bearing_done || neighbor_done;
 
   // pipeline feed, a transform starts at tag 0
-  assign feeding = ((state == BEARING_FWD) && window_valid) || (buffer_pass && (r3_valid || r4_high));
+  assign feeding = ((state == BEARING_FWD) && window_valid) || (buffer_pass && (r2_valid || r3_high));
   assign feed_valid = feeding;
-  assign pipe_tag = tag;
-  assign out_valid = (write_bearing || buffer_pass) && (size64 ? valid_line[LATENCY64-1] : valid_line[LATENCY32-1]);
-  assign out_index = out_count;
   assign feed_window = state == BEARING_FWD;
-  assign feed_high = r4_high || (r3_valid && !r3_range && r3_half);
-  assign capture_word = r2_valid;
+
+  // a window row may restart the tag anywhere, because every stage carries its own tag and the
+  // previous row has fully entered the pipeline by then
+  assign row_start = (state == BEARING_FWD) && window_valid && window_first;
+  assign pipe_tag = row_start ? 6'd0 : tag;
+
+  // a read word feeds its low or only half as it arrives, and a range pass its high half next
+  assign feed_high = r2_valid && !r2_range && r2_half;
+  assign feed_held = r3_high;
+
+  // output valid, the feed flag delayed by the latency
+  // feeds come in runs of at least 64 cycles, so the last 64 cycles of the delay are found from
+  // the length of the current run and the time since the previous run ended
+  assign delayed = valid_line[SHORT-1];
+  assign since_run_next = (run_length != '0 && !delayed) ? 7'd1 : (since_run == 7'd65 ? 7'd65 : since_run + 7'd1);
+  assign out_valid = (write_bearing || buffer_pass)
+                     && ((delayed && run_length >= 7'd64) || since_run_next <= 7'd64);
+  assign out_index = out_count;
 
   // buffer reads, range passes on even cycles only
   always_comb begin
@@ -120,7 +134,7 @@ module fft_pass_control (
     read_u = read_count[5:0];
     read_v = read_count[10:6];
     if (range_pass) begin
-      read_issue = !even && (read_count < 12'd1024);
+      read_issue = even && (read_count < 12'd1024);
       read_u = read_count[9:4];
       read_v = {read_count[3:0], 1'b0};
     end else if (state == BEARING_INV) begin
@@ -131,8 +145,12 @@ module fft_pass_control (
     end
   end
 
-  // pair writes on odd cycles only
-  assign pair_pop = even && pair_valid && (phasor_pairs || transform_pairs);
+  // requests go straight to the macros, reads on even cycles and pair writes on odd ones
+  assign rd_en = read_issue;
+  assign rd_macro = read_u[0];
+  assign rd_addr = {read_u[5:1], read_v[4:1]};
+
+  assign pair_pop = !even && pair_valid && (phasor_pairs || transform_pairs);
   assign pair_clear = clear;
 
   assign last_output = out_valid && (out_index == 11'(total - 12'd1));
@@ -142,8 +160,8 @@ module fft_pass_control (
     pass_over = 1'b0;
     case (state)
       BEARING_FWD: pass_over = (outputs_done || last_output) && (done_seen || frame_done);
-      RANGE_FWD: pass_over = has_reference_q ? (pairs_written == 11'd1024) : last_output;
-      RANGE_INV: pass_over = pairs_written == 11'd1024;
+      RANGE_FWD: pass_over = has_reference_q ? pairs_done : last_output;
+      RANGE_INV: pass_over = pairs_done;
       BEARING_INV: pass_over = last_output;
       NEIGHBOR: pass_over = last_output;
       default: pass_over = 1'b0;
@@ -249,46 +267,40 @@ module fft_pass_control (
       tag <= '0;
       tag_running <= 1'b0;
       valid_line <= '0;
+      run_length <= '0;
+      since_run <= 7'd65;
       out_count <= '0;
       read_count <= '0;
-      pairs_written <= '0;
       outputs_done <= 1'b0;
-      rd_en <= 1'b0;
-      rd_macro <= 1'b0;
-      rd_addr <= '0;
-      rd_half <= 1'b0;
-      rd_range <= 1'b0;
       r1_valid <= 1'b0;
       r1_half <= 1'b0;
       r1_range <= 1'b0;
       r2_valid <= 1'b0;
       r2_half <= 1'b0;
       r2_range <= 1'b0;
-      r3_valid <= 1'b0;
-      r3_half <= 1'b0;
-      r3_range <= 1'b0;
-      r4_high <= 1'b0;
+      r3_high <= 1'b0;
     end else if (clear || frame_abort) begin
       tag <= '0;
       tag_running <= frame_start;
       valid_line <= '0;
+      run_length <= '0;
+      since_run <= 7'd65;
       out_count <= '0;
       read_count <= '0;
-      pairs_written <= '0;
       outputs_done <= 1'b0;
-      rd_en <= 1'b0;
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
-      r3_valid <= 1'b0;
-      r4_high <= 1'b0;
+      r3_high <= 1'b0;
     end else begin
       // the forward bearing tag runs from frame start, the others from their first feed
       if (tag_running || feeding) begin
-        tag <= tag + 6'd1;
+        tag <= pipe_tag + 6'd1;
         tag_running <= 1'b1;
       end
 
-      valid_line <= {valid_line[LATENCY64-2:0], feeding};
+      valid_line <= {valid_line[SHORT-2:0], feeding};
+      run_length <= !delayed ? '0 : (run_length == 7'd64 ? 7'd64 : run_length + 7'd1);
+      since_run <= since_run_next;
 
       if (out_valid) begin
         out_count <= out_count + 11'd1;
@@ -298,34 +310,25 @@ module fft_pass_control (
         outputs_done <= 1'b1;
       end
 
-      if (pair_pop) begin
-        pairs_written <= pairs_written + 11'd1;
-      end
-
       if (read_issue) begin
         read_count <= read_count + 12'd1;
       end
 
-      rd_en <= read_issue;
-      rd_macro <= read_u[0];
-      rd_addr <= {read_u[5:1], read_v[4:1]};
-      rd_half <= read_v[0];
-      rd_range <= range_pass;
-
-      r1_valid <= rd_en;
-      r1_half <= rd_half;
-      r1_range <= rd_range;
+      r1_valid <= read_issue;
+      r1_half <= read_v[0];
+      r1_range <= range_pass;
       r2_valid <= r1_valid;
       r2_half <= r1_half;
       r2_range <= r1_range;
-      r3_valid <= r2_valid;
-      r3_half <= r2_half;
-      r3_range <= r2_range;
-      r4_high <= r3_valid && r3_range;
+      r3_high <= r2_valid && r2_range;
     end
   end
 
+  feeds_in_long_runs : assert property (@(posedge clk) disable iff (!rst_n)
+    (run_length != '0) && !delayed |-> run_length == 7'd64);
+
+  // window rows are checked in the engine, because an abort can cut one short
   transform_contiguous : assert property (@(posedge clk) disable iff (!rst_n)
-    feeding && (tag != 6'd63) && !clear && !frame_abort |=> feeding);
+    buffer_pass && feeding && (tag != 6'd63) && !clear && !frame_abort |=> feeding);
 
 endmodule

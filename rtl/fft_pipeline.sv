@@ -32,10 +32,13 @@ module fft_pipeline (
     x_tag <= in_tag;
   end
 
-  // 32 points skip the span-32 butterfly and run span 16 as a plain radix-2 stage
+  // 32 points pass the span-32 butterfly as a plain delay and run span 16 as a plain radix-2
+  // stage, which costs 32 cycles of latency instead of a bypass multiplexer
+  // the stage pairs are closed by the next twiddle input registers, and the last one by the
+  // registers of its consumers
   fft_r22_stage #(.SPAN(16)) u_pair1 (
     .clk            (clk),
-    .bypass_first   (!size64),
+    .delay_first    (!size64),
     .quarter_enable (size64),
     .inverse        (inverse),
     .in_re          (x_re),
@@ -60,7 +63,7 @@ module fft_pipeline (
 
   fft_r22_stage #(.SPAN(4)) u_pair2 (
     .clk            (clk),
-    .bypass_first   (1'b0),
+    .delay_first    (1'b0),
     .quarter_enable (1'b1),
     .inverse        (inverse),
     .in_re          (twiddle1_re),
@@ -85,7 +88,7 @@ module fft_pipeline (
 
   fft_r22_stage #(.SPAN(1)) u_pair3 (
     .clk            (clk),
-    .bypass_first   (1'b0),
+    .delay_first    (1'b0),
     .quarter_enable (1'b1),
     .inverse        (inverse),
     .in_re          (twiddle2_re),

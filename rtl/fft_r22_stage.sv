@@ -2,7 +2,7 @@ module fft_r22_stage #(
   parameter int SPAN = 1
 ) (
   input  logic               clk,
-  input  logic               bypass_first,
+  input  logic               delay_first,
   input  logic               quarter_enable,
   input  logic               inverse,
   input  logic signed [15:0] in_re,
@@ -19,7 +19,7 @@ module fft_r22_stage #(
 
   fft_butterfly #(.DELAY(2 * SPAN), .QUARTER(1'b0)) u_first (
     .clk            (clk),
-    .bypass         (bypass_first),
+    .delay_only     (delay_first),
     .quarter_enable (1'b0),
     .inverse        (inverse),
     .in_re          (in_re),
@@ -32,7 +32,7 @@ module fft_r22_stage #(
 
   fft_butterfly #(.DELAY(SPAN), .QUARTER(1'b1)) u_second (
     .clk            (clk),
-    .bypass         (1'b0),
+    .delay_only     (1'b0),
     .quarter_enable (quarter_enable),
     .inverse        (inverse),
     .in_re          (mid_re),

@@ -65,9 +65,25 @@ module fft_twiddle #(
     endcase
   endfunction
 
+  // cos, sin - cos and cos + sin by direction and exponent
+  function automatic logic [49:0] factors(input logic [6:0] key);
+    logic [31:0] entry;
+    logic signed [15:0] cosine;
+    logic signed [15:0] sine;
+    entry = twiddle_table(key[5:0]);
+    cosine = entry[31:16];
+    sine = key[6] ? entry[15:0] : -entry[15:0];
+    return {cosine, 17'(sine) - 17'(cosine), 17'(cosine) + 17'(sine)};
+  endfunction
+
   logic [5:0] exponent;
   logic [1:0] digit;
-  logic [31:0] weight;
+  logic [49:0] factor_table [128];
+  logic [49:0] weight;
+
+  for (genvar k = 0; k < 128; k++) begin : g_table
+    assign factor_table[k] = factors(7'(k));
+  end
 
   // exponent in units of w64
   always_comb begin
@@ -84,10 +100,8 @@ module fft_twiddle #(
     end
   end
 
-  assign weight = twiddle_table(exponent);
+  assign weight = factor_table[{inverse, exponent}];
 
-  logic signed [15:0] weight_cos;
-  logic signed [15:0] weight_sin;
   logic signed [15:0] data_re;
   logic signed [15:0] data_im;
   logic signed [16:0] data_sum;
@@ -95,41 +109,57 @@ module fft_twiddle #(
   logic signed [16:0] difference_1;
   logic signed [16:0] sum_1;
   logic [5:0] tag_1;
-  logic signed [32:0] common;
-  logic signed [32:0] re_part;
-  logic signed [32:0] im_part;
+  logic signed [30:0] common;
+  logic signed [30:0] re_part;
+  logic signed [30:0] im_part;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [16:0] low_re;
+  logic signed [16:0] low_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [16:0] common_high;
+  logic signed [16:0] re_high;
+  logic signed [16:0] im_high;
+  logic signed [2:0] carry_re;
+  logic signed [2:0] carry_im;
   logic [5:0] tag_2;
-  logic signed [33:0] sum_re;
-  logic signed [33:0] sum_im;
   logic signed [19:0] round_re;
   logic signed [19:0] round_im;
 
-  assign weight_cos = weight[31:16];
-  assign weight_sin = inverse ? weight[15:0] : -weight[15:0];
 
   // three products: c (re + im), re (s - c) and im (c + s)
   always_ff @(posedge clk) begin
     data_re <= in_re;
     data_im <= in_im;
     data_sum <= 17'(in_re) + 17'(in_im);
-    cos_1 <= weight_cos;
-    difference_1 <= 17'(weight_sin) - 17'(weight_cos);
-    sum_1 <= 17'(weight_cos) + 17'(weight_sin);
+    cos_1 <= weight[49:34];
+    difference_1 <= weight[33:17];
+    sum_1 <= weight[16:0];
     tag_1 <= in_tag;
   end
 
+  // every product stays below 2^30 in magnitude, since the table never gives -16384 and
+  // |sin - cos| and |cos + sin| stay below 23171, so 31 bits hold it
+  assign common = data_sum * cos_1;
+  assign re_part = data_re * difference_1;
+  assign im_part = data_im * sum_1;
+
+  // the low 14 bits of each product settle early, so only their carries into the rounded
+  // result are registered with the high parts
+  assign low_re = 17'({1'b0, common[13:0]}) - 17'({1'b0, im_part[13:0]}) + 17'sd8192;
+  assign low_im = 17'({1'b0, common[13:0]}) + 17'({1'b0, re_part[13:0]}) + 17'sd8192;
+
   always_ff @(posedge clk) begin
-    common <= data_sum * cos_1;
-    re_part <= data_re * difference_1;
-    im_part <= data_im * sum_1;
+    common_high <= common[30:14];
+    re_high <= re_part[30:14];
+    im_high <= im_part[30:14];
+    carry_re <= low_re[16:14];
+    carry_im <= low_im[16:14];
     tag_2 <= tag_1;
   end
 
   // round and saturate
-  assign sum_re = 34'(common) - 34'(im_part) + 34'sd8192;
-  assign sum_im = 34'(common) + 34'(re_part) + 34'sd8192;
-  assign round_re = sum_re[33:14];
-  assign round_im = sum_im[33:14];
+  assign round_re = 20'(common_high) - 20'(im_high) + 20'(carry_re);
+  assign round_im = 20'(common_high) + 20'(re_high) + 20'(carry_im);
 
   function automatic logic signed [15:0] saturate(input logic signed [19:0] value);
     if (value > 20'sd32767) begin

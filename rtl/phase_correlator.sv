@@ -41,17 +41,23 @@ module phase_correlator (
   logic               clear;
 
   logic               tap_valid;
+  logic               tap_first;
   logic [10:0]        tap_index;
+  logic [10:0]        tap_next_q;
   logic               phase_valid;
+  logic               phase_first;
   logic [15:0]        phase;
   logic [10:0]        phase_index;
+  logic [10:0]        phase_next_q;
 
   logic               read_request;
   logic [1:0]         read_pending_q;
   logic [63:0]        reference_word_q;
   logic [15:0]        reference;
-  logic [47:0]        collect_q;
-  logic [63:0]        write_word_q;
+  logic [63:16]       collect_q;
+  logic [15:0]        first_even_q;
+  logic [15:0]        first_odd_q;
+  logic [63:0]        write_word;
   logic [8:0]         write_address_q;
   logic               write_pending_q;
   logic               ram_en;
@@ -102,20 +108,38 @@ module phase_correlator (
 
   // bin phase
   corr_cordic_vector #(
-    .TAG_W (11)
+    .TAG_W (1)
   ) u_vector (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (fwd_valid),
     .in_x      (fwd_re),
     .in_y      (fwd_im),
-    .in_tag    (fwd_index),
+    .in_tag    (fwd_index == 11'd0),
     .tap_valid (tap_valid),
-    .tap_tag   (tap_index),
+    .tap_tag   (tap_first),
     .out_valid (phase_valid),
     .out_angle (phase),
-    .out_tag   (phase_index)
+    .out_tag   (phase_first)
   );
+
+  // bins arrive in index order from 0, so only the first is marked and the rest are counted
+  assign tap_index = tap_first ? 11'd0 : tap_next_q;
+  assign phase_index = phase_first ? 11'd0 : phase_next_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_next_q <= '0;
+      phase_next_q <= '0;
+    end else begin
+      if (tap_valid) begin
+        tap_next_q <= tap_index + 11'd1;
+      end
+      if (phase_valid) begin
+        phase_next_q <= phase_index + 11'd1;
+      end
+    end
+  end
 
   // reference read, timed so that the word is registered as the group's first phase leaves the cordic
   assign read_request = tap_valid & (tap_index[1:0] == 2'd0) & frame_reference_q;
@@ -138,19 +162,29 @@ module phase_correlator (
   assign reference = frame_reference_q ? reference_word_q[16*phase_index[1:0] +: 16] : 16'd0;
 
   // new phases, written back a word at a time
+  // the first phase of a group has one register per group parity, because a write held back
+  // by a read is still waiting when the next group starts
   always_ff @(posedge clk) begin
     if (phase_valid) begin
       case (phase_index[1:0])
-        2'd0: collect_q[15:0] <= phase;
+        2'd0: begin
+          if (phase_index[2]) begin
+            first_odd_q <= phase;
+          end else begin
+            first_even_q <= phase;
+          end
+        end
         2'd1: collect_q[31:16] <= phase;
         2'd2: collect_q[47:32] <= phase;
         default: begin
-          write_word_q <= {phase, collect_q};
+          collect_q[63:48] <= phase;
           write_address_q <= phase_index[10:2];
         end
       endcase
     end
   end
+
+  assign write_word = {collect_q[63:16], write_address_q[0] ? first_odd_q : first_even_q};
 
   // a write that meets a read waits one cycle, and reads are at least four cycles apart
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +206,7 @@ module phase_correlator (
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
-    .wdata (write_word_q),
+    .wdata (write_word),
     .wmask ({64{1'b1}}),
     .rdata (ram_rdata)
   );
@@ -225,28 +259,56 @@ module phase_correlator (
     .neighbors_complete (neighbors_complete)
   );
 
-  // sub-bin offsets
-  corr_refine u_refine_u (
+  // sub-bin offsets, one divider taken in turn by the bearing and the range axis
+  logic               u_waiting_q;
+  logic               v_waiting_q;
+  logic               refine_busy_q;
+  logic               refine_v_q;
+  logic               refine_start;
+  logic               refine_pick_v;
+  logic               refine_done;
+  logic signed [8:0]  refine_offset;
+
+  assign refine_start = !refine_busy_q && (u_waiting_q || row_ready || v_waiting_q || column_ready);
+  assign refine_pick_v = !(u_waiting_q || row_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u_waiting_q <= 1'b0;
+      v_waiting_q <= 1'b0;
+      refine_busy_q <= 1'b0;
+      refine_v_q <= 1'b0;
+    end else if (clear) begin
+      u_waiting_q <= 1'b0;
+      v_waiting_q <= 1'b0;
+    end else begin
+      if (refine_start) begin
+        refine_busy_q <= 1'b1;
+        refine_v_q <= refine_pick_v;
+      end else if (refine_done) begin
+        refine_busy_q <= 1'b0;
+      end
+
+      u_waiting_q <= (u_waiting_q || row_ready) && !(refine_start && !refine_pick_v);
+      v_waiting_q <= (v_waiting_q || column_ready) && !(refine_start && refine_pick_v);
+    end
+  end
+
+  corr_refine u_refine (
     .clk    (clk),
     .rst_n  (rst_n),
-    .start  (row_ready),
-    .minus  (u_minus),
+    .start  (refine_start),
+    .minus  (refine_pick_v ? v_minus : u_minus),
     .center (center),
-    .plus   (u_plus),
-    .done   (u_offset_valid),
-    .offset (u_offset)
+    .plus   (refine_pick_v ? v_plus : u_plus),
+    .done   (refine_done),
+    .offset (refine_offset)
   );
 
-  corr_refine u_refine_v (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (column_ready),
-    .minus  (v_minus),
-    .center (center),
-    .plus   (v_plus),
-    .done   (v_offset_valid),
-    .offset (v_offset)
-  );
+  assign u_offset_valid = refine_done && !refine_v_q;
+  assign v_offset_valid = refine_done && refine_v_q;
+  assign u_offset = refine_offset;
+  assign v_offset = refine_offset;
 
   // pose
   corr_pose u_pose (

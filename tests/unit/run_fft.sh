@@ -15,7 +15,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONA
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$rtl/sram_512x64.sv" \
   "$rtl/fft_butterfly.sv" "$rtl/fft_r22_stage.sv" "$rtl/fft_twiddle.sv" "$rtl/fft_pipeline.sv" \
-  "$rtl/fft_row_align.sv" "$rtl/fft_pair_writer.sv" "$rtl/fft_pass_control.sv" "$rtl/fft_engine.sv" "$rtl/spectrum_buffer.sv" \
+  "$rtl/fft_pair_writer.sv" "$rtl/fft_pass_control.sv" "$rtl/fft_engine.sv" "$rtl/spectrum_buffer.sv" \
   "$here/tb_fft.sv" > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
 "$work/obj/Vtb_fft" +vectors="$work/vectors.hex"
