@@ -20,7 +20,7 @@ FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
 	WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place ci check-floorplan
+.PHONY: synth floorplan place cts route final ci check-floorplan
 
 synth: $(NETLIST)
 
@@ -46,6 +46,24 @@ place: floorplan
 	$(FLOW) place_repair_timing
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/global_placed.def $(ODB_TO_DEF)
 	ODB_FILE=$(RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/placed.def $(ODB_TO_DEF)
+
+# the tree starts from the repaired placement
+cts: place
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(FLOW) cts
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/cts.def $(ODB_TO_DEF)
+
+route: cts
+	$(FLOW) route
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/routed.def $(ODB_TO_DEF)
+
+FINAL := $(BLOCK_BUILD)/final
+final: route
+	$(FLOW) finish
+	mkdir -p $(FINAL)
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$(abspath $(FINAL))/$(DESIGN).def $(ODB_TO_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
 
 check-floorplan:
 	CHECK_DEF=$(BLOCK_BUILD)/placed.def CHECK_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \

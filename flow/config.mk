@@ -34,6 +34,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # clock tree and repair
+# the tree step's own repair runs before the constraints know the tree, so repair is redone in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC = $(FLOW_DIR)/constraints/func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
@@ -49,3 +54,4 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl
