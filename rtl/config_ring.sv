@@ -45,7 +45,8 @@ module config_ring (
         .clk      (ring_clk),
         .rst_n    (ring_rst_n),
         .scan_mode(scan_mode),
-        .rst_n_out(ring_reset_n)
+        .rst_n_out(ring_reset_n),
+        .rst_n_port()
     );
 
     // crossings into ring_clk

@@ -39,6 +39,7 @@ module frame_ingest (
   logic        skid_last;
   logic        input_open;
   logic        closing;
+  logic        last_left;
 
   logic        in_frame;
   logic [11:0] beat_index;
@@ -69,13 +70,16 @@ module frame_ingest (
   assign accept = frame_tvalid && frame_tready;
 
   // input side of a frame
-  // after a last beat nothing more is taken until that beat has left the buffer, because frame_allow only
-  // falls once its frame_done is out
+  // after a last beat nothing more is taken until a cycle after that beat has left the buffer, because
+  // frame_allow is registered and falls one cycle after frame_done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_open <= 1'b0;
       closing <= 1'b0;
+      last_left <= 1'b0;
     end else begin
+      last_left <= consume && head_last;
+
       if (accept && frame_tlast) begin
         input_open <= 1'b0;
       end else if (accept && frame_tuser) begin
@@ -84,7 +88,7 @@ module frame_ingest (
 
       if (accept && frame_tlast) begin
         closing <= 1'b1;
-      end else if (consume && head_last) begin
+      end else if (last_left) begin
         closing <= 1'b0;
       end
     end
@@ -284,6 +288,7 @@ module frame_ingest (
   // a head beat that waits for frame_allow outside a frame changes nothing, and the clock may stop.
   // bank_we and the pulses must be back at 0 first because frame_store and the top run on clk
   assign clock_enable = accept
+                      || last_left
                       || (head_valid && (in_frame || frame_allow))
                       || bank_we
                       || frame_start

@@ -1,6 +1,7 @@
 module map_dma_port (
     input  logic           clk,
     input  logic           rst_n,
+    input  logic           port_rst_n,
 
     // map streams
     input  logic [127:0]   tile_in_tdata,
@@ -82,6 +83,7 @@ module map_dma_port (
     map_skid_buffer #(.WIDTH(152)) input_buffer (
         .clk      (clk),
         .rst_n    (rst_n),
+        .ready_rst_n (port_rst_n),
         .in_valid (tile_in_tvalid),
         .in_ready (tile_in_tready),
         .in_data  ({tile_in_tlast, tile_in_tuser, tile_in_tdata}),

@@ -3,6 +3,7 @@ module map_skid_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             ready_rst_n,
     input  logic             in_valid,
     output logic             in_ready,
     input  logic [WIDTH-1:0] in_data,
@@ -18,7 +19,7 @@ module map_skid_buffer #(
     logic             ready_q;
 
     // nothing is taken while the logic behind the buffer is in reset
-    assign in_ready = ready_q && rst_n;
+    assign in_ready = ready_q && ready_rst_n;
     assign push = in_valid && in_ready;
     assign pop = out_valid && out_ready;
 

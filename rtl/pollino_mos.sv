@@ -46,12 +46,14 @@ module pollino_mos
 
   // resets
   logic core_rst_n;
+  logic port_rst_n;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_port (port_rst_n)
   );
 
   // scan chains are stitched in the layout
@@ -126,7 +128,14 @@ module pollino_mos
     end
   end
 
-  assign frame_allow = settings_ready && !engine_busy && !frame_done && !pose_full;
+  // registered, because frame_tready is an output with a short budget
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_allow <= 1'b0;
+    end else begin
+      frame_allow <= settings_ready && !engine_busy && !frame_done && !pose_full;
+    end
+  end
 
   // ingest
   logic        ingest_clk;
@@ -522,6 +531,7 @@ module pollino_mos
   map_dma_port u_map_dma_port (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .tile_in_tdata   (tile_in_tdata),
     .tile_in_tvalid  (tile_in_tvalid),
     .tile_in_tlast   (tile_in_tlast),

@@ -14,6 +14,7 @@ module pose_port (
     map_skid_buffer #(.WIDTH(64)) buffer (
         .clk      (clk),
         .rst_n    (rst_n),
+        .ready_rst_n (rst_n),
         .in_valid (pose_valid),
         .in_ready (ready),
         .in_data  (pose_data),
