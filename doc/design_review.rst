@@ -3,17 +3,21 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it and who worked concrete cases through it.
-Rows R1 to R12 come from the first review and S1 to S5 from the second. Each
-fix is part of :doc:`specification` or :doc:`interface`, and each row names
-the testbench run, assertion or flow run that must cover it.
+Rows R1 to R12 come from the first review and S1 to S5 from the second. Rows
+F1 to F3 were found while the units were built and integrated. Each fix is
+part of :doc:`specification` or :doc:`interface` and of the RTL, and each row
+names the testbench run, assertion, unit testbench or flow run that covers
+it. Testbench runs are selected with ``test=NAME``, and the unit testbenches
+are in ``tests/unit/``. All ten testbench runs pass at commit 46443cc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 36 9 29 20
+   :widths: 5 30 8 7 28 22
 
    * - id
      - failing case
      - severity
+     - status
      - fix
      - covered by
    * - R1
@@ -21,42 +25,54 @@ the testbench run, assertion or flow run that must cover it.
        tiles but its bounding box holds 45, which stretches the frame to
        26,937 cycles.
      - serious
-     - Only tiles that the fan touches are listed, and cells outside the fan
-       pass at a lane's peak rate.
-     - ``test=workload`` with a wide and an oblique narrow fan
+     - fixed
+     - Only tiles that the fan touches are listed, by an exact integer test,
+       and cells outside the fan pass at one a cycle in a lane.
+     - ``test=workload`` and ``test=fans``, each frame period against 24,000
+       cycles. ``run_tile.sh`` compares the tile list with the model.
    * - R2
      - The neighborhood at bearing 37.4 and range 103.6 needs two words from
        each of banks 5 and 6, and beam 127 or range 255 wraps to unrelated
        words.
      - serious
+     - fixed
      - Banks are skewed by 2 per range word, so the four words lie in four
-       banks. Beam 127 and range 255 count as outside.
-     - ``test=bank_edges``
+       banks, each requested on slot bank & 3. Beam 127 and range 255 count
+       as outside.
+     - ``test=neighbors`` (beams 126 and 127, ranges 254 and 255,
+       r & 7 = 7), ``run_lane.sh``
    * - R3
      - With write-back 43 cycles after the read, the inverse range pass reads
        and writes spectrum macro 0 in the same cycles.
      - serious
-     - Range passes read on even and write on odd cycles.
-     - assertion in ``spectrum_buffer``, every frame
+     - fixed
+     - Range passes read on even cycles and write pairs of positions p and
+       p + 16 on odd cycles.
+     - ``one_request_per_macro`` in ``spectrum_buffer`` in every run,
+       ``run_fft.sh``
    * - R4
      - A core reset alone leaves the core on reset-value settings, and a ring
        reset during a transfer mixes old and new bits.
      - serious
+     - fixed
      - The holding register is not cleared by the ring reset and loads only
-       with the handshake idle. The core asks for the set again after its
-       reset.
-     - ``test=resets``
+       with the handshake idle. The core asks for a resend after its reset.
+     - ``test=reset_min``, ``test=core_reset``, ``test=ring_reset``, ring
+       testbench in ``run_tile.sh``
    * - R5
      - A core reset with one tile half written back and another half fetched
        leaves the DMA and the core waiting on each other.
      - serious
+     - fixed
      - Tile index and first-beat flag on both tile streams. The core discards
        packets it did not request, and the DMA discards an interrupted
        writeback.
-     - ``test=reset_warp``
+     - ``test=core_reset``, ``test=writeback_reset``, ``test=stalls``
+       (packets not requested)
    * - R6
      - The reset pins were given input delays above the 8 ns that bounds them.
      - serious
+     - fixed
      - Resets have no input delay and are bounded by set_max_delay 8 ns with
        -ignore_clock_latency and set_false_path -hold.
      - ``signoff run --early``, sdc and constraint checks of the full run
@@ -64,6 +80,7 @@ the testbench run, assertion or flow run that must cover it.
      - A 245 um crossbar band is 97% full of north-south wires before clock
        and scan.
      - serious
+     - fixed
      - The band is 300 um wide and the return selects sit at mid-height, so
        the worst cut carries about 340 wires.
      - global-route overflow and congestion map of the first placement
@@ -71,64 +88,95 @@ the testbench run, assertion or flow run that must cover it.
      - With scan cells and repair growth the cells reach 2.2 to 2.35 mm2 and
        the die 7 mm2 at 66%.
      - serious
-     - Placed cell area is held to 2.25 mm2, and ``LANES`` is chosen from
-       trial synthesis.
-     - first synthesis record with cells, area and ``LANES``
+     - open
+     - ``LANES`` is 4, chosen from trial synthesis. The area limit is not met,
+       see F1.
+     - ``runs/trial_synthesis.rst``
    * - R9
      - The center region held 78k of 109k cells at 67 to 72% density.
      - minor
+     - fixed
      - The FFT engine moved to the east column beside the spectrum buffer.
      - density map of the first placement
    * - R10
      - The peak's neighbors in adjacent rows have passed when the peak is
        known.
      - minor
-     - Three rows are recomputed, in a 450-cycle budget.
-     - ``test=peak_edges``
+     - fixed
+     - Three rows are recomputed. ``nb_req`` to ``pose_valid`` takes 256 to
+       296 cycles against a budget of 450.
+     - ``test=neighbors`` (peaks in rows 0 and 31), ``run_corr.sh``
    * - R11
      - A lane given a spare register stage sees five cycles while others see
        four.
      - minor
+     - fixed
      - Four cycles for every lane, with no spare stage.
-     - latency assertion in ``bank_crossbar``
+     - latency assertion in ``bank_crossbar`` in every run
    * - R12
      - A frame cut at beat 3,000 is found short only at the next first beat,
        and that frame is lost too.
      - minor
+     - fixed
      - A first beat always starts a new frame.
      - ``test=truncated``
    * - S1
      - A core reset during the first writeback of tile T leaves its packet open
        at the DMA, which then holds the next request for T behind it for good.
      - serious
-     - Fixed in the specification. The DMA discards an unfinished packet on a
-       request for its tile.
-     - ``test=reset_writeback``
+     - fixed
+     - The DMA discards an unfinished ``tile_out`` packet on a request for its
+       tile.
+     - ``test=writeback_reset``
    * - S2
      - A tile whose near edge lies inside the outer range while its four
        corners lie outside is dropped, and its cells are never blended.
      - serious
-     - Fixed in the specification. The outer range is tested at the nearest
-       point of the tile.
-     - ``test=fan_edges``, list check in every run
+     - fixed
+     - The outer range is tested at the nearest cell center of the tile.
+     - ``run_tile.sh`` with the apex at cell (16, 29), tile requests against
+       the model in every run
    * - S3
      - With ``tile_out`` stalled, tile T of frame N is fetched again in frame
        N+1 before its writeback, and frame N's blend of T is lost.
      - serious
-     - Fixed in the specification. A request waits for the previous writeback
-       of its tile.
-     - ``test=tile_out_stall``
+     - fixed
+     - A request waits for the previous writeback of its tile.
+     - ``test=writeback_stall``, the DMA model's order check in every run
    * - S4
      - Frames that arrive before the host's settings are processed with reset
        values, and the host's initial pose is not used.
      - serious
-     - Fixed in the specification. Frames need a set with the valid bit, sent
-       after any ring reset.
-     - ``test=settings_late``, ``test=resets``
+     - fixed
+     - Frames need a set with the valid bit, sent after any ring reset.
+     - ``test=reset_min``, ``test=ring_reset``
    * - S5
      - Transforms of one pass scaled by their own exponents make the peak
        search choose the row next to the true peak.
      - serious
-     - Fixed in the specification. One shift per pass, so every transform of
-       a pass shares one exponent.
-     - ``test=subbin``
+     - fixed
+     - One shift per pass, so every transform of a pass shares one exponent.
+     - ``test=neighbors``, poses against the model in every run,
+       ``run_fft.sh``
+   * - F1
+     - Every unit synthesized to 1.5 to 2.6 times the plan's estimate. At four
+       lanes the cells take 2.47 mm2, and with scan and clock-tree growth the
+       die exceeds 7 mm2.
+     - serious
+     - open
+     - The die-area target is open. The outline is derived from the measured
+       area.
+     - ``runs/trial_synthesis.rst``
+   * - F2
+     - The frame input accepted the next frame's first beat in the two cycles
+       before ``frame_done``.
+     - serious
+     - fixed
+     - A last beat closes the frame input until it has left the input buffer.
+     - frame checks of every testbench run
+   * - F3
+     - ``tile_in_tready`` was high during reset.
+     - serious
+     - fixed
+     - The ready of the ``tile_in`` buffer is gated by the core reset.
+     - ``test=core_reset``

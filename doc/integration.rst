@@ -4,7 +4,9 @@ Pollino-MOS integration notes
 ``pollino_mos`` is delivered as one hard block with two clocks, two resets
 and its own power grid. It has not passed sign-off, and RTL freeze has not
 been declared, so the outline, pin positions and figures below can still
-change. The ports and their protocols are given in :doc:`interface`.
+change. The outline is derived from the measured cell area and is above the
+7 mm2 target until that area comes down (:doc:`specification`, Cell area).
+The ports and their protocols are given in :doc:`interface`.
 
 Clocks and resets
 -----------------
@@ -103,16 +105,19 @@ accordingly.
 Beamformer and host
 -------------------
 
-``frame_tready`` is low from the last beat of a frame until that frame's warp
-has ended, about 18,500 cycles of a period of up to 24,000. The beamformer
+``frame_tready`` is 0 from the cycle after a frame's last beat is accepted
+until the next frame is admitted, which is when that frame's warp has ended.
+In the workload run this is about 17,300 cycles of a 21,352-cycle period,
+and it can reach about 19,900 cycles in a period of 24,000. The beamformer
 must buffer or hold frames over that time. The host must:
 
 * hold each reset for at least its minimum length,
 * shift in and update a set with the valid bit set after every ring reset,
   because no frame is admitted before it,
-* leave 10 ``ring_clk`` cycles after an update before the next shift, capture
-  or update, and not update while ``rst_n`` is low or in the 10 cycles after
-  it rises.
+* give ``ring_update`` for one ``ring_clk`` cycle with ``ring_shift`` low,
+  and keep ``ring_shift`` and ``ring_capture`` low for 8 ``ring_clk`` cycles
+  after it, because an update that arrives during a transfer to the core is
+  deferred and then takes the shift register as it is.
 
 Map DMA
 -------
@@ -126,12 +131,15 @@ The map DMA is not reset with the block and must keep these rules:
   tile written back is not returned stale.
 * Discard an unfinished ``tile_out`` packet when a new first beat arrives on
   ``tile_out``, or when a request for the same tile arrives on ``tile_req``.
-  Such a packet is left open by a core reset. It must delay only requests
+  Only a core reset leaves such a packet open. It must delay only requests
   for its own tile.
 * Accept every ``tile_out`` packet without waiting for a ``tile_req`` or
   ``tile_in`` transfer. The core holds a request for a tile until that
   tile's writeback has been accepted, so a stalled ``tile_out`` also stalls
   the next frame's warp.
 
-The core accepts and discards ``tile_in`` packets that it did not request,
-including answers to requests made before a core reset.
+The core matches a ``tile_in`` packet by the index on its first beat. It
+accepts and discards packets that it did not request, including answers to
+requests made before a core reset, and beats that follow no first beat.
+``tile_in_tready`` is 0 while the core is in reset and 1 from the first
+cycle after the core's synchronized reset ends.

@@ -190,14 +190,18 @@ beat 4095. Beat k holds range bin k >> 4.
 * A frame whose ``frame_tlast`` falls on any beat but 4095, or is missing on
   beat 4095, is dropped and counted. Its last beat is the beat with tlast or
   beat 4095, whichever comes first.
+* A beat with ``frame_tuser`` and ``frame_tlast`` together is dropped and
+  counted.
 * Beats outside a frame are accepted and discarded while the core admits
   frames.
-* While no frame is in progress and the core does not admit frames,
-  ``frame_tready`` is 0. A frame in progress is always accepted to its end.
+* A frame in progress is accepted to its end.
 
-The core admits frames while it holds a pending set with the valid bit set
-and the previous frame's warp has ended. A tile writeback may still be in
-flight.
+The core admits frames while it holds a pending set with the valid bit set,
+the previous frame's warp has ended and the pose stream has room. A tile
+writeback may still be in flight. ``frame_tready`` is 0 from the cycle after
+a frame's last beat is accepted until the next frame is admitted, and also
+while no frame is in progress and the core does not admit frames. After a
+good frame it therefore stays 0 until that frame's warp has ended.
 
 Tile streams
 ~~~~~~~~~~~~
@@ -237,23 +241,25 @@ index on every beat, the first flag on beat 0 and tlast on beat 127. On
 ``tile_in`` the map DMA must send packets of the same form. The core reads
 the index of a packet on its first beat. It writes the packet into a slot
 only when a slot is waiting for that tile, and otherwise accepts and discards
-the whole packet. The DMA may answer outstanding requests in any order.
+the whole packet. A beat outside a packet, which has no first beat before
+it, is discarded as well. The DMA may answer outstanding requests in any
+order.
 
 Request stream
 ~~~~~~~~~~~~~~
 
 Each transfer on ``tile_req`` requests one tile, {2'b00, ty, tx}. There is no
-tlast. Requests leave in tile list order, and the number outstanding is at
-most the number of free cache slots (eight).
+tlast. Requests leave in tile list order, at most one every other cycle, and
+the number outstanding is at most the number of free cache slots (eight).
 
 Pose stream
 ~~~~~~~~~~~
 
 One pose leaves for every frame that completes, after its pose update and
 before its warp, as {pos_y, pos_x, heading}. The first frame after a core
-reset sends its initial pose. ``pose_port`` holds two poses. While both
-entries are full the engine waits before its next pose update, so no pose is
-lost.
+reset sends its initial pose. ``pose_port`` holds two poses. No frame is
+admitted while both entries are full, so no pose is lost. The assertion
+``pose_not_lost`` in ``pose_port`` checks this.
 
 Settings ring
 -------------
@@ -324,9 +330,9 @@ range of bin 255 in cells, or the tile list can miss cells of the fan.
 Ring protocol
 ~~~~~~~~~~~~~
 
-The ring takes its controls at the rising edge of ``ring_clk``. When more
-than one control is high in a cycle, only the first of ``ring_shift``,
-``ring_capture`` and ``ring_update`` acts.
+The ring takes its controls at the rising edge of ``ring_clk``. A set is
+shifted in least significant bit first, 176 shifts in all, and then taken
+over with ``ring_update``.
 
 .. list-table::
    :header-rows: 1
@@ -335,25 +341,32 @@ than one control is high in a cycle, only the first of ``ring_shift``,
    * - control
      - action
    * - ``ring_shift``
-     - sr <= {ring_din, sr[175:1]}. ``ring_dout`` is sr[0], so a set is shifted
-       in bit 0 first and the previous contents leave bit 0 first.
-   * - ``ring_update``
-     - one cycle. The holding register loads sr at the first edge at which the
-       settings handshake is idle, at most 10 ``ring_clk`` cycles later, and
-       a transfer to the core starts.
+     - sr <= {ring_din, sr[175:1]}. ``ring_dout`` is sr[0], so the previous
+       contents leave bit 0 first.
    * - ``ring_capture``
      - one cycle. sr[63:0] <= status copy, sr[175:64] <= 0. The next 64 shifts
-       put status bits 0 to 63 on ``ring_dout``.
+       put status bits 0 to 63 on ``ring_dout``. It takes precedence over
+       ``ring_shift``.
+   * - ``ring_update``
+     - one cycle, with ``ring_shift`` low. The holding register loads sr at
+       once if the settings handshake is idle, and a transfer to the core
+       starts.
 
-The host must not shift, capture or update in the 10 ``ring_clk`` cycles after
-an update. Note that a capture replaces the set in sr, so a set must be
-shifted in again before the next update, or the core receives a set with the
-valid bit 0 and stops admitting frames.
+The holding register loads only while the ring's request and the
+synchronized acknowledge from the core are both low. An update that arrives
+during a transfer is deferred until the handshake is idle, and the holding
+register then takes the shift register as it is at that time. The host must
+therefore keep ``ring_shift`` and ``ring_capture`` low for 8 ``ring_clk``
+cycles after ``ring_update``. Unless the core is in reset, a set reaches
+``settings_pending`` within those 8 cycles.
 
-A set reaches ``settings_pending`` at most 20 ``ring_clk`` cycles after its
-update. The status copy on the ring side is refreshed by the core whenever
-the status word changes and after either reset, and a captured status is at
-most 16 ``ring_clk`` cycles old.
+Note that a capture replaces the set in sr, so a set must be shifted in again
+before the next update, or the core receives a set with the valid bit 0 and
+stops admitting frames.
+
+The core hands the status word to the ring continuously through a second
+handshake, and a captured status is at most about 11 ``ring_clk`` cycles
+(550 ns) old.
 
 Settings updates
 ~~~~~~~~~~~~~~~~
@@ -391,36 +404,37 @@ Where requests meet
      - Each macro arbitrates between the lanes, the stream write and the stream
        read, and every request is granted in bounded time. The order among
        lanes is free, because lanes do not share a tile row, and so do not
-       share a word. The stream write fills a slot that has no lane task until its
-       tile has arrived, and the stream read empties a slot whose rows are all
-       done. A slot being written back is not refilled before its last beat is
-       accepted. No two requesters touch one word in a cycle, so the order
-       changes timing only.
+       share a word. The stream write fills a slot that has no lane task
+       until its tile has arrived, and the stream read empties a slot whose
+       rows are all done. A slot being written back is not refilled before
+       its last beat is accepted. No two requesters touch one word in a
+       cycle, so the order changes timing only.
    * - tile writeback and request of the same tile
      - The core holds a request for a tile until the last ``tile_out`` beat of
        that tile's previous writeback has been accepted, in any frame. The DMA
-       orders a read of a tile after an earlier write of the same tile. The
-       DMA discards an unfinished ``tile_out`` packet when a new first beat
-       arrives on ``tile_out`` or a request for that tile arrives on
-       ``tile_req``. An unfinished packet delays only requests for its own
-       tile.
+       must order a read of a tile after an earlier write of the same tile.
+   * - unfinished ``tile_out`` packet
+     - Only a core reset leaves one. The DMA must discard it when a new first
+       beat arrives on ``tile_out`` or a request for that tile arrives on
+       ``tile_req``, and it may delay only requests for its own tile.
    * - ``tile_in`` packets
-     - Any order among outstanding requests. A packet for a tile that no slot
-       waits for (unrequested, duplicate, or requested before a core reset) is
-       accepted and discarded.
+     - Any order among outstanding requests. The core matches the index on a
+       packet's first beat. A packet for a tile that no slot waits for
+       (unrequested, duplicate, or requested before a core reset) and beats
+       without a first beat are accepted and discarded.
    * - frame stream, first beats
      - A first beat aborts a frame in progress, which is dropped and counted.
    * - settings and frames
      - A set applies from the next accepted first beat.
    * - ring update and settings transfer
      - An update during a transfer is deferred until the handshake is idle,
-       at most 10 ``ring_clk`` cycles.
+       and the host keeps the shift register still for 8 ``ring_clk`` cycles.
    * - ring controls
-     - ``ring_shift`` before ``ring_capture`` before ``ring_update``.
+     - ``ring_capture`` before ``ring_shift``. ``ring_update`` is given alone.
    * - status capture and status transfer
      - A capture takes the last complete status copy and not a mix of two.
    * - pose update and pose buffer
-     - The engine waits while both pose entries are full.
+     - No frame is admitted while both pose entries are full.
 
 Resets
 ------
@@ -447,8 +461,8 @@ cycles (100 ns) for ``ring_rst_n``, derived in :doc:`specification`.
      - 0 until the core holds a pending set with the valid bit set
    * - ``tile_in_tready``
      - 0
-     - 1 in the first cycle after reset. Beats are accepted and discarded
-       until a slot waits for their tile.
+     - 1 from the first cycle after the core's synchronized reset ends. Beats
+       are accepted and discarded until a slot waits for their tile.
    * - ``tile_out_tvalid``
      - 0, a packet in progress stops at the beat it had reached
      - 0 until the first writeback
@@ -463,11 +477,9 @@ cycles (100 ns) for ``ring_rst_n``, derived in :doc:`specification`.
      - unaffected
 
 From the second rising ``clk`` edge after ``rst_n`` falls, every output above
-is 0. A transfer at the first edge after the fall may be taken or not. After
-the reset the ring resends the set it holds, and it reaches the core within
-20 ``ring_clk`` cycles, if the host has updated the ring since the last ring
-reset. The host must not update the ring while ``rst_n`` is low or in the 10
-``ring_clk`` cycles after it rises.
+is 0, and a transfer at the first edge after the fall may be taken or not.
+After the reset the core asks the ring for a resend, and the ring resends its
+holding register if the host has updated the ring since the last ring reset.
 
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -485,7 +497,7 @@ reset. The host must not update the ring while ``rst_n`` is low or in the 10
    * - ``ring_shift``, ``ring_update``, ``ring_capture``
      - ignored
      - taken from the first cycle after reset. A capture returns 0 until the
-       core's next status transfer, at most 16 ``ring_clk`` cycles later.
+       core's next status transfer, a few ``ring_clk`` cycles later.
    * - ``frame_tready``
      - the frame in progress is accepted to its end, then 0
      - 0 until the host has sent a set with the valid bit set

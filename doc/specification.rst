@@ -4,7 +4,7 @@ Pollino-MOS specification
 Pollino-MOS registers each polar sonar frame against the previous one and
 blends it into a tiled intensity map. It is one flat level, ``pollino_mos``,
 in IHP SG13G2 at 125 MHz, with fifteen RM_IHPSG13_1P_512x64_c2_bm_bist macros
-and about 110,000 placed cells. The ports, stream rules and settings ring are
+and four warp lanes. The ports, stream rules and settings ring are
 given in :doc:`interface`, and the chip-level notes in :doc:`integration`.
 
 A frame of 128 beams by 256 range bins enters on the frame stream and is
@@ -29,7 +29,7 @@ Units
    * - unit
      - function
      - macros
-     - cells (estimate)
+     - cells (plan estimate)
    * - ``frame_ingest``
      - accepts beats, checks frame length, writes the banks, builds the window
      -
@@ -82,10 +82,9 @@ cycle 0 is taken by the macro at the edge that ends cycle 0, and ``rdata`` is
 a register that holds the data during cycle 2. A_DLY is tied to 1 and the
 BIST inputs are tied inactive.
 
-With six lanes the table sums to about 102,000 synthesized cells, about
-15,000 of them flip-flops. Scan flip-flops (sg13g2_sdfrbp_1) take 68.9 um2,
-and the clock tree and repair add 10 to 20%, so the placed cell area is
-expected near 2.1 mm2. It must not exceed 2.25 mm2 (see Floorplan).
+The estimates in the table were made before the RTL was written. Every unit
+came out 1.5 to 2.6 times larger in synthesis, and the resulting area is
+given under Cell area.
 
 Frame banks
 -----------
@@ -129,10 +128,12 @@ range, (b, r) and (b, r+1) would be two words of one bank whenever r & 7 = 7.
 A neighborhood with beam index 127 or range index 255 is outside the frame,
 so beam 128 and range 256 are not addressed.
 
-The lane numbers its bank requests as slots: slot 0 is the word of (b, r),
-slot 1 of (b+1, r), slot 2 of (b, r+1) and slot 3 of (b+1, r+1). Slots 2 and
-3 are used only when r & 7 = 7. Ingest writes and lane reads do not overlap in
-time, because a frame is admitted only after the previous warp has ended.
+A lane requests each word of a neighborhood on slot bank & 3 and keeps the
+returned word in its held entry bank & 3. The words lie in consecutive banks,
+so their slots differ and a lane never presents two slots for one bank in a
+cycle. The words of (b, r+1) and (b+1, r+1) are requested only when
+r & 7 = 7. Ingest writes and lane reads do not overlap in time, because a
+frame is admitted only after the previous warp has ended.
 
 Correlation window
 ------------------
@@ -142,8 +143,12 @@ The window value is
   w(u, v) = (sum of s(2u + e, 8v + t) over e = 0..1, t = 0..7) >> 4
 
 for u = 0..63 and v = 0..31, an 8-bit mean of two beams over eight range
-bins. Row v is complete after beat 16(8v + 7) + 15 and is streamed to the
-FFT engine in the following cycles, u = 0..63, one value a cycle.
+bins. Row v is complete after beat 16(8v + 7) + 15. It is streamed to the FFT
+engine on 64 consecutive cycles, u = 0..63, starting 2 cycles after that beat
+has left the input buffer, so row 31 starts in the cycle after
+``frame_done``. Rows arrive in order, and row starts are at least 64 cycles
+apart. The engine asserts both rules. A ``frame_abort`` stops a row in
+flight.
 
 Spectrum path
 -------------
@@ -154,9 +159,51 @@ It transforms 64 points along bearing (u) or 32 points along range (v).
 Every butterfly output is (a + b) >>> 1 or (a - b) >>> 1, multiplication by
 -j is exact, twiddles are Q1.14 values round(16384 cos) and round(16384 sin),
 and a twiddle product is rounded as (p + 8192) >>> 14 and saturated to 16
-bits. The inverse transform uses conjugate twiddles and +j. The stage order
-is the one in the reference model (``model/pollino/fft.py``), which the RTL
-follows bit for bit.
+bits. The inverse transform uses conjugate twiddles and +j. The reference
+model (``model/pollino/fft.py``) defines the stage order below, and the RTL
+follows it bit for bit.
+
+A butterfly of span D pairs position n with n + D, and the sample at n + D is
+multiplied by -j first when the table says so and bits D and 2D of its
+position n + D are both set. Twiddle exponents are in units of W64, with n
+the position at that step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - step
+     - operation
+     - detail
+   * - 1
+     - butterfly span 32
+     - bypassed for 32 points
+   * - 2
+     - butterfly span 16
+     - -j applies
+   * - 3
+     - twiddle
+     - W64^((n & 15)(k1 + 2 k2)) with k1 = bit 5 and k2 = bit 4 of n
+   * - 4
+     - butterfly span 8
+     -
+   * - 5
+     - butterfly span 4
+     - -j applies
+   * - 6
+     - twiddle
+     - W64^(4 (n & 3)(k1 + 2 k2)) with k1 = bit 3 and k2 = bit 2 of n
+   * - 7
+     - butterfly span 2
+     -
+   * - 8
+     - butterfly span 1
+     - -j applies
+
+A 32-point transform runs steps 2 to 8. Its span-16 butterfly has no -j,
+because bit 32 of its positions is never set, and its first twiddle is
+W32^(n & 15) on the positions with bit 4 set and 1 elsewhere. Output position
+p holds frequency bitrev6(p) for 64 points and bitrev5(p) for 32 points.
 
 A frame takes five passes over the 64 x 32 window, one bin a cycle:
 
@@ -173,8 +220,9 @@ A frame takes five passes over the 64 x 32 window, one bin a cycle:
        results to the spectrum buffer
    * - forward range
      - 32
-     - columns from the buffer, results to the correlator, phasors back to
-       the buffer
+     - columns from the buffer, results to the correlator as index
+       k = 32u + p (u the bearing-frequency column, p the output position),
+       phasors back to the buffer
    * - inverse range
      - 32
      - phasor columns, results to the buffer
@@ -188,10 +236,12 @@ A frame takes five passes over the 64 x 32 window, one bin a cycle:
 Bin (u, v) is held in spectrum macro u & 1, at address (u >> 1) * 16 + (v >> 1),
 in half v & 1 (bits 32(v & 1) + 31 : 32(v & 1), as {im, re}). A word holds
 two range-adjacent bins of one bearing column. Bearing passes touch one bin a
-cycle and alternate between the macros. Range passes read one word (two bins)
-on even cycles and write a packed pair on odd cycles, so a macro takes at most
-one access a cycle whatever the pipeline latency. An assertion in
-``spectrum_buffer`` checks that no macro receives two requests in one cycle.
+cycle and alternate between the macros. A range pass reads one word (two
+bins) on even cycles. It writes output positions p and p + 16 of a column
+together as one word on odd cycles, because they are range frequencies
+bitrev5(p) and bitrev5(p) + 1. A macro therefore takes at most one access a
+cycle whatever the pipeline latency. The assertion ``one_request_per_macro``
+in ``spectrum_buffer`` checks this.
 
 Pass normalization
 ~~~~~~~~~~~~~~~~~~
@@ -200,8 +250,8 @@ Every butterfly halves its result, so a transform of a pass carries no
 exponent of its own that depends on data. Scaling that depends on data is
 applied once per pass:
 
-* M is the OR of |re| and |im| over every value that the pass writes into
-  the spectrum buffer, with |-32768| taken as 32767.
+* M is the OR of abs(re) and abs(im) over every value that the pass writes
+  into the spectrum buffer, with abs(-32768) taken as 32767.
 * shift = 14 - msb(M), clipped at 0, and 0 when M = 0.
 * Every input of the next pass that reads those values is shifted left by
   that one shift.
@@ -216,6 +266,11 @@ All transforms of a pass therefore share one exponent, and the peak search
 and the sub-bin refinement compare values on a common scale. No exponent is
 stored with the spectrum.
 
+In simulation the forward range, inverse range and inverse bearing passes
+take 6,534 to 6,578 cycles from ``frame_done`` to the end of the inverse
+bearing pass. A neighbor request (``nb_req``) is answered with ``nb_done``
+after 275 cycles.
+
 Correlation, peak and pose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,9 +280,31 @@ reference macro and writes the new phase in its place. The reference macro
 holds 2,048 phases of 16 bits in forward range pass order, phase k in word
 k >> 2 at bits 16(k & 3) + 15 : 16(k & 3). The phasor is rotation(d) with
 d = phase - reference (mod 2^16), written back as (re, im) = (cos, sin). This
-is the product with the conjugate of the previous phase-only spectrum. The
-first frame after a core reset has no reference (``has_reference`` is 0). It
-stores its phases only and skips the inverse passes.
+is the product with the conjugate of the previous phase-only spectrum.
+Phasors return to the engine in order, 34 cycles after their forward range
+bins.
+
+``has_reference`` is 0 after a core reset and is set when bin 2047 of the
+first forward range pass leaves the phase CORDIC. The engine samples it once,
+at the start of each forward range pass. A frame without a reference reads
+every reference phase as 0 and stores its own phases. It skips the inverse
+passes, loads the initial pose and signals ``pose_valid`` at the end of its
+forward range pass.
+
+.. list-table:: correlator timing with a reference
+   :header-rows: 1
+   :widths: 70 30
+
+   * - interval
+     - cycles
+   * - forward range bin to its phasor
+     - 34
+   * - ``inv_pass_done`` to ``nb_req``
+     - 3
+   * - last neighbor sample to ``pose_valid``
+     - at most about 90
+   * - ``nb_req`` to ``pose_valid``, measured
+     - 256 to 296
 
 The peak is the largest re of the inverse bearing pass, and the first in
 stream order wins a tie. Its lags are lu = u, or u - 64 when u >= 32, and
@@ -254,8 +331,9 @@ Arithmetic
 ----------
 
 The CORDIC table is A_i = round(atan(2^-i) * 65536 / (2 pi)) for i = 0..15.
-Both CORDIC forms are shared by the correlator and the lanes, and the
-reference model (``model/pollino/cordic.py``) is the bit-exact definition.
+The correlator, the lanes and the tile list use the two CORDIC forms below,
+and the reference model (``model/pollino/cordic.py``) is their bit-exact
+definition.
 
 Vectoring of signed (x, y), internal width two bits above the input width:
 if x < 0, start from (-x, -y, 32768), else from (x, y, 0). For i = 0..15, if
@@ -277,12 +355,13 @@ For cell (cx, cy) of tile (tile_x, tile_y):
 
 #. Xc = ((tile_x * 32 + cx) << 8) + 128, Yc likewise.
 #. dx = Xc - pos_x and dy = Yc - pos_y, wrapped at 2^24 into signed 24 bits.
-   The cell is outside if |dx| or |dy| >= 2^20 (4,096 cells).
+   The cell is outside if abs(dx) or abs(dy) >= 2^20 (4,096 cells).
 #. (rho, phi) = vectoring(dx, dy) with a 22-bit input, and
    rho_q8 = (rho * 39797) >> 16.
 #. range_q8 = ((rho_q8 - (range_min << 8)) * range_scale) >> 8. The cell is
    outside if range_q8 < 0.
-#. a = (phi - heading + fan_half) as signed 17 bits. The cell is outside if
+#. a = signed16(phi - heading) + fan_half as a signed 17-bit value, so the
+   difference wraps at 2^16 before fan_half is added. The cell is outside if
    a < 0 or a > 2 fan_half.
 #. beam_q8 = (a * beam_scale) >> 14, with b = beam_q8 >> 8, fb = beam_q8 & 255,
    r = range_q8 >> 8 and fr = range_q8 & 255. The cell is outside if
@@ -311,33 +390,54 @@ Warp
 Tile list
 ~~~~~~~~~
 
-The candidates are tx = ((px_int - range_max) >> 5) to
-((px_int + range_max) >> 5) and the same for ty, in raster order with ty
-outer and tx inner. px_int = pos_x >> 8 in signed arithmetic, and the
-candidate cell range is clamped to 0..65535, so the list does not wrap at
-the map edge. A tile is listed when all of the following hold, with
-distances measured to cell centers:
+The tile list is exact integer arithmetic, defined by the reference model
+(``model/pollino/sequencer.py``). On each axis the apex cell is p = pos >> 8,
+and the candidate tiles run from max(p - range_max, 0) >> 5 to
+min(p + range_max, 65535) >> 5, so the list does not wrap at the map edge.
+Candidates are taken in raster order with ty outer and tx inner. The cell
+centers of tile t span [t * 8192 + 128, t * 8192 + 8064] in Q.8 on each axis.
+A candidate is listed when it passes all of these tests:
 
-#. The point of the tile nearest the apex is within range_max. The apex is
-   clamped to the rectangle spanned by the tile's corner cell centers to find
-   that point.
-#. The tile's farthest corner cell center is at range_min or beyond.
-#. Not all four corner cell centers lie outside the clockwise edge ray
-   (heading - fan_half).
-#. Not all four corner cell centers lie outside the counter-clockwise edge
-   ray (heading + fan_half).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-Testing the outer range at the nearest point, and not at the corners, keeps
-a tile whose edge the far arc enters between two corners. An edge ray
-rejects a tile only when the whole tile lies on its outer side, because the
-corner cell centers span every cell center of the tile.
+   * - test
+     - rule
+   * - outer range
+     - nx and ny are the distances on each axis from the apex to the nearest
+       cell center of the tile (0 when the apex lies within the span), in whole
+       cells rounded down. The tile is rejected if nx or ny exceeds range_max,
+       or if nx^2 + ny^2 > range_max^2.
+   * - inner range
+     - fx and fy are the distances on each axis to the farthest cell center,
+       in whole cells rounded up and capped at 256. The tile is rejected if
+       fx^2 + fy^2 < max(range_min - 1, 0)^2.
+   * - clockwise edge
+     - (c1, s1) = rotation(heading - fan_half), and
+       B1 = c1 (y_low - pos_y) - s1 (x_low - pos_x) at the low corner cell
+       center (x_low, y_low). The tile is rejected if
+       B1 < -M - max(0, -7936 s1) - max(0, 7936 c1).
+   * - counter-clockwise edge
+     - (c2, s2) = rotation(heading + fan_half), and B2 likewise. The tile is
+       rejected if B2 > M - min(0, -7936 s2) - min(0, 7936 c2).
 
-The test must be conservative: a tile that holds a cell which the lane
-mapping places inside the frame is always listed. The integer formulation
-(squared distances in Q.8 units, with the margin that the CORDIC error
-needs) is the one in the reference model (``model/pollino/sequencer.py``).
-The list is conservative only when range_max is at least the range of bin
-255, range_min + ceil(255 * 256 / range_scale) cells.
+The edge margin is M = (range_max + 256) << 13, which covers the angle errors
+of the rotation and of the lane's vectoring CORDIC. Testing the outer range
+at the nearest point, and not at the corners, keeps a tile whose edge the far
+arc enters between two corners. An edge rejects a tile only when all four
+corner cell centers lie on its outer side.
+
+The list must be conservative: a tile that holds a cell which the lane
+mapping places inside the frame is always listed. This holds when range_max
+is at least the range of bin 255, range_min + ceil(255 * 256 / range_scale)
+cells.
+
+The list builder evaluates one candidate at a time through one squarer. A
+candidate takes 1 cycle when an edge rejects it, 3 when the outer range
+rejects it and 4 otherwise, with 1 more when it is listed, and a new row of
+candidates takes at least 5 cycles. Requests therefore leave at least 5
+cycles apart, and the first leaves about 100 cycles after ``pose_valid``.
 
 Requests, slots and rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,15 +454,22 @@ next frame's ingest.
 Lanes and crossbar
 ~~~~~~~~~~~~~~~~~~
 
-A lane accepts one cell a cycle. It keeps the four words of its current
-neighborhood and requests banks only for the words that change, so along a
-tile row most cells need no bank read. It sustains at least half a cell a
-cycle with bank conflicts and cache waits. Cells outside the fan pass at one
-a cycle.
+A lane accepts one cell a cycle. It holds four bank words, entry bank & 3,
+and requests banks only for the words that change, so along a tile row most
+cells need no bank read. The held words are cleared whenever ``lane_busy`` is
+low. A tile word whose four cells all lie outside the frame is not written
+back to the cache. The lane signals ``row_done`` when the last word of the
+row (word 7) has been written, and a task stays in the lane's two-entry queue
+until then.
+Cells outside the fan pass at one a cycle.
 
-The crossbar has one round-robin arbiter per bank over the lanes. The grant
-and the bank address are formed in the request's cycle. Read latency is
-exactly four cycles for every lane:
+In the lane unit testbench, with six lanes sharing the banks and 20% of
+cache requests refused, a lane blends 0.68 cells a cycle, and 0.85 without
+refusals.
+
+The crossbar has one round-robin arbiter per bank over the lanes and does not
+depend on the slot numbering. The grant and the bank address are formed in
+the request's cycle. Read latency is four cycles for every lane:
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +488,10 @@ exactly four cycles for every lane:
    * - 3
      - data registered in the lane
 
-An assertion in ``bank_crossbar`` checks that every granted request returns
-in cycle 3. The arbiters and the tile sequencer use registered next-state
-coding (Practical VHDL Optimization for Timing-Critical FPGA Applications,
-section 3).
+The latency assertion in ``bank_crossbar`` checks that every granted request
+returns in cycle 3 and that no return arrives otherwise. The arbiters and the
+tile sequencer use registered next-state coding (Practical VHDL Optimization
+for Timing-Critical FPGA Applications, section 3).
 
 Tile cache
 ~~~~~~~~~~
@@ -426,13 +533,19 @@ Frame cycle budget
 The limit is 24,000 cycles for a frame that touches up to 32 tiles. The
 phases before the warp take 11,400 cycles, which leaves 12,600 for the warp.
 With about 480 cycles of ramp, the lanes must blend
-32,768 / 12,120 = 2.7 cells a cycle, and at half a cell a cycle per lane that
-needs at least six lanes. ``LANES`` is therefore 6 to 8. A listed cell
+32,768 / 12,120 = 2.7 cells a cycle, about 3 with margin. A listed cell
 outside the fan costs 1/``LANES`` of a cycle instead of 2/``LANES``.
+
+``LANES`` is 4. Trial synthesis compared three, four and six lanes
+(``runs/trial_synthesis.rst``). The lanes blended 0.75 to 0.91 cells a cycle
+each at that time, so three lanes sit at the edge of the budget and four is
+the least count with margin. Six lanes do not meet the clock and take
+0.66 mm2 more cells than four.
 
 The workload run of the testbench measures the period from one frame's first
 beat to the next with a map DMA model that answers each request after 32
-cycles and never stalls, and prints it as ``FIGURE frame_cycles N``.
+cycles and never stalls, and prints it as ``FIGURE frame_cycles N``. At
+commit 46443cc it measured 21,352 cycles.
 
 Settings
 --------
@@ -442,17 +555,48 @@ The host shifts a set into the ring and updates it, and the ring transfers it
 into ``settings_pending`` in the core. ``settings_active`` is loaded from
 ``settings_pending`` at every accepted first beat, and every unit reads
 ``settings_active``. A frame therefore uses one set from its first beat to
-the end of its warp.
+the end of its warp. The host writes the valid bit (bit 175) as 1 in every
+set it means to use.
 
-Frames are admitted only while the core holds a pending set whose valid bit
-(bit 175) is 1 and the previous warp has ended. The host writes the valid
-bit as 1 in every set it means to use. The ring sends no set to the
-core after a ring reset until the host has updated the ring again, and the
-core clears the valid bit of ``settings_pending`` while it sees the ring in
-reset through a synchronizer. So after ``ring_rst_n`` alone, or after both
-resets, no frame is admitted until the host has sent a set with the valid
-bit set, and the first frame after both resets takes its initial pose from
-that set. After ``rst_n`` alone the ring resends the set it holds.
+The ring sends no set to the core after a ring reset until the host has
+updated the ring again, and the core clears the valid bit of
+``settings_pending`` while it sees the ring in reset through a synchronizer.
+So after ``ring_rst_n`` alone, or after both resets, no frame is admitted
+until the host has sent a set with the valid bit set, and the first frame
+after both resets takes its initial pose from that set. After ``rst_n`` alone
+the core asks for a resend, and the ring resends its holding register if it
+has been loaded since the ring's own reset.
+
+Frame admission
+---------------
+
+The frame stream enters through a two-entry input buffer, and
+``frame_tready`` is driven from registers only. ``frame_start``,
+``frame_abort`` and ``frame_done`` are registered, one cycle after their
+beat leaves the buffer. A frame is admitted while
+
+  frame_allow = settings_ready & !engine_busy & !frame_done & !pose_full
+
+where ``settings_ready`` is the valid bit of ``settings_pending``.
+``engine_busy`` is set by ``frame_done`` and cleared by ``warp_done``, so the
+next frame is admitted when the warp has ended, while writebacks may still
+run. A last beat (``frame_tlast``) closes the frame input from the cycle
+after it is accepted until it has left the input buffer. By then
+``frame_done`` has lowered ``frame_allow``, so no beat of the next frame is
+taken early.
+
+The following rules apply to the beats:
+
+* A first beat (``frame_tuser``) inside a frame aborts the partial frame,
+  waits in the buffer and starts the next frame when ``frame_allow`` is high.
+* A frame whose ``frame_tlast`` falls on any beat but 4095, or is missing on
+  beat 4095, is aborted.
+* A beat with ``frame_tuser`` and ``frame_tlast`` together is dropped with no
+  pulse.
+* Beats outside a frame are accepted and discarded while ``frame_allow`` is
+  high.
+
+Aborted and dropped frames are counted in the status word.
 
 Clocks
 ------
@@ -507,11 +651,13 @@ its own domain.
      - every control register on ``clk``: ``settings_pending``,
        ``settings_active``, ingest and counters, pass control,
        ``has_reference``, pose, tile sequencer and slots, arbiters, lanes,
-       skid buffers, the core sides of both handshakes
+       skid buffers, the core sides of both handshakes, after which the core
+       asks the ring for a resend
      - SRAM contents, registers without reset, all of the ring side
    * - ``ring_rst_n``
-     - the ring shift register, the ring sides of both handshakes, the ring's
-       status copy, the record that the holding register has been updated
+     - the ring shift register, a deferred update, the ring sides of both
+       handshakes, the ring's status copy, the record that the holding
+       register has been loaded
      - the holding register, all of the core, including pose, reference and
        map state
 
@@ -574,9 +720,9 @@ Scan and test
 
 Full scan uses sg13g2_sdfrbp cells, swapped in after the floorplan and
 stitched by location after global placement, in 17 chains: 16 on ``clk`` and
-one on ``ring_clk``. With about 15,000 flip-flops the ``clk`` chains hold
-about 910 cells each, 36 us of shift at 40 ns. ``scan_out`` is tied to 0 in
-the RTL and connected by the stitching.
+one on ``ring_clk``. With the 23,546 flip-flops of the trial synthesis the
+``clk`` chains hold about 1,470 cells each, 59 us of shift at 40 ns.
+``scan_out`` is tied to 0 in the RTL and connected by the stitching.
 
 .. list-table::
    :header-rows: 1
@@ -595,40 +741,59 @@ Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, one per lane, one
 for the FFT engine and correlator and one for ingest, so ``LANES`` + 2 in
 all. SCE is driven by ``scan_en``, so every gated register shifts.
 
-Floorplan
+Cell area
 ---------
 
-The outline is a 3:2 rectangle set by a utilization of 66%, with a 10 um
-margin between core and die:
-
-  A_core = (A_cells + A_macros) / 0.66, H = sqrt(A_core / 1.5), W = 1.5 H
-
-A macro is 784.48 x 191.34 um (0.1501 mm2), so A_macros = 2.2515 mm2.
+The cell area is over budget. Trial synthesis at four lanes gave 160,620
+cells and 2.47 mm2 of cell area, with 23,546 flip-flops
+(``runs/trial_synthesis.rst``). A scan flip-flop takes 14 um2 more than the
+flip-flop it replaces, which adds 0.33 mm2, and the clock tree and repair add
+10 to 20% on top. The die follows from the outline formula under Floorplan:
 
 .. list-table::
    :header-rows: 1
 
-   * - placed cell area
+   * - tree and repair growth
+     - placed cell area
      - core W x H (um)
      - die area
-   * - 2.00 mm2
-     - 3,109 x 2,072
-     - 6.55 mm2
-   * - 2.10 mm2
-     - 3,145 x 2,097
-     - 6.70 mm2
-   * - 2.25 mm2
-     - 3,199 x 2,132
-     - 6.93 mm2
+   * - 10%
+     - 3.08 mm2
+     - 3,481 x 2,321
+     - 8.2 mm2
+   * - 15%
+     - 3.22 mm2
+     - 3,526 x 2,351
+     - 8.4 mm2
+   * - 20%
+     - 3.36 mm2
+     - 3,571 x 2,381
+     - 8.6 mm2
 
-The die reaches 7 mm2 at 2.30 mm2 of cells, so 2.25 mm2 is the limit. The
-working outline is the core of 3,110 x 2,070 um for 2.0 mm2 of cells.
-RTL freeze has not been declared. At freeze the outline is derived again with
-the same formula from the measured placed cell area, and the regions below
-are scaled to it.
+The die therefore lies near 8.2 mm2 or above at 66% utilization, against a
+target of 7 mm2, which the design reaches only at about 2.30 mm2 of placed
+cells. The die-area target is open. RTL freeze has not been declared.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle set by a utilization of 66%, with a margin of
+about 10 um (21 sites by 3 rows) between core and die:
+
+  A_core = (A_cells + A_macros) / 0.66, H = sqrt(A_core / 1.5), W = 1.5 H
+
+A macro is 784.48 x 191.34 um (0.1501 mm2), so A_macros = 2.2515 mm2. The
+layout flow derives the outline from the synthesized netlist. It takes
+A_cells as the synthesized cell area plus 15 um2 for each flip-flop, grown by
+15% for the clock tree and repair, so the outline follows the measured area
+and stays above 7 mm2 until the area comes down. The core is never made lower
+than the west macro column.
 
 Macros are placed R0 or MX on the placement grid (0.48 x 3.78 um sites), with
-their Metal2 pins facing a channel. Regions in x, from the core's west edge:
+their Metal2 pins facing a channel. The regions below are given for a core
+3,110 um wide. In a wider core the west regions keep their place, the east
+column stays 120 um from the east edge, and the center takes the extra
+width. Regions in x, from the core's west edge:
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +827,7 @@ their Metal2 pins facing a channel. Regions in x, from the core's west edge:
 
 The west column stack is 4 x (2 x 191.34 + 100) + 3 x 20 = 1,991 um, and the
 east column stack is 985 + 653 + 291 plus two 20 um gaps, 1,969 um. Both fit
-the core height of 2,070 um.
+any core height that the outline formula gives for the measured area.
 
 A pin channel of 100 x 784 um lies between two rows of 348 Metal2 pins. It
 holds the 128 A_DOUT capture registers of its two macros (8,800 um2, 11% of
@@ -672,37 +837,9 @@ return selects at mid-height, carries about 340 wires, against about 750
 north-south tracks in 300 um (2.5 usable tracks per um). Each lane's return
 bus runs east from there, so no bank bus spans the full column.
 
-At the average placed cell area of 18 um2, the regions fill as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - area (mm2)
-     - cells
-     - density
-   * - center (lanes, sequencer, ring)
-     - 2.03
-     - 55k
-     - 49%
-   * - crossbar band
-     - 0.62
-     - 8k
-     - 23%
-   * - FFT region and spectrum buffer logic
-     - 0.21
-     - 14k
-     - 120%
-   * - correlator channel
-     - 0.08
-     - 11k
-     - 250%
-
-The FFT engine and the correlator do not fit their east column regions at
-that average. Both are kept next to their macros and extend west into the
-eastern edge of the center region with about 0.25 mm2 of cells, which brings
-the center to about 61%. The density map of the first placement decides the
-split.
+The FFT engine and the correlator have more cells than their east column
+regions hold. Both are kept next to their macros and extend west into the
+center region, and the density map of the first placement decides the split.
 
 Over the macros only Metal5 carries signals, and only horizontally, so no
 signal crosses a macro column north to south. Signals route on Metal1 to
@@ -736,18 +873,23 @@ buffers and resizes cells, with the clock tree and placement frozen. Existing
 cells move only to legalize. Setup must still be met, and the result must be
 proved equivalent to the frozen netlist.
 
-At most 3% of instances may be added or resized, about 3,300 of 110,000.
-Hold buffers stay under 2% of cell area, about 40,000 um2 at 2.0 mm2, which
-is about 2,450 sg13g2_dlygate4sd3_1 (16.3 um2) or 5,500 sg13g2_buf_1
-(7.3 um2). The instance limit is reached first, so the repair must prefer
-resizing and few, strong delay cells. The free sites for them are kept in
-the pin channels and beside the crossbar band.
+At most 3% of instances may be added or resized, about 4,800 of the 160,620
+cells of the trial synthesis. Hold buffers stay under 2% of cell area, about
+49,000 um2 at 2.47 mm2, which is about 3,000 sg13g2_dlygate4sd3_1 (16.3 um2)
+or 6,700 sg13g2_buf_1 (7.3 um2). The instance limit is reached first, so the
+repair must prefer resizing and few, strong delay cells. The free sites for
+them are kept in the pin channels and beside the crossbar band.
 
 Verification runs
 -----------------
 
-The testbench runs below, the two assertions named above, and the flow's own
-runs cover the design review (:doc:`design_review`).
+The testbench runs below, the assertions named above, the unit testbenches
+in ``tests/unit/`` and the flow's own runs cover the design review
+(:doc:`design_review`). A run is selected with ``test=NAME``. Every run
+compares each pose with the model bit for bit, each tile request with the
+model's tile list in order, each tile written back with the model's map, and
+the status word read through the ring. It also checks that no frame is taken
+before the previous frame's pose has left or without a valid set.
 
 .. list-table::
    :header-rows: 1
@@ -756,36 +898,35 @@ runs cover the design review (:doc:`design_review`).
    * - run
      - what it checks
    * - ``test=workload``
-     - sustained frames with a wide fan and an oblique narrow fan, frame period
-       against 24,000 cycles, activity for power
-   * - ``test=bank_edges``
-     - cells at range 8k + 7, beams 126 and 127, ranges 254 and 255
-   * - ``test=peak_edges``
-     - correlation peaks in row 0, row 31 and column 63
-   * - ``test=subbin``
-     - a range shift of 0.4 window rows: lv = 0, and dv is nonzero with the
-       sign of the shift
-   * - ``test=fan_edges``
-     - apex at cell (16, 29), heading +y, range_max 100, wide fan: tile
-       (0, 4) is listed and its first row blended
+     - three frames back to back, frame period against 24,000 cycles, printed
+       as ``FIGURE frame_cycles N``, activity for power
+   * - ``test=fans``
+     - a narrow oblique fan, then a wide fan sent while the last narrow frame
+       is processed, each period against 24,000 cycles
+   * - ``test=neighbors``
+     - correlation peaks in column 63 of row 0 and in row 31 of column 0,
+       cells at beams 126 and 127, ranges 254 and 255 and ranges with
+       r & 7 = 7
    * - ``test=truncated``
-     - a frame cut at beat 3,000 followed by a good frame
-   * - ``test=resets``
-     - each reset alone and both, at minimum length, in mid-traffic, in each
-       cycle of a settings transfer, from a random state, and a transfer in
-       the first cycle after each reset
-   * - ``test=settings_late``
-     - frames streaming before the first set, and ``ring_rst_n`` alone in
-       mid-operation: no frame admitted before a valid set, first pose equal
-       to the set's initial pose
-   * - ``test=reset_warp``
-     - ``rst_n`` in mid-warp with packets open on both tile streams, map
-       compared after recovery
-   * - ``test=reset_writeback``
-     - ``rst_n`` after 60 beats of the first writeback, same initial pose
-       again, frame completes on the old copy
-   * - ``test=tile_out_stall``
-     - ``tile_out_tready`` held low into the next frame's warp, no lost blend
+     - a frame cut at beat 3,000, a frame with an early tlast at beat 1,000,
+       40 beats without a first beat, each followed by a good frame
+   * - ``test=stalls``
+     - random gaps and back-pressure on every stream and two ``tile_in``
+       packets that were not requested
+   * - ``test=core_reset``
+     - ``rst_n`` in mid-warp with tiles moving both ways, ``tile_in_tready``
+       in the first cycle after reset, traffic from that cycle on
+   * - ``test=ring_reset``
+     - ``ring_rst_n`` in mid-warp, no frame admitted before a new set, the
+       next set shifted in from the first cycle after release
+   * - ``test=reset_min``
+     - minimum-length resets from a random state, alone and together, at
+       every offset of a settings transfer, frames offered before any set
+   * - ``test=writeback_reset``
+     - ``rst_n`` 60 beats into the first writeback, the same tile fetched
+       again and the frame completed on the old copy
+   * - ``test=writeback_stall``
+     - ``tile_out`` held into the next frame's warp, no tile fetched before
+       its writeback has ended
 
-In every run the testbench checks that each tile holding a cell which the
-lane mapping places in the frame has been requested.
+All ten runs pass at commit 46443cc.
