@@ -19,9 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # placed cell area
-# each flop grows by about 15 um2 when it becomes a scan flop, and the tree and repair add about 15% on top
+# each flop grows by about 15 um2 when it becomes a scan flop; placement repair added 2.3% in the run
+# recorded in runs/, and the tree and hold buffers are allowed about as much again
 set scan_growth 15.0
-set repair_growth 0.15
+set repair_growth 0.06
 set placed_area [expr {($cell_area + $flop_count * $scan_growth) * (1.0 + $repair_growth)}]
 
 # outline
