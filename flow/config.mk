@@ -42,6 +42,8 @@ export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# the floorplan stores the layer adjustments in the database, so they are set again before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
@@ -55,3 +57,4 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/fastroute.tcl

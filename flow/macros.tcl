@@ -107,6 +107,9 @@ foreach name [concat $banks $cache $spectrum $reference] {
         lappend registers [list [lindex [$iterm getAvgXY] 1] [$load getInst]]
       }
     }
+    # the macro's view gives A_DOUT a load limit that no wire meets, and a repair buffer there costs
+    # 0.8 ns on the tightest path, so the short net to its register is left as it is
+    [$iterm getNet] setDoNotTouch 1
   }
   set bit 0
   foreach register [lsort -integer -index 0 $registers] {
