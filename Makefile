@@ -49,7 +49,7 @@ place: floorplan
 
 # the tree starts from the repaired placement
 cts: place
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	cp -p $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(FLOW) cts
 	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/cts.def $(ODB_TO_DEF)
 
@@ -70,7 +70,7 @@ check-floorplan:
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
 	$(MAKE) check-floorplan
