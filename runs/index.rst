@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one layout run of the whole block at full size. Slack is at the
+slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainty, from the flow's own timer with estimated parasitics. Area is the
+placed standard-cell area without fill. The record beside each row gives the
+paths and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - record
+   * - trial synthesis
+     - ``0fac963``
+     - synthesis
+     - +0.28 (estimate)
+     -
+     -
+     -
+     -
+     - 2.47 (no scan)
+     - :doc:`trial_synthesis`
+   * - run1
+     - ``a32d276``
+     - placement, setup repair
+     - -8.47 before repair; clk +0.39 after
+     - -1,971 (ring_clk scan inputs)
+     - not judged
+     - 0.0997 (placement)
+     -
+     - 2.97
+     - :doc:`first_placement`
+   * - run3
+     - ``e979dd6``
+     - placement, setup repair
+     - -1.00
+     - -16.25
+     - not judged
+     - 0.0994 (placement)
+     -
+     - 2.24
+     - :doc:`area_reduction`
+   * - run4
+     - ``75df6a0``
+     - global route
+     - -0.079 after global-route repair
+     - not recorded
+     - met (0 of 566 left)
+     - 39,572 tracks over adjusted capacity, 90 edges over free tracks
+     -
+     - 2.31
+     - :doc:`clock_tree_and_global_route`
