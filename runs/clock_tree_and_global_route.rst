@@ -5,6 +5,10 @@ Run4 took commit ``75df6a0`` through the clock tree and global routing. The
 outline from the new allowance gave a core of 6.94 mm2 and a die of about
 7.04 mm2, just over the 7 mm2 limit.
 
+At placement, after setup repair, only ``tile_in_tready`` missed, by 0.04 ns.
+The frame-bank read path met with 0.25 ns and the crossbar's request-to-address
+path with 1.11 ns, so the fixes of commit ``1141819`` held.
+
 The clock tree reached the ingest registers with 2.65 ns of insertion through
 the ingest clock gate, while the spectrum gate's own clock pin sat at 1.05 ns,
 so the gate's enable path carried 1.78 ns of skew. After the tree and the

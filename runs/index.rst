@@ -50,6 +50,16 @@ paths and the fix that followed.
      -
      - 2.24
      - :doc:`area_reduction`
+   * - run4, placement
+     - ``75df6a0``
+     - placement, setup repair
+     - -0.04 (``tile_in_tready``); frame-bank read +0.25, crossbar address +1.11
+     - -0.04
+     - not judged
+     - placement only
+     -
+     - 2.24
+     - :doc:`clock_tree_and_global_route`
    * - run4
      - ``75df6a0``
      - global route
