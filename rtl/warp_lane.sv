@@ -565,8 +565,14 @@ module warp_lane #(
     if (read_pending[RETURN_DELAY]) begin
       word_buffer[load_buffer[INDEX-1:0]] <= crsp_data;
     end
+    // each column is written with a constant select, because yosys writes a variable
+    // part-select write out as a select at a negative offset, which verilator reads as zero
     if (blend_write) begin
-      word_buffer[blend_buffer[INDEX-1:0]][16*blend_column +: 16] <= {new_count, new_intensity};
+      for (int c = 0; c < 4; c++) begin
+        if (blend_column == 2'(c)) begin
+          word_buffer[blend_buffer[INDEX-1:0]][16*c +: 16] <= {new_count, new_intensity};
+        end
+      end
     end
   end
 
