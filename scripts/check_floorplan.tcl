@@ -92,7 +92,7 @@ proc loads {net {inverted 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       lappend found {*}[loads [[$inst findITerm X] getNet] $inverted]
     } elseif {[string match sg13g2_inv_* $master]} {
       lappend found {*}[loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
@@ -114,7 +114,7 @@ proc drives_port {net name {inverted 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] && [drives_port [[$inst findITerm X] getNet] $name $inverted]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] && [drives_port [[$inst findITerm X] getNet] $name $inverted]} {
       return 1
     }
     if {[string match sg13g2_inv_* $master] && [drives_port [[$inst findITerm Y] getNet] $name [expr {!$inverted}]]} {

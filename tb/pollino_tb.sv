@@ -453,8 +453,13 @@ module pollino_tb;
       source.send(2, 2);
     join_none
     dma.inject({11'd2047, 11'd2047});
-    repeat (2)
-      @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    if (tile_in_tready) begin
+      $display("ERROR reset: tile_in_tready high one edge after the release, before the synchronizer has passed it");
+      errors++;
+    end
+    @(posedge clk);
     @(negedge clk);
     if (!tile_in_tready) begin
       $display("ERROR reset: tile_in_tready low in the first cycle after a core reset");
