@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-readers who had no part in it and who worked concrete cases through it.
-Rows R1 to R12 come from the first review and S1 to S5 from the second. Rows
+The plan was reviewed against the requirements before design work, with
+a concrete failing case for each finding. Rows R1 to R12 come from the first review and S1 to S5 from the second. Rows
 F1 to F3 were found while the units were built and integrated. Each fix is
 part of :doc:`specification` or :doc:`interface` and of the RTL, and each row
 names the testbench run, assertion, unit testbench or flow run that covers
