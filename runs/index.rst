@@ -5,7 +5,11 @@ Each row is one layout run of the whole block at full size. Slack is at the
 slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainty, from the flow's own timer with estimated parasitics. Area is the
 placed standard-cell area without fill. The record beside each row gives the
-paths and the fix that followed.
+paths and the fix that followed. The last row is the CI flow run from a clean
+clone of commit ``637200f``: 128,779 synthesized cells with 17,808 registers,
+a core of 6.94 mm2 at 65.6% utilization, the floorplan check passed with all
+17,808 flip-flops on the seventeen chains, and the placed netlist was proved
+equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +74,23 @@ paths and the fix that followed.
      -
      - 2.31
      - :doc:`clock_tree_and_global_route`
+   * - run5
+     - ``75df6a0``, flow ``0365a42``
+     - detailed route, stopped
+     - -2.90 at placement; -0.119 after global-route repair
+     - -21.2 at placement
+     - met at the slow corner after global-route repair
+     - 15,607 tracks over adjusted capacity, 192 edges over free tracks
+     - 2,461 after 13 iterations, stopped
+     - 2.31
+     - :doc:`detailed_route`
+   * - CI placement
+     - ``637200f``
+     - placement, setup repair
+     - -0.16 (``tile_in_tready``); internal +0.15; frame-bank read +0.67
+     - -0.16
+     - not judged
+     - 0.0985 (placement)
+     -
+     - 2.23
+     - this page
