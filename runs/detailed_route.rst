@@ -70,8 +70,8 @@ overflow, to learn where it ends. The violation count fell by iteration:
      - 2,461
 
 The run was stopped after the thirteenth iteration, at 2,461 violations and
-falling by about 10% an iteration, so no routed database, GRT-clean layout or
-GDS exists yet.
+falling by about 10% an iteration, so no clean routed database or GDS exists
+yet.
 
 Most of the overflow is on Metal1, which carries the rails and which the
 flow lets signals use, and on Metal3 south of the east column, below the tile
