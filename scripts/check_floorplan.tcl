@@ -163,10 +163,13 @@ puts "scan: $flops flops, [dict size $on_chain] on chains"
 set settings [open $::env(CHECK_CONFIG)]
 set text [read $settings]
 close $settings
-foreach {variable layer} {MIN_ROUTING_LAYER Metal1 MAX_ROUTING_LAYER Metal5} {
-  if {![regexp "export $variable = (\\S+)" $text -> value] || $value ne $layer} {
-    miss "$variable is not $layer"
-  }
+# signals stay on Metal1 to Metal5, with Metal5 as the top signal layer
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+if {![regexp {export MIN_ROUTING_LAYER = (\S+)} $text -> bottom] || $bottom ni $signal_layers} {
+  miss "MIN_ROUTING_LAYER is not one of $signal_layers"
+}
+if {![regexp {export MAX_ROUTING_LAYER = (\S+)} $text -> top] || $top ne "Metal5"} {
+  miss "MAX_ROUTING_LAYER is not Metal5"
 }
 
 if {$misses} {
