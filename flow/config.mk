@@ -44,8 +44,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 # the floorplan stores the layer adjustments in the database, so they are set again before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-# Metal1 carries the rails and most of run5's overflow, so signals start on Metal2
-export MIN_ROUTING_LAYER = Metal2
+# without Metal1 the frame banks' pin channels reached 250% in global routing (runs/)
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # finishing

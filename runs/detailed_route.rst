@@ -75,6 +75,12 @@ yet.
 
 Most of the overflow is on Metal1, which carries the rails and which the
 flow lets signals use, and on Metal3 south of the east column, below the tile
-cache's pin channels. The next run routes signals on Metal2 to Metal5, still
-within the specification's Metal1 to Metal5, and widens the tile cache
-channels.
+cache's pin channels.
+
+Run6 tried signals on Metal2 to Metal5 only, from the CI placement of commit
+``637200f``. The clock tree step ended at -0.31 ns of setup slack, but global
+routing stopped with congestion (GRT-0116): 26,693 tracks of overflow, the
+tightest area at (115.2, 748.8) um in a frame bank's pin channel at 250%,
+and 6.2% of the die above 100%. Metal1 is needed in the pin channels, so the
+flow keeps it. Wider pin channels, or fewer signals through them, are the
+next step.

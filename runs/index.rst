@@ -94,3 +94,13 @@ equal to the RTL.
      -
      - 2.23
      - this page
+   * - run6
+     - ``637200f``, signals on Metal2 to Metal5
+     - global route, stopped on congestion
+     - -0.31 after the clock tree
+     -
+     - met after the clock tree
+     - 26,693 tracks; 250% in a frame bank pin channel
+     -
+     - 2.23
+     - :doc:`detailed_route`
