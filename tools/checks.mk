@@ -1,0 +1,56 @@
+PDK_ROOT ?= /opt/pdk
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS = +define+FUNCTIONAL $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+	$(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECKS_DIR = $(BUILD)/$(DESIGN)/checks
+CHECK_SECONDS ?= 1800
+
+.PHONY: scan-sim four-state utilization latency
+
+# scan shift through every chain of a laid-out netlist, with the kit's cell models and no timing
+SCAN_NETLIST ?= $(BUILD)/$(DESIGN)/final/$(DESIGN).v
+SCAN_DIR = $(CHECKS_DIR)/scan
+
+scan-sim:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_sim.py chains $(SCAN_NETLIST) $(SCAN_DIR)
+	timeout $(CHECK_SECONDS) $(POPPY) sim -nospecify --threads 2 --top scan_shift_tb --seed 1 -f $(SCAN_DIR)/scan_chains.f \
+		$(KIT_MODELS) tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) > $(SCAN_DIR)/scan_shift.log 2>&1 \
+		|| (tail -20 $(SCAN_DIR)/scan_shift.log; echo "scan shift: the simulation failed or ran past $(CHECK_SECONDS) s"; false)
+	python3 scripts/scan_sim.py check $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/scan_shift.log
+
+# four-state run of the RTL from reset, idle and after one valid set
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+
+four-state:
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	timeout $(CHECK_SECONDS) $(POPPY) sim --top four_state --seed 1 $(RTL_FILES) scripts/four_state.sv $(KIT_MODELS) \
+		> $(FOUR_STATE_DIR)/four_state.log 2>&1 \
+		|| (tail -20 $(FOUR_STATE_DIR)/four_state.log; echo "four-state: the simulation failed or ran past $(CHECK_SECONDS) s"; false)
+	python3 scripts/four_state.py $(FOUR_STATE_DIR)/four_state.log
+
+# frame-bank read latency, from a checker bound into the crossbar during the workload run
+# the second run returns a read that was never granted, to show that the crossbar's assertion is live
+LATENCY_DIR = $(CHECKS_DIR)/latency
+LATENCY_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LATENCY_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads 2 --top pollino_tb --seed 1 \
+	$(RTL_FILES) $(LATENCY_BENCH) scripts/latency.sv $(KIT_MODELS) +test=workload
+
+latency:
+	rm -rf $(LATENCY_DIR)
+	mkdir -p $(LATENCY_DIR)
+	$(LATENCY_SIM) > $(LATENCY_DIR)/bench.log 2>&1; echo $$? > $(LATENCY_DIR)/bench.status
+	$(LATENCY_SIM) +latency_probe=20 > $(LATENCY_DIR)/probe.log 2>&1; echo $$? > $(LATENCY_DIR)/probe.status
+	python3 scripts/latency.py $(LATENCY_DIR)/bench.log $(LATENCY_DIR)/bench.status \
+		$(LATENCY_DIR)/probe.log $(LATENCY_DIR)/probe.status
+
+# core utilization of a laid-out design, with the cell area by group
+DEF ?= $(BUILD)/$(DESIGN)/placed.def
+UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+utilization:
+	python3 scripts/utilization.py $(DEF) $(UTILIZATION_LEFS)
