@@ -155,7 +155,8 @@ module map_dma_port (
     logic [2:0]   queued;
     logic         read_issue;
     logic         out_pop;
-    logic [129:0] queue_entry [OUT_DEPTH];
+    logic [127:0] queue_entry [OUT_DEPTH];
+    logic [1:0]   queue_flags [OUT_DEPTH];
     logic         response_first;
     logic         response_last;
     logic [6:0]   response_beat;
@@ -175,10 +176,12 @@ module map_dma_port (
             response_beat <= '0;
             writeback_done <= 1'b0;
             writeback_count <= '0;
+            out_tile <= '0;
         end else begin
             writeback_done <= 1'b0;
             if (wb_valid && wb_ready) begin
                 out_active <= 1'b1;
+                out_tile <= wb_tile;
                 read_beat <= '0;
                 response_beat <= '0;
             end else begin
@@ -201,7 +204,6 @@ module map_dma_port (
     always_ff @(posedge clk) begin
         if (wb_valid && wb_ready) begin
             out_slot <= wb_slot;
-            out_tile <= wb_tile;
         end
         if (out_pop && tile_out_tlast) begin
             writeback_slot <= out_slot;
@@ -212,18 +214,29 @@ module map_dma_port (
     assign response_last = (response_beat == 7'd127);
 
     // output queue with entry 0 on the port
+    // the packet flags and tile index drive tlast and tuser, so they are reset and never unknown
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queued <= '0;
+            for (int i = 0; i < OUT_DEPTH; i++) begin
+                queue_flags[i] <= '0;
+            end
         end else begin
             queued <= queued + 3'(sout_rsp_valid) - 3'(out_pop);
+            for (int i = 0; i < OUT_DEPTH; i++) begin
+                if (sout_rsp_valid && 32'(queued) - 32'(out_pop) == i) begin
+                    queue_flags[i] <= {response_last, response_first};
+                end else if (out_pop && i < OUT_DEPTH - 1) begin
+                    queue_flags[i] <= queue_flags[i + 1];
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < OUT_DEPTH; i++) begin
             if (sout_rsp_valid && 32'(queued) - 32'(out_pop) == i) begin
-                queue_entry[i] <= {response_last, response_first, sout_rsp_data};
+                queue_entry[i] <= sout_rsp_data;
             end else if (out_pop && i < OUT_DEPTH - 1) begin
                 queue_entry[i] <= queue_entry[i + 1];
             end
@@ -231,8 +244,8 @@ module map_dma_port (
     end
 
     assign tile_out_tvalid = (queued != 3'd0);
-    assign tile_out_tdata = queue_entry[0][127:0];
-    assign tile_out_tuser = {queue_entry[0][128], out_tile};
-    assign tile_out_tlast = queue_entry[0][129];
+    assign tile_out_tdata = queue_entry[0];
+    assign tile_out_tuser = {queue_flags[0][0], out_tile};
+    assign tile_out_tlast = queue_flags[0][1];
 
 endmodule
