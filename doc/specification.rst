@@ -464,7 +464,7 @@ until then.
 Cells outside the fan pass at one a cycle.
 
 In the lane unit testbench, with six lanes sharing the banks and 20% of
-cache requests refused, a lane blends 0.68 cells a cycle, and 0.85 without
+cache requests refused, a lane blends 0.68 cells a cycle, and 0.77 without
 refusals.
 
 The crossbar has one round-robin arbiter per bank over the lanes and does not

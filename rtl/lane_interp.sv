@@ -9,6 +9,23 @@ module lane_interp (
   output logic [7:0] sample
 );
 
+  // picked samples
+  logic [7:0] s00_q;
+  logic [7:0] s10_q;
+  logic [7:0] s01_q;
+  logic [7:0] s11_q;
+  logic [7:0] beam_fraction_q;
+  logic [7:0] range_fraction_q;
+
+  always_ff @(posedge clk) begin
+    s00_q <= s00;
+    s10_q <= s10;
+    s01_q <= s01;
+    s11_q <= s11;
+    beam_fraction_q <= beam_fraction;
+    range_fraction_q <= range_fraction;
+  end
+
   // along the beam
   // s00 * (256 - fb) + s10 * fb is formed as s00 * 256 + (s10 - s00) * fb,
   // which is the same integer with one multiplier instead of two.
@@ -18,17 +35,17 @@ module lane_interp (
   logic signed [16:0] bottom_step;
   logic [15:0] top;
   logic [15:0] bottom;
-  logic [7:0]  range_fraction_q;
+  logic [7:0]  range_weight;
 
-  assign top_difference = $signed({1'b0, s10}) - $signed({1'b0, s00});
-  assign bottom_difference = $signed({1'b0, s11}) - $signed({1'b0, s01});
-  assign top_step = 17'(top_difference) * 17'($signed({1'b0, beam_fraction}));
-  assign bottom_step = 17'(bottom_difference) * 17'($signed({1'b0, beam_fraction}));
+  assign top_difference = $signed({1'b0, s10_q}) - $signed({1'b0, s00_q});
+  assign bottom_difference = $signed({1'b0, s11_q}) - $signed({1'b0, s01_q});
+  assign top_step = 17'(top_difference) * 17'($signed({1'b0, beam_fraction_q}));
+  assign bottom_step = 17'(bottom_difference) * 17'($signed({1'b0, beam_fraction_q}));
 
   always_ff @(posedge clk) begin
-    top <= 16'({s00, 8'd0} + top_step);
-    bottom <= 16'({s01, 8'd0} + bottom_step);
-    range_fraction_q <= range_fraction;
+    top <= 16'({s00_q, 8'd0} + top_step);
+    bottom <= 16'({s01_q, 8'd0} + bottom_step);
+    range_weight <= range_fraction_q;
   end
 
   // along the range, rounded
@@ -37,7 +54,7 @@ module lane_interp (
   logic [25:0] total;
 
   assign range_difference = $signed({1'b0, bottom}) - $signed({1'b0, top});
-  assign range_step = 26'(range_difference) * 26'($signed({1'b0, range_fraction_q}));
+  assign range_step = 26'(range_difference) * 26'($signed({1'b0, range_weight}));
   assign total = {2'b00, top, 8'd0} + range_step + 26'd32768;
 
   always_ff @(posedge clk) begin
