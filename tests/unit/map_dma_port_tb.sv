@@ -52,6 +52,11 @@ module map_dma_port_tb;
     logic [0:0]  crsp_valid;
     logic [63:0] crsp_data;
 
+    // the port's ready follows the core reset here
+    logic            port_rst_n;
+
+    assign port_rst_n = rst_n;
+
     map_dma_port dut (.*);
 
     tile_cache #(.LANES(1)) cache (
