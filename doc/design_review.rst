@@ -39,7 +39,7 @@ are in ``tests/unit/``. All ten testbench runs pass at commit 46443cc.
        banks, each requested on slot bank & 3. Beam 127 and range 255 count
        as outside.
      - ``test=neighbors`` (beams 126 and 127, ranges 254 and 255,
-       r & 7 = 7), ``run_lane.sh``
+       r & 7 = 7), ``test=fans`` (ranges far past 255), ``run_lane.sh``
    * - R3
      - With write-back 43 cycles after the read, the inverse range pass reads
        and writes spectrum macro 0 in the same cycles.
@@ -155,8 +155,8 @@ are in ``tests/unit/``. All ten testbench runs pass at commit 46443cc.
      - serious
      - fixed
      - One shift per pass, so every transform of a pass shares one exponent.
-     - ``test=neighbors``, poses against the model in every run,
-       ``run_fft.sh``
+     - ``test=neighbors``, ``test=fans`` (a dark frame), poses against the
+       model in every run, ``run_fft.sh``
    * - F1
      - Every unit synthesized to 1.5 to 2.6 times the plan's estimate. At four
        lanes the cells take 2.47 mm2, and with scan and clock-tree growth the

@@ -25,9 +25,10 @@ def texture(seed, x, y):
     return (h >> 8) & 0xFF
 
 
-def frame(seed, shift_b=0, shift_r=0, length=4096, tlast=4095, no_user=False):
+def frame(seed, shift_b=0, shift_r=0, length=4096, tlast=4095, no_user=False, dim=0):
+    # dim shifts every sample right, for a darker copy of the same scene
     return {"seed": seed, "shift_b": shift_b, "shift_r": shift_r, "length": length,
-            "tlast": tlast, "no_user": no_user}
+            "tlast": tlast, "no_user": no_user, "dim": dim}
 
 
 def encode_frame(item):
@@ -36,7 +37,8 @@ def encode_frame(item):
             | (item["shift_r"] & 0xFFFF) << 32
             | (item["length"] & 0xFFFF) << 48
             | (item["tlast"] & 0xFFFF) << 64
-            | int(item["no_user"]) << 80)
+            | int(item["no_user"]) << 80
+            | (item["dim"] & 0xF) << 84)
 
 
 def frame_beats(item):
@@ -46,7 +48,8 @@ def frame_beats(item):
         data = 0
         for i in range(8):
             b = 8 * (k & 15) + i
-            data |= texture(item["seed"], b - item["shift_b"], r - item["shift_r"]) << (8 * i)
+            sample = texture(item["seed"], b - item["shift_b"], r - item["shift_r"]) >> item["dim"]
+            data |= sample << (8 * i)
         beats.append((data, k == 0 and not item["no_user"], k == item["tlast"]))
     return beats
 
@@ -84,9 +87,10 @@ TESTS = {
         "parts": [[(0, 0), (1, 0), (2, 0)]],
     },
     "fans": {
-        "sets": [fan(2992, 2992, 8192 + 910, 2549, 230), fan(2992, 2992, 16384, 11833, 128)],
-        "frames": [frame(11), frame(11, 2, 8), frame(11, 3, 4), frame(11, 1, -4)],
-        "parts": [[(0, 0), (1, 0), (2, 1), (3, 1)]],
+        "sets": [fan(2992, 2992, 8192 + 910, 2549, 230), fan(2992, 2992, 16384, 11833, 128),
+                 dict(fan(2992, 2992, 0, 8192, 135, move=False), range_scale=65535)],
+        "frames": [frame(11), frame(11, 2, 8), frame(11, 3, 4), frame(11, 1, -4, dim=5), frame(11, 1, 0)],
+        "parts": [[(0, 0), (1, 0), (2, 1), (3, 1), (4, 2)]],
     },
     "neighbors": {
         "sets": [fan(4016, 4016, 24576, 10000, 150, beams=128.0, bins=257.0)],

@@ -8,7 +8,7 @@ module frame_source (
   output logic        frame_tuser,
   input  logic        frame_tready
 );
-  // descriptor: seed, beam shift, range shift, beats sent, tlast beat, no-tuser flag
+  // descriptor: seed, beam shift, range shift, beats sent, tlast beat, no-tuser flag, dimming shift
   logic [127:0] frames [0:31];
 
   int  gap_percent = 0;
@@ -49,7 +49,7 @@ module frame_source (
     for (int i = 0; i < 8; i++) begin
       beam = 8 * (beat & 15) + i;
       data[8*i +: 8] = texture(frame[15:0], beam - int'($signed(frame[31:16])),
-                               range_bin - int'($signed(frame[47:32])));
+                               range_bin - int'($signed(frame[47:32]))) >> frame[87:84];
     end
     return data;
   endfunction

@@ -372,17 +372,21 @@ module pollino_tb;
     end
   endtask
 
-  // narrow oblique fan, then a wide fan sent while the last narrow frame is processed
+  // narrow oblique fan, then a wide fan sent while the last narrow frame is processed, a dark frame
+  // under the wide fan, and last a set whose tiles reach 135 cells while range bin 255 lies within one cell
   task automatic run_fans();
-    watchdog = 160000;
+    watchdog = 220000;
     fork
-      source.send(0, 4);
+      source.send(0, 5);
     join_none
     power_up();
     send_set(0);
     while (source.starts < 2)
       @(posedge clk);
     send_set(1);
+    while (source.starts < 4)
+      @(posedge clk);
+    send_set(2);
     wait_done("fans");
     check_results("fans");
     check_period(1, "narrow fan");
@@ -483,12 +487,20 @@ module pollino_tb;
     phase = "ring reset";
     #($urandom_range(40) + 0.5);
     ring_rst_n = 1'b0;
-    wait_ring_cycles(3);
+
+    // ones shifted through the release, of which only those after the second rising edge may enter
+    wait_ring_cycles(1);
+    fork
+      ring.shift_bits('1, 6);
+    join_none
+    wait_ring_cycles(2);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    while (ring.busy)
+      @(posedge ring_clk);
 
-    // shift from the first cycle after reset, then read the set back out
-    wait_ring_cycles(1);
+    // the set from the first cycle after the ones, then read back out
     ring.shift_bits(settings[1], 176);
     ring.shift_bits(settings[1], 176);
 
