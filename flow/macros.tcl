@@ -9,7 +9,12 @@ set ::core_origin [list $core_llx $core_lly]
 
 set macro_width 784.48
 set macro_height 191.34
-set pin_channel 100.0
+# pin channels
+# the first layout's global route overflowed along the 100 um channels and detailed routing failed at the
+# tile cache's mouths, so the frame-bank channels are 120 um and the tile-cache channels 150 um
+set bank_channel 120.0
+set cache_channel 150.0
+set reference_channel 100.0
 set pair_gap 20.0
 
 # macros of one unit, ordered by the first index in their names
@@ -44,20 +49,22 @@ proc place_facing {lower upper x y gap macro_height} {
 
 # west column: frame banks in four facing pairs, bottom to top
 set banks [unit_macros $block u_frame_store 8]
-set west_x [expr {$core_llx + 100.0}]
-set pair_pitch [expr {2 * $macro_height + $pin_channel + $pair_gap}]
+# the strip west of the column holds the frame input registers and the write bus
+set west_strip 100.0
+set west_x [expr {$core_llx + $west_strip}]
+set pair_pitch [expr {2 * $macro_height + $bank_channel + $pair_gap}]
 set column_height [expr {4 * $pair_pitch - $pair_gap}]
 set west_y [expr {$core_lly + ($core_ury - $core_lly - $column_height) / 2}]
 for {set pair 0} {$pair < 4} {incr pair} {
   place_facing [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] \
-    $west_x [expr {$west_y + $pair * $pair_pitch}] $pin_channel $macro_height
+    $west_x [expr {$west_y + $pair * $pair_pitch}] $bank_channel $macro_height
 }
 
 # east column, from the north edge down
 # the phase reference faces up into the correlator channel under the north edge
 set east_x [expr {$core_urx - 120.0 - $macro_width}]
 set reference [unit_macros $block u_phase_correlator 1]
-set reference_y [expr {$core_ury - $pin_channel - $macro_height}]
+set reference_y [expr {$core_ury - $reference_channel - $macro_height}]
 place_on_grid [lindex $reference 0] $east_x $reference_y MX
 
 # spectrum buffer pair around the fft region
@@ -68,10 +75,11 @@ place_facing [lindex $spectrum 0] [lindex $spectrum 1] $east_x $spectrum_y $fft_
 
 # tile cache pairs at the south of the column
 set cache [unit_macros $block u_tile_cache 4]
-set cache_y [expr {$spectrum_y - 2 * $pair_pitch}]
+set cache_pitch [expr {2 * $macro_height + $cache_channel + $pair_gap}]
+set cache_y [expr {$spectrum_y - 2 * $cache_pitch}]
 for {set pair 0} {$pair < 2} {incr pair} {
   place_facing [lindex $cache [expr {2 * $pair}]] [lindex $cache [expr {2 * $pair + 1}]] \
-    $east_x [expr {$cache_y + $pair * $pair_pitch}] $pin_channel $macro_height
+    $east_x [expr {$cache_y + $pair * $cache_pitch}] $cache_channel $macro_height
 }
 
 # halos
@@ -122,18 +130,68 @@ foreach name [concat $banks $cache $spectrum $reference] {
     $flop setPlacementStatus FIRM
     incr bit
   }
+
+  # tie cells of the macro's inputs
+  # the ties are made before the macros are placed and the placer leaves them where they were, so their
+  # wires crossed whole channels (278 tie nets through one frame-bank channel); each goes into the two rows
+  # beyond the capture registers, under its pin
+  set taken [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set tie ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tie [$driver getInst]
+      }
+    }
+    if {$tie eq "" || [llength [$net getITerms]] != 2} continue
+    set sites [expr {[[$tie getMaster] getWidth] / $site_width}]
+    set pin_site [expr {int(round(([lindex [$iterm getAvgXY] 1] - $core_x) / double($site_width)))}]
+    set placed 0
+    for {set shift 0} {$shift < 40 && !$placed} {incr shift} {
+      foreach row {2 3} {
+        foreach start [list [expr {$pin_site + $shift}] [expr {$pin_site - $shift}]] {
+          set free 1
+          for {set site $start} {$site < $start + $sites} {incr site} {
+            if {[dict exists $taken "$row,$site"]} { set free 0 }
+          }
+          if {!$free || $placed} continue
+          for {set site $start} {$site < $start + $sites} {incr site} {
+            dict set taken "$row,$site" 1
+          }
+          set y [expr {$first + $row * $step}]
+          $tie setOrient [dict get $row_orient $y]
+          $tie setLocation [expr {$core_x + $start * $site_width}] $y
+          $tie setPlacementStatus FIRM
+          set placed 1
+        }
+      }
+    }
+  }
 }
 
 # pin channels
-# the middle of each channel, between the register rows, stays at half density to leave the mouths routable
-set register_band [expr {int(($halo + 3 * 3.78) * $dbu)}]
+# the middle of each channel, beyond the register and tie rows, holds no cells, since lane registers and
+# return multiplexers placed there overflowed the frame-bank channels in global routing; the tile cache's
+# west mouths are kept clear of logic too, since detailed routing failed where its read and write
+# multiplexers packed them to 90% and more
+set register_band [expr {int(($halo + 6 * 3.78) * $dbu)}]
+set mouth_depth [expr {int(60.0 * $dbu)}]
+set mouth_overlap [expr {int(20.0 * $dbu)}]
 foreach name [concat $banks $cache] {
   set inst [$block findInst $name]
   if {[$inst getOrient] ne "MX"} continue
   set box [$inst getBBox]
+  set channel_height [expr {[string match u_tile_cache* $name] ? $cache_channel : $bank_channel}]
+  set channel_top [expr {[$box yMax] + int($channel_height * $dbu)}]
   set channel [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMax] + $register_band}] [$box xMax] \
-    [expr {[$box yMax] + int($pin_channel * $dbu) - $register_band}]]
-  $channel setMaxDensity 50
+    [expr {$channel_top - $register_band}]]
+  if {[string match u_tile_cache* $name]} {
+    set mouth [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth_depth}] [expr {[$box yMax] - $mouth_overlap}] \
+      [$box xMin] [expr {$channel_top + $mouth_overlap}]]
+    $mouth setMaxDensity 40
+  }
 }
 
 # strips between the west column and the die edge
@@ -143,3 +201,16 @@ set column_top [[[$block findInst [lindex $banks end]] getBBox] yMax]
 set strip_right [expr {[$column_box xMax] + int($halo * $dbu)}]
 odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right [expr {[$column_box yMin] - int($halo * $dbu)}]
 odb::dbBlockage_create $block [$core xMin] [expr {$column_top + int($halo * $dbu)}] $strip_right [$core yMax]
+
+# strip beside the west column
+# it holds the frame input registers and the write bus, and lane registers placed there drew the crossbar's
+# return data through the channels, so the strip is held at low density
+set west_strip_box [odb::dbBlockage_create $block [$core xMin] [expr {[$column_box yMin] - int($halo * $dbu)}] \
+  [expr {[$column_box xMin] - int($halo * $dbu)}] [expr {$column_top + int($halo * $dbu)}]]
+$west_strip_box setMaxDensity 40
+
+# strip under the east column
+# logic there reaches the lanes only along the die's south edge, which overflowed in global routing
+set east_bottom [[[$block findInst [lindex $cache 0]] getBBox] yMin]
+set east_left [expr {[[[$block findInst [lindex $cache 0]] getBBox] xMin] - int($halo * $dbu)}]
+odb::dbBlockage_create $block $east_left [$core yMin] [$core xMax] [expr {$east_bottom - int($halo * $dbu)}]

@@ -1,8 +1,26 @@
 # frame input faces the beamformer
 set_io_pin_constraint -region left:* -pin_names [get_ports frame_*]
 
-# tile streams and requests face the map DMA
-set_io_pin_constraint -region right:* -pin_names [get_ports tile_*]
+# tile streams face the map DMA beside the tile cache
+# the cache's channels open to the east strip, so the stream pins stay within the cache's height and no
+# stream wire runs along the die's south edge
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cache_low 1e9
+set cache_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_tile_cache.* [$inst getName]]} {
+    set cache_low [expr {min($cache_low, [[$inst getBBox] yMin])}]
+    set cache_high [expr {max($cache_high, [[$inst getBBox] yMax])}]
+  }
+}
+set cache_low [expr {$cache_low / double($dbu)}]
+set cache_high [expr {$cache_high / double($dbu)}]
+set_io_pin_constraint -region right:${cache_low}-${cache_high} -pin_names [get_ports {tile_in_* tile_out_*}]
+
+# tile requests above the cache
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set_io_pin_constraint -region right:${cache_high}-${die_top} -pin_names [get_ports tile_req_*]
 
 # pose and configuration ring
 set_io_pin_constraint -region top:* -pin_names [get_ports {pose_* ring_*}]

@@ -83,6 +83,9 @@ if {[info exists ::env(TEST_INPUTS_FREE)]} {
   # layout flow only: scan_en and scan_mode are timed against clk above and meet the ring registers in the
   # shift mode's own constraints, where both clocks run at 40 ns, so the clk-to-ring_clk edge pair is cut here
   set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+  # scan_mode only selects the reset synchronizers' bypass and is held at 0 or 1 in each mode, so it starts
+  # no path that either mode times, and the layout flow would otherwise repair its path to tile_in_tready
+  set_false_path -from [get_ports scan_mode]
 }
 
 # resets
