@@ -21,7 +21,7 @@ FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
 	WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final ci check-floorplan
+.PHONY: synth floorplan place cts route final ci check-floorplan signoff own-checks
 
 synth: $(NETLIST)
 
@@ -71,8 +71,21 @@ check-floorplan:
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) four-state latency
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
 	$(MAKE) check-floorplan
+	$(MAKE) utilization DEF=$(BLOCK_BUILD)/placed.def
 	$(MAKE) equiv
+
+# the whole sign-off of the final layout, then the project's own checks on it
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL)/$(DESIGN).v
+	$(MAKE) four-state
+	$(MAKE) latency
+	$(MAKE) utilization DEF=$(FINAL)/$(DESIGN).def
