@@ -744,56 +744,69 @@ all. SCE is driven by ``scan_en``, so every gated register shifts.
 Cell area
 ---------
 
-The cell area is over budget. Trial synthesis at four lanes gave 160,620
-cells and 2.47 mm2 of cell area, with 23,546 flip-flops
-(``runs/trial_synthesis.rst``). A scan flip-flop takes 14 um2 more than the
-flip-flop it replaces, which adds 0.33 mm2, and the clock tree and repair add
-10 to 20% on top. The die follows from the outline formula under Floorplan:
+The RTL is frozen at the commit that the README names. Synthesis of the
+frozen RTL gives 128,543 cells with 18,010 registers. After scan insertion,
+placement, the clock tree and the placement's repair, the project's
+utilization script (``make utilization``) measures, on the clock tree
+database of the layout run recorded in ``runs/``:
 
 .. list-table::
    :header-rows: 1
 
-   * - tree and repair growth
-     - placed cell area
-     - core W x H (um)
-     - die area
-   * - 10%
-     - 3.08 mm2
-     - 3,481 x 2,321
-     - 8.2 mm2
-   * - 15%
-     - 3.22 mm2
-     - 3,526 x 2,351
-     - 8.4 mm2
-   * - 20%
-     - 3.36 mm2
-     - 3,571 x 2,381
-     - 8.6 mm2
+   * - group
+     - cells
+     - area (mm2)
+   * - logic, tie cells included
+     - 108,144
+     - 1.023
+   * - scan flip-flops
+     - 18,010
+     - 1.145
+   * - clock tree
+     - 2,907
+     - 0.043
+   * - buffers and repair
+     - 20,455
+     - 0.153
+   * - placed cells
+     - 149,516
+     - 2.363
 
-The die therefore lies near 8.2 mm2 or above at 66% utilization, against a
-target of 7 mm2, which the design reaches only at about 2.30 mm2 of placed
-cells. The die-area target is open. RTL freeze has not been declared.
+Flip-flops are close to half of the cell area, since every IHP flip-flop
+has a reset pin and a scan flip-flop takes about 64 um2.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle set by a utilization of 66%, with a margin of
-about 10 um (21 sites by 3 rows) between core and die:
+The outline is a 3:2 rectangle with a margin of about 10 um (21 sites by
+3 rows) between core and die. At 66% utilization it follows from
 
   A_core = (A_cells + A_macros) / 0.66, H = sqrt(A_core / 1.5), W = 1.5 H
 
-A macro is 784.48 x 191.34 um (0.1501 mm2), so A_macros = 2.2515 mm2. The
-layout flow derives the outline from the synthesized netlist. It takes
-A_cells as the synthesized cell area plus 15 um2 for each flip-flop, grown by
-15% for the clock tree and repair, so the outline follows the measured area
-and stays above 7 mm2 until the area comes down. The core is never made lower
-than the west macro column.
+A macro is 784.48 x 191.34 um (0.1501 mm2), so A_macros = 2.2515 mm2. With
+the measured 2.363 mm2 of placed cells this gives a core of 3,238 x 2,159 um
+(6.992 mm2) and a die of 7.10 mm2, over the 7 mm2 limit. The outline is
+therefore the largest 3:2 rectangle on the site and row grid whose die stays
+under 7 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 6,686 sites x 566 rows, 3,209.28 x 2,139.48 um, 6,866,190 um2
+   * - die
+     - 3,229.44 x 2,162.16 um, 6,982,566 um2
+   * - utilization at freeze
+     - (2.363 + 2.2515) / 6.866 = 67.2%
+
+The utilization is 1.2 points above the 66% target. That miss is listed with
+the open items, and the layout flow uses this outline from the freeze on.
 
 Macros are placed R0 or MX on the placement grid (0.48 x 3.78 um sites), with
-their Metal2 pins facing a channel. The regions below are given for a core
-3,110 um wide. In a wider core the west regions keep their place, the east
-column stays 120 um from the east edge, and the center takes the extra
-width. Regions in x, from the core's west edge:
+their Metal2 pins facing a channel. Regions in x, from the core's west edge
+(core 3,209 um wide):
 
 .. list-table::
    :header-rows: 1
@@ -804,38 +817,47 @@ width. Regions in x, from the core's west edge:
      - contents
    * - west strip
      - 0 to 100
-     - frame input registers, write-bus spine
+     - frame input registers, write-bus spine, at 40% density at most
    * - west column
      - 100 to 885
-     - frame banks 0 to 7 in four facing pairs, bottom to top, with 100 um
+     - frame banks 0 to 7 in four facing pairs, bottom to top, with 120 um
        pin channels and 20 um between pairs
    * - crossbar band
      - 905 to 1,205
      - arbiters, address drivers, return selects at mid-height
    * - center
-     - 1,205 to 2,185
+     - 1,205 to 2,284
      - lanes, tile sequencer, ring
    * - east column
-     - 2,205 to 2,990
-     - from the south: tile cache 0 to 3 in two facing pairs, spectrum
-       buffer 0 and 1 facing each other across a 270 um region for the FFT
-       engine, the phase reference macro with pins up and the correlator in
-       a 100 um channel under the north edge
+     - 2,304 to 3,089
+     - from the south: tile cache 0 to 3 in two facing pairs with 150 um
+       pin channels, spectrum buffer 0 and 1 facing each other across a
+       270 um region for the FFT engine, the phase reference macro with pins
+       up and the correlator in a 100 um channel under the north edge
    * - east strip
-     - 2,990 to 3,110
+     - 3,089 to 3,209
      - map DMA stream registers
 
-The west column stack is 4 x (2 x 191.34 + 100) + 3 x 20 = 1,991 um, and the
-east column stack is 985 + 653 + 291 plus two 20 um gaps, 1,969 um. Both fit
-any core height that the outline formula gives for the measured area.
+The west column stack is 4 x (2 x 191.34 + 120) + 3 x 20 = 2,071 um, and the
+east column stack is 2 x (2 x 191.34 + 150) + 20 + 653 + 291 plus two 20 um
+gaps, 2,050 um, both within the core height of 2,139 um. The strip under the
+east column is kept free of cells, and the tile stream pins lie on the east
+edge within the tile cache's height, so that no stream wire runs along the
+south edge.
 
-A pin channel of 100 x 784 um lies between two rows of 348 Metal2 pins. It
-holds the 128 A_DOUT capture registers of its two macros (8,800 um2, 11% of
-the channel), the input drivers, and free sites for the late change. The
-crossbar band carries the bank buses north and south. Its worst cut, at the
-return selects at mid-height, carries about 340 wires, against about 750
-north-south tracks in 300 um (2.5 usable tracks per um). Each lane's return
-bus runs east from there, so no bank bus spans the full column.
+A frame-bank pin channel of 120 x 784 um lies between two rows of 348 Metal2
+pins. Beside each macro it holds two rows of A_DOUT capture registers under
+their pins, two rows of tie cells for the macro's test inputs, each under its
+pin, and two free rows. The rest of the channel holds no cells, so that the
+channel is left to the wires that run along it. The first layouts placed lane
+registers, return selects and repair buffers inside the channels, and tie
+cells far from their pins, and global routing overflowed there (``runs/``).
+The tile cache's channels are 150 um because its read and write multiplexers
+meet both ends, and the 60 um in front of each west mouth is held at low
+density. The crossbar band carries the bank buses north and south. Its worst
+cut, at the return selects at mid-height, carries about 340 wires, against
+about 750 north-south tracks in 300 um (2.5 usable tracks per um). Each lane's
+return bus runs east from there, so no bank bus spans the full column.
 
 The FFT engine and the correlator have more cells than their east column
 regions hold. Both are kept next to their macros and extend west into the
@@ -902,7 +924,11 @@ before the previous frame's pose has left or without a valid set.
        as ``FIGURE frame_cycles N``, activity for power
    * - ``test=fans``
      - a narrow oblique fan, then a wide fan sent while the last narrow frame
-       is processed, each period against 24,000 cycles
+       is processed, each period against 24,000 cycles, a dark frame (samples
+       below 8) that the pass normalization scales up by 2^7, and last a set
+       with range_scale 65535 and range_max 135, whose tiles reach 135 cells
+       from the apex while bin 255 lies within one cell, so that every cell
+       beyond that must come back unchanged
    * - ``test=neighbors``
      - correlation peaks in column 63 of row 0 and in row 31 of column 0,
        cells at beams 126 and 127, ranges 254 and 255 and ranges with
@@ -917,8 +943,9 @@ before the previous frame's pose has left or without a valid set.
      - ``rst_n`` in mid-warp with tiles moving both ways, ``tile_in_tready``
        in the first cycle after reset, traffic from that cycle on
    * - ``test=ring_reset``
-     - ``ring_rst_n`` in mid-warp, no frame admitted before a new set, the
-       next set shifted in from the first cycle after release
+     - ``ring_rst_n`` in mid-warp, no frame admitted before a new set, shifts
+       given through the release and taken only after its second rising edge,
+       the next set shifted in and read back
    * - ``test=reset_min``
      - minimum-length resets from a random state, alone and together, at
        every offset of a settings transfer, frames offered before any set
