@@ -25,13 +25,22 @@ FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) flow/constraints/func.sdc tools/synth.tcl
+# inputs are compared by content: a stamp holds their hash and gets a new date only when it changes
+STAMPS := $(BLOCK_BUILD)/stamps
+$(STAMPS)/%.sha1:
+	mkdir -p $(STAMPS)
+	cat $^ | sha1sum | cmp -s - $@ || (cat $^ | sha1sum > $@)
+
+$(STAMPS)/rtl.sha1: $(RTL_FILES) flow/constraints/func.sdc tools/synth.tcl
+$(STAMPS)/netlist.sha1: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/rtl.sha1
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# a new netlist restarts the layout from its first stage
-$(RESULTS)/1_2_yosys.v: $(NETLIST)
+# a netlist of new content restarts the layout from its first stage
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha1
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $@
 	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc

@@ -52,11 +52,25 @@ export MAX_ROUTING_LAYER = Metal5
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# a changed stage script reruns that stage and those after it
+# a stage script whose content changed reruns that stage and those after it
+# each group of inputs has a stamp holding their hash, rewritten only when the hash changes, so a new
+# date alone (a fresh checkout, a touched file) reruns nothing
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/config.mk
-$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
-$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/post_cts.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/fastroute.tcl
+STAMPS = $(WORK_HOME)/stamps
+$(STAMPS)/%.sha1:
+	mkdir -p $(STAMPS)
+	cat $^ | sha1sum | cmp -s - $@ || (cat $^ | sha1sum > $@)
+
+$(STAMPS)/floorplan.sha1: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/config.mk
+$(STAMPS)/macros.sha1: $(FLOW_DIR)/macros.tcl
+$(STAMPS)/stitch.sha1: $(FLOW_DIR)/scan_stitch.tcl
+$(STAMPS)/pins.sha1: $(FLOW_DIR)/pins.tcl
+$(STAMPS)/cts.sha1: $(FLOW_DIR)/post_cts.tcl
+$(STAMPS)/grt.sha1: $(FLOW_DIR)/fastroute.tcl
+
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha1
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.sha1
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/stitch.sha1
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(STAMPS)/pins.sha1
+$(STAGE_RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sha1
+$(STAGE_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha1
