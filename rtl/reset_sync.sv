@@ -8,17 +8,14 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
-  logic stage2_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
-      stage2_port <= 1'b0;
     end else begin
       stage1 <= 1'b1;
       stage2 <= stage1;
-      stage2_port <= stage1;
     end
   end
 
@@ -26,8 +23,8 @@ module reset_sync (
   // this without a multiplexer that could glitch when its select and an arm change together
   assign rst_n_out = stage2 | (scan_mode & rst_n);
 
-  // a second copy of the last stage, released on the same edge, drives the readiness of a port far from
-  // the reset tree's root
-  assign rst_n_port = stage2_port | (scan_mode & rst_n);
+  // the port's readiness takes the last stage without the scan bypass, so that no combinational path runs
+  // from rst_n to a port in test mode
+  assign rst_n_port = stage2;
 
 endmodule
