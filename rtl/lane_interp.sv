@@ -48,26 +48,14 @@ module lane_interp (
     range_weight <= range_fraction_q;
   end
 
-  // along the range
+  // along the range, rounded
   logic signed [16:0] range_difference;
   logic signed [25:0] range_step;
-  logic signed [25:0] range_step_q;
-  logic [15:0] top_q;
+  logic [25:0] total;
 
   assign range_difference = $signed({1'b0, bottom}) - $signed({1'b0, top});
   assign range_step = 26'(range_difference) * 26'($signed({1'b0, range_weight}));
-
-  // the product is registered before the rounding add, since multiply and add together missed the clock
-  // after routing
-  always_ff @(posedge clk) begin
-    range_step_q <= range_step;
-    top_q <= top;
-  end
-
-  // rounded sum
-  logic [25:0] total;
-
-  assign total = {2'b00, top_q, 8'd0} + range_step_q + 26'd32768;
+  assign total = {2'b00, top, 8'd0} + range_step + 26'd32768;
 
   always_ff @(posedge clk) begin
     sample <= total[23:16];
