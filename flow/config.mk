@@ -15,9 +15,6 @@ export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
-# estimates carry sign-off's extra 12% of capacitance at the slow corner
-export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
-
 # scan_en and scan_mode stay untimed by case analysis only in sign-off, so that the layout
 # buffers scan_en and repairs hold on the shift paths
 export TEST_INPUTS_FREE = 1
@@ -44,11 +41,6 @@ export BLOCK_SDC = $(FLOW_DIR)/constraints/func.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
-# the first routed layout left 15 pins over the 1.2 ns slew limit and five paths short of the clock at
-# sign-off, so repair aims a little beyond both limits
-export SETUP_SLACK_MARGIN = 0.1
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
 
 # routing
 # the floorplan stores the layer adjustments in the database, so they are set again before global routing
@@ -69,7 +61,7 @@ $(STAMPS)/%.sha1:
 	mkdir -p $(STAMPS)
 	cat $^ | sha1sum | cmp -s - $@ || (cat $^ | sha1sum > $@)
 
-$(STAMPS)/floorplan.sha1: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_insert.tcl $(FLOW_DIR)/set_rc.tcl \
+$(STAMPS)/floorplan.sha1: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/scan_insert.tcl \
   $(FLOW_DIR)/config.mk
 $(STAMPS)/macros.sha1: $(FLOW_DIR)/macros.tcl
 $(STAMPS)/stitch.sha1: $(FLOW_DIR)/scan_stitch.tcl

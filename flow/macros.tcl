@@ -134,7 +134,8 @@ foreach name [concat $banks $cache $spectrum $reference] {
   # tie cells of the macro's inputs
   # the ties are made before the macros are placed and the placer leaves them where they were, so their
   # wires crossed whole channels (278 tie nets through one frame-bank channel); each goes into the two rows
-  # beyond the capture registers, under its pin
+  # beyond the capture registers, under its pin, and is kept from the repair, which otherwise shares ties
+  # between neighbouring pins and places the new ones where the rows have room
   set taken [dict create]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -164,6 +165,8 @@ foreach name [concat $banks $cache $spectrum $reference] {
           $tie setOrient [dict get $row_orient $y]
           $tie setLocation [expr {$core_x + $start * $site_width}] $y
           $tie setPlacementStatus FIRM
+          $tie setDoNotTouch 1
+          $net setDoNotTouch 1
           set placed 1
         }
       }
