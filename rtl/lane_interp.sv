@@ -48,14 +48,30 @@ module lane_interp (
     range_weight <= range_fraction_q;
   end
 
-  // along the range, rounded
+  // along the range, in two steps
+  // the weight is split into nibbles, so that each step holds a 17 x 4 product or a three-term sum; the
+  // single multiply and add of one stage missed the clock after placement by up to 5 ns
   logic signed [16:0] range_difference;
-  logic signed [25:0] range_step;
-  logic [25:0] total;
+  logic signed [21:0] low_step;
+  logic signed [21:0] high_step;
+  logic signed [21:0] low_step_q;
+  logic signed [21:0] high_step_q;
+  logic [15:0] top_q;
 
   assign range_difference = $signed({1'b0, bottom}) - $signed({1'b0, top});
-  assign range_step = 26'(range_difference) * 26'($signed({1'b0, range_weight}));
-  assign total = {2'b00, top, 8'd0} + range_step + 26'd32768;
+  assign low_step = 22'(range_difference) * 22'($signed({1'b0, range_weight[3:0]}));
+  assign high_step = 22'(range_difference) * 22'($signed({1'b0, range_weight[7:4]}));
+
+  always_ff @(posedge clk) begin
+    low_step_q <= low_step;
+    high_step_q <= high_step;
+    top_q <= top;
+  end
+
+  // rounded sum
+  logic [25:0] total;
+
+  assign total = {2'b00, top_q, 8'd0} + 26'(low_step_q) + (26'(high_step_q) << 4) + 26'd32768;
 
   always_ff @(posedge clk) begin
     sample <= total[23:16];

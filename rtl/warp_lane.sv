@@ -38,8 +38,8 @@ module warp_lane #(
   localparam int INDEX = $clog2(BUFFERS);
   localparam int RETURN_DELAY = 3;
   localparam int TRAIL = 4;
-  localparam int SAMPLE = 2;
-  localparam int TAIL = 3;
+  localparam int SAMPLE = 3;
+  localparam int TAIL = 4;
 
   typedef struct packed {
     logic       in_frame;
