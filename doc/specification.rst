@@ -745,10 +745,10 @@ Cell area
 ---------
 
 The RTL is frozen at the commit that the README names. Synthesis of the
-frozen RTL gives 128,543 cells with 18,010 registers. After scan insertion,
+frozen RTL gives 129,525 cells with 18,233 registers. After scan insertion,
 placement, the clock tree and the placement's repair, the project's
 utilization script (``make utilization``) measures, on the clock tree
-database of the layout run recorded in ``runs/``:
+database of run20 (``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -757,20 +757,20 @@ database of the layout run recorded in ``runs/``:
      - cells
      - area (mm2)
    * - logic, tie cells included
-     - 108,144
-     - 1.023
+     - 106,085
+     - 1.007
    * - scan flip-flops
-     - 18,010
-     - 1.145
+     - 18,233
+     - 1.159
    * - clock tree
-     - 2,907
-     - 0.043
+     - 2,841
+     - 0.051
    * - buffers and repair
-     - 20,455
-     - 0.153
+     - 21,393
+     - 0.160
    * - placed cells
-     - 149,516
-     - 2.363
+     - 148,552
+     - 2.377
 
 Flip-flops are close to half of the cell area, since every IHP flip-flop
 has a reset pin and a scan flip-flop takes about 64 um2.
@@ -784,8 +784,8 @@ The outline is a 3:2 rectangle with a margin of about 10 um (21 sites by
   A_core = (A_cells + A_macros) / 0.66, H = sqrt(A_core / 1.5), W = 1.5 H
 
 A macro is 784.48 x 191.34 um (0.1501 mm2), so A_macros = 2.2515 mm2. With
-the measured 2.363 mm2 of placed cells this gives a core of 3,238 x 2,159 um
-(6.992 mm2) and a die of 7.10 mm2, over the 7 mm2 limit. The outline is
+the measured 2.377 mm2 of placed cells this gives a core of 3,243 x 2,162 um
+(7.013 mm2) and a die of 7.12 mm2, over the 7 mm2 limit. The outline is
 therefore the largest 3:2 rectangle on the site and row grid whose die stays
 under 7 mm2:
 
@@ -799,9 +799,9 @@ under 7 mm2:
    * - die
      - 3,229.44 x 2,162.16 um, 6,982,566 um2
    * - utilization at freeze
-     - (2.363 + 2.2515) / 6.866 = 67.2%
+     - (2.377 + 2.2515) / 6.866 = 67.4%
 
-The utilization is 1.2 points above the 66% target. That miss is listed with
+The utilization is 1.4 points above the 66% target. That miss is listed with
 the open items, and the layout flow uses this outline from the freeze on.
 
 Macros are placed R0 or MX on the placement grid (0.48 x 3.78 um sites), with

@@ -105,26 +105,31 @@ Report lines
 Causes and fixes
 ----------------
 
-* The flow's estimates lacked sign-off's 12% of extra capacitance at the slow
-  corner. Its final report gave +0.06 ns where sign-off gave -0.51 ns, and
-  its slew repair left nets that sign-off reads at 1.72 ns. The layout
-  flow's layer capacitances are now raised by 12%, and repair aims 0.1 ns of
-  setup, 20% of slew and 10% of capacitance beyond the limits.
 * In shift mode the reset synchronizer's scan bypass carried ``rst_n`` through
   to ``tile_in_tready``, a path that the 8 ns reset bound and the 10 ns
   output budget of that mode cannot both hold. The port's ready now takes
   the synchronizer's last stage with no bypass, which also removes the second
-  copy of the last stage that the crossing check rejected.
-* With the raised capacitance, the lane's range multiply and rounding add
-  missed by 0.49 ns at global routing in the next layout (run14, stopped), so
-  the product is now registered before the add.
+  copy of the last stage that the crossing check rejected (commit
+  ``e28011b``).
+* The flow's estimates lack sign-off's 12% of extra capacitance at the slow
+  corner: its final report gave +0.06 ns where sign-off gave -0.51 ns, and
+  its slew repair left nets that sign-off reads at 1.72 ns. Raising the
+  flow's layer capacitances by 12% with repair margins (runs 14 to 16) made
+  the repair buffer twice as much; the lanes' interpolation then missed by
+  1 to 5 ns at placement, and run15's global routing overflowed again
+  (1,164 nets across one frame-bank channel's edge, 229 of them tie nets
+  that the repair had moved). Registering the lane's range product (runs 15
+  to 17) made that stage slower, since synthesis gave the product a slow
+  final adder. Both were taken back, and the SRAM ties are now kept from the
+  repair. The remaining setup and slew misses are left to a repair on the
+  routed database with extracted parasitics, which has not been written yet.
 * During this run the working tree's reset synchronizer was edited for a few
   minutes, and the synthesized netlist in the build folder was rewritten by a
   new synthesis, while the rtl check was reading its inputs. Its failure
   (registers without a partner in the tile cache and the tile sequencer) is
   therefore not taken as a finding; the next whole run repeats it.
-* The port skew and the two clock pins over 150 ps are left to the next
-  layout's clock tree, which is built with the raised capacitance.
+* The port skew (9 ps over) and the two clock pins over 150 ps at the
+  typical corner are left to the next layout's clock tree.
 
 What was not run: the scan shift simulation and the other own checks ran on
 the placed netlist only (:doc:`index`), and ``runs/signoff.csv`` is written by

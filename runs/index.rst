@@ -104,3 +104,53 @@ equal to the RTL.
      -
      - 2.23
      - :doc:`detailed_route`
+   * - run7
+     - ``d85ad7d``, wider channels
+     - global route, stopped (GRT-0116)
+     - -0.26 after the clock tree (``scan_mode`` to ``tile_in_tready``)
+     -
+     - met after the clock tree
+     - 17,068 tracks
+     -
+     -
+     - :doc:`routable_floorplan`
+   * - run8
+     - ``d85ad7d``, stream pins beside the tile cache
+     - global route
+     - -0.126 after global-route repair
+     -
+     - met
+     - 8,726 tracks
+     -
+     - 2.358 (clock tree)
+     - :doc:`routable_floorplan`
+   * - run10 to run12
+     - ``5e70a63``, frozen outline
+     - global route, stopped
+     -
+     -
+     -
+     - 17,772 to 26,863 tracks
+     -
+     -
+     - :doc:`routable_floorplan`
+   * - run13
+     - ``5e70a63``, flow ``caa3dd2``
+     - GDS, whole sign-off
+     - +0.30 after the clock tree, +0.18 after global-route repair; sign-off -0.513 (func, slow)
+     - sign-off -0.70 (5 endpoints)
+     - sign-off +0.050 (fast)
+     - 791 tracks after repair
+     - 0
+     - 2.363 (clock tree), 2.384 (final)
+     - :doc:`routable_floorplan`, :doc:`first_signoff`
+   * - run14 to run17
+     - ``e28011b``, capacitance raised 12%, repair margins
+     - clock tree or global route, stopped
+     - -0.5 to -5.1 in the lanes' interpolation
+     -
+     -
+     - run15 stopped (GRT-0116)
+     -
+     -
+     - :doc:`first_signoff`
