@@ -1,15 +1,14 @@
 Runs
 ====
 
-Each row is one layout run of the whole block at full size. Slack is at the
+Each row is one layout run of the whole block at full size; run20 is the layout of record. Slack is at the
 slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainty, from the flow's own timer with estimated parasitics. Area is the
 placed standard-cell area without fill. The record beside each row gives the
-paths and the fix that followed. The last row is the CI flow run from a clean
-clone of commit ``637200f``: 128,779 synthesized cells with 17,808 registers,
-a core of 6.94 mm2 at 65.6% utilization, the floorplan check passed with all
-17,808 flip-flops on the seventeen chains, and the placed netlist was proved
-equal to the RTL.
+paths and the fix that followed. The row "CI placement" is the CI flow run
+from a clean clone of commit ``637200f``. Timing figures marked sign-off come
+from the ``signoff`` command with extracted parasitics; the others come from
+the flow's own timer.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +153,13 @@ equal to the RTL.
      -
      -
      - :doc:`first_signoff`
+   * - run20
+     - ``8c1fca7`` (frozen RTL)
+     - GDS, whole sign-off
+     - +0.51 after the clock tree, +0.47 in the final report; sign-off +0.015 (func, slow)
+     - 0
+     - sign-off +0.036 (fast)
+     - 1,390 tracks
+     - 0 (router and DRC deck)
+     - 2.377 (clock tree), 2.389 (final)
+     - :doc:`run20`
