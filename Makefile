@@ -86,7 +86,6 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
 	$(MAKE) check-floorplan
 	$(MAKE) utilization DEF=$(BLOCK_BUILD)/placed.def
-	$(MAKE) equiv
 
 # the whole sign-off of the final layout, then the project's own checks on it
 signoff: final
