@@ -80,3 +80,7 @@ max = 24000
 [[goal]]
 figure = "die_area_um2"
 max = 7000000
+
+[[goal]]
+figure = "die_area_um2"
+max = 6982566
