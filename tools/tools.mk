@@ -15,6 +15,9 @@ LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR)
 # a stage database as DEF, for openroad and sign-off
 ODB_TO_DEF = $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
+# a script of OpenROAD commands on a stage database, outside the stock flow
+LAYOUT_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
 # simulation
 SIMULATE = $(POPPY) sim --top $(BENCH_TOP) --seed $(SEED) $(RTL_FILES) $(BENCH_FILES)
 
