@@ -27,7 +27,7 @@ module bank_crossbar #(
   logic [2:0]       bank_d2       [SLOTS];
   logic [LANES-1:0] bank_request  [8];
   logic [LANES-1:0] grant         [8];
-  logic [LANES-1:0] priority_q    [8];
+  logic [7:0][LANES-1:0] priority_q;
   logic [LANES-1:0] priority_next [8];
 
   // bank decode

@@ -18,16 +18,21 @@ module corr_cordic_vector #(
   localparam int STAGES = 17;
   localparam int TAP = STAGES - 4;
 
-  localparam logic [15:0] ANGLES [16] = '{
+  // atan(2^-15) rounds to zero in these units, so the sixteenth micro-rotation only delays the angle
+  localparam int ROTATIONS = 15;
+
+  localparam logic [15:0] ANGLES [ROTATIONS] = '{
     16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163, 16'd81,
-    16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
+    16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1
   };
 
   // an exhaustive run over all 2^32 inputs bounds y below these widths, and x is never
   // negative and stays below 2^17 after the fold
-  localparam int Y_W [16] = '{17, 16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 5};
+  localparam int Y_W [ROTATIONS] = '{17, 16, 16, 15, 14, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5};
 
-  logic [16:0]        x_q [15];
+  // the last rotation reads only the sign of its y and the top four bits of its x
+  logic [16:0]        x_q [ROTATIONS-2];
+  logic [3:0]         x_top_q;
   logic [15:0]        z_q [STAGES];
   logic [TAG_W-1:0]   tag_q [STAGES];
   logic [STAGES-1:0]  valid_q;
@@ -47,8 +52,10 @@ module corr_cordic_vector #(
   end
 
   // micro-rotations
-  for (genvar i = 0; i < 16; i++) begin : g_iteration
-    logic signed [Y_W[i]-1:0] y_q;
+  for (genvar i = 0; i < ROTATIONS; i++) begin : g_iteration
+    localparam int Y_KEEP = (i == ROTATIONS - 1) ? 1 : Y_W[i];
+
+    logic signed [Y_KEEP-1:0] y_q;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [17:0] y;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -71,17 +78,21 @@ module corr_cordic_vector #(
       logic signed [17:0] y_next;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign x_previous = {1'b0, x_q[i-1]};
+      if (i == ROTATIONS - 1) begin : g_top
+        assign x_previous = {1'b0, x_top_q, 13'd0};
+      end else begin : g_whole
+        assign x_previous = {1'b0, x_q[i-1]};
+      end
       assign y_previous = g_iteration[i-1].y;
 
       assign y_next = y_previous[17] ? y_previous + (x_previous >>> (i - 1))
                                      : y_previous - (x_previous >>> (i - 1));
 
       always_ff @(posedge clk) begin
-        y_q <= y_next[Y_W[i]-1:0];
+        y_q <= y_next[Y_W[i]-1 -: Y_KEEP];
       end
 
-      if (i < 15) begin : g_magnitude
+      if (i < ROTATIONS - 1) begin : g_magnitude
         /* verilator lint_off UNUSEDSIGNAL */
         logic signed [17:0] x_next;
         /* verilator lint_on UNUSEDSIGNAL */
@@ -89,8 +100,14 @@ module corr_cordic_vector #(
         assign x_next = y_previous[17] ? x_previous - (y_previous >>> (i - 1))
                                        : x_previous + (y_previous >>> (i - 1));
 
-        always_ff @(posedge clk) begin
-          x_q[i] <= x_next[16:0];
+        if (i == ROTATIONS - 2) begin : g_top
+          always_ff @(posedge clk) begin
+            x_top_q <= x_next[16:13];
+          end
+        end else begin : g_whole
+          always_ff @(posedge clk) begin
+            x_q[i] <= x_next[16:0];
+          end
         end
       end
     end
@@ -105,6 +122,11 @@ module corr_cordic_vector #(
       end
       tag_q[i+1] <= tag_q[i];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    z_q[STAGES-1] <= z_q[STAGES-2];
+    tag_q[STAGES-1] <= tag_q[STAGES-2];
   end
 
   assign tap_valid = valid_q[TAP];

@@ -73,7 +73,7 @@ module tile_cache #(
     assign sout_ready = |pair_read;
 
     // per-macro round-robin over lanes on the macros that no stream holds
-    logic [2:0]       lane_pointer      [4];
+    logic [3:0][2:0]  lane_pointer;
     logic [2:0]       lane_pointer_next [4];
     logic [LANES-1:0] lane_grant        [4];
     logic [2:0]       lane_winner       [4];
@@ -191,8 +191,8 @@ module tile_cache #(
     end
 
     // read returns: grant in cycle 0, macro data in cycle 2, response in cycle 3
-    logic [LANES-1:0] lane_read  [2];
-    logic [1:0]       lane_macro [2][LANES];
+    logic [1:0][LANES-1:0]      lane_read;
+    logic [1:0][LANES-1:0][1:0] lane_macro;
     logic [1:0]       stream_read;
     logic             stream_pair [2];
 

@@ -85,10 +85,10 @@ module tile_sequencer #(
         .list_end  (list_end)
     );
 
-    slot_state_t slot_state      [8];
+    slot_state_t [7:0] slot_state;
     slot_state_t slot_state_next [8];
     logic [21:0] slot_index      [8];
-    logic [5:0]  rows_done       [8];
+    logic [7:0][5:0] rows_done;
     logic [5:0]  rows_done_next  [8];
     logic [7:0]  writeback_wanted;
     logic [7:0]  writeback_wanted_next;

@@ -306,7 +306,7 @@ module warp_lane #(
   end
 
   // bank returns
-  logic [3:0] return_pending [1:RETURN_DELAY];
+  logic [RETURN_DELAY:1][3:0] return_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
