@@ -5,6 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 BLOCK_BUILD := $(BUILD)/$(DESIGN)
@@ -21,7 +23,7 @@ FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath f
 	WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final ci check-floorplan signoff own-checks
+.PHONY: synth floorplan place cts route final final-timing route-checks ci check-floorplan signoff own-checks
 
 synth: $(NETLIST)
 
@@ -63,8 +65,36 @@ cts: place
 	$(FLOW) cts
 	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/cts.def $(ODB_TO_DEF)
 
+# parasitics of a routed DEF, as sign-off extracts them
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_RULES=$(RCX_RULES) openroad -exit -no_init -threads $(THREADS) flow/extract.tcl
+
+# the routed layout is repaired on those parasitics and routed again where it changed, and the finishing
+# stages take the result in place of the router's
+REPAIR_DIR := $(BLOCK_BUILD)/route_repair
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+$(STAMPS)/route_repair.sha1: flow/route_repair.tcl flow/extract.tcl flow/constraints/func.sdc
+$(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/route_repair.sha1
+	rm -rf $(REPAIR_DIR)
+	mkdir -p $(REPAIR_DIR)
+	ODB_FILE=$(RESULTS)/5_3_fillcell.odb DEF_FILE=$(abspath $(REPAIR_DIR))/routed.def $(ODB_TO_DEF)
+	EXTRACT_DEF=$(REPAIR_DIR)/routed.def EXTRACT_SPEF_DIR=$(REPAIR_DIR) $(EXTRACT) > $(REPAIR_DIR)/extract.log 2>&1
+	REPAIR_ODB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_ODB_OUT=$@ REPAIR_SPEF_DIR=$(REPAIR_DIR) \
+		REPAIR_SDC=$(abspath flow/constraints/func.sdc) TEST_INPUTS_FREE=1 REPAIR_REPORTS=$(REPAIR_DIR) \
+		REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_SCRIPT) flow/route_repair.tcl > $(REPAIR_DIR)/route_repair.log 2>&1 \
+		|| (tail -20 $(REPAIR_DIR)/route_repair.log; false)
+	grep "^route repair" $(REPAIR_DIR)/route_repair.log
+	cp $@ $(RESULTS)/5_route.odb
+
+# margins kept in hand for the finishing stages and the timer's differences from sign-off
+REPAIR_SETUP_MARGIN ?= 0.03
+REPAIR_HOLD_MARGIN ?= 0.03
+
 route: cts
 	$(FLOW) route
+	$(MAKE) $(RESULTS)/5_4_route_repair.odb
 	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(abspath $(BLOCK_BUILD))/routed.def $(ODB_TO_DEF)
 
 FINAL := $(BLOCK_BUILD)/final
@@ -74,18 +104,44 @@ final: route
 	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$(abspath $(FINAL))/$(DESIGN).def $(ODB_TO_DEF)
 	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	$(MAKE) final-timing
+
+# the final layout timed by mode and corner on sign-off's parasitics, one corner a session as sign-off does
+FINAL_TIMING := $(FINAL)/timing
+TIMING_RUN = TIMING_ODB=$(RESULTS)/6_final.odb $(LAYOUT_SCRIPT) flow/final_timing.tcl
+final-timing:
+	rm -rf $(FINAL_TIMING)
+	mkdir -p $(FINAL_TIMING)
+	EXTRACT_DEF=$(FINAL)/$(DESIGN).def EXTRACT_SPEF_DIR=$(FINAL_TIMING) $(EXTRACT) > $(FINAL_TIMING)/extract.log 2>&1
+	for mode in func shift; do \
+		TIMING_MODE=$$mode TIMING_CORNER=slow TIMING_LIBS="$(SLOW_LIBS)" TIMING_SPEF=$(FINAL_TIMING)/slow.spef \
+			TIMING_SDC=flow/constraints/$$mode.sdc $(TIMING_RUN) > $(FINAL_TIMING)/$${mode}_slow.log 2>&1 & \
+		TIMING_MODE=$$mode TIMING_CORNER=fast TIMING_LIBS="$(FAST_LIBS)" TIMING_SPEF=$(FINAL_TIMING)/fast.spef \
+			TIMING_SDC=flow/constraints/$$mode.sdc $(TIMING_RUN) > $(FINAL_TIMING)/$${mode}_fast.log 2>&1 & \
+	done; wait
+	grep -h "^final timing" $(FINAL_TIMING)/*.log | tee $(FINAL_TIMING)/summary.txt
+	test $$(wc -l < $(FINAL_TIMING)/summary.txt) -eq 4
 
 check-floorplan:
 	CHECK_DEF=$(BLOCK_BUILD)/placed.def CHECK_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
+# the routed layout: no unrouted net, and no router violation or negative slack that signoff/pending doesn't list
+route-checks:
+	CHECK_DEF=$(FINAL)/$(DESIGN).def FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_routed.tcl \
+		> $(FINAL)/routed_nets.txt 2>&1
+	python3 scripts/route_checks.py --timing $(FINAL_TIMING)/summary.txt --routed $(FINAL)/routed_nets.txt \
+		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/route_repair_drc.rpt \
+		--pending signoff/pending
+
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state latency
-	$(MAKE) place
+	$(MAKE) final
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
 	$(MAKE) check-floorplan
 	$(MAKE) utilization DEF=$(BLOCK_BUILD)/placed.def
+	$(MAKE) route-checks
 
 # the whole sign-off of the final layout, then the project's own checks on it
 signoff: final
