@@ -62,7 +62,3 @@ reason = "settings and status words held still from before their request rises u
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the SRAM view's load limit on A_DOUT lies below the one short wire to the capture register under the pin"
-
-[[retimed]]
-registers = ["u_tile_sequencer.rows_done*", "u_tile_sequencer.slot_state*", "g_lane*.u_warp_lane.return_pending*", "u_bank_crossbar.priority_q*", "u_tile_cache.lane_macro*", "u_tile_cache.lane_read*", "u_tile_cache.lane_pointer*", "u_phase_correlator.u_vector.x_q*", "u_phase_correlator.u_vector.g_iteration*"]
-reason = "synthesis names the registers of these two-dimensional arrays by both indices, where the RTL reader flattens them, so the check pairs none of them"
