@@ -17,6 +17,7 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 
 include tools/tools.mk
 include tools/checks.mk
+include handoff.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \

@@ -1,12 +1,106 @@
 Pollino-MOS integration notes
 =============================
 
-``pollino_mos`` is delivered as one hard block with two clocks, two resets
-and its own power grid. It has not passed sign-off, and RTL freeze has not
-been declared, so the outline, pin positions and figures below can still
-change. The outline is derived from the measured cell area and is above the
-7 mm2 target until that area comes down (:doc:`specification`, Cell area).
-The ports and their protocols are given in :doc:`interface`.
+``pollino_mos`` is delivered as one hard block in IHP SG13G2 with two clocks,
+two resets and its own power grid. The RTL is frozen at commit ``8c1fca7``.
+Two revisions of the layout are delivered. The base revision is the layout of
+the frozen RTL (run20). The late change, revision ``pollino_mos_eco``, is made
+on the routed base database with placement and clock tree frozen, and adds hold
+buffers and resized cells for a hold uncertainty of 60 ps and a transition
+limit of 0.8 ns (:doc:`specification`, Late change). Both revisions have the
+same outline, pins and cell name. The ports and their protocols are given in
+:doc:`interface`.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,229.44 x 2,162.16 um, 6,982,566 um2
+   * - core
+     - 3,209.28 x 2,139.48 um, 6,866,190 um2, about 10 um inside the die
+   * - macros
+     - 15 RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um each
+   * - signal routing
+     - Metal1 to Metal5
+   * - supply grid
+     - Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 over the macros
+   * - obstructions in the abstract
+     - Metal1 to TopMetal2, each over the whole die
+
+No layer is left free over the block, so the chip routes no signal across it.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the die edge, on Metal2 on
+the north and south edges and on Metal3 on the east and west edges. The pin
+placer orders the pins within each region by wire length and not by bit index,
+so the exact position of each pin is taken from the LEF abstract. The spans
+below are measured from the die's south-west corner along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 30
+
+   * - ports
+     - side
+     - layer
+     - pins
+     - span (um)
+   * - ``frame_*``
+     - west
+     - Metal3
+     - 68
+     - y 980.70 to 2,077.74
+   * - ``tile_in_*``, ``tile_out_*``
+     - east
+     - Metal3
+     - 308
+     - y 83.58 to 955.50, within the tile cache's height
+   * - ``tile_req_*``
+     - east
+     - Metal3
+     - 26
+     - y 1,167.18 to 2,149.14, above the tile cache
+   * - ``pose_*``
+     - north
+     - Metal2
+     - 66
+     - x 2,007.84 to 2,089.44
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - north
+     - Metal2
+     - 7
+     - x 1,805.28 to 1,917.60
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - south
+     - Metal2
+     - 4
+     - x 1,660.32 to 1,990.56
+   * - ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - 34
+     - x 10.08 to 3,218.40
+
+Power
+-----
+
+The block has one supply, VDD, and ground, VSS. Their pins are the TopMetal2
+straps, which run east to west across the whole die, 2.2 um wide, at a pitch
+of 75.6 um for each net. VSS straps start at y = 23.84 um and VDD straps at
+y = 61.64 um, so the two nets alternate every 37.8 um (29 VSS and 28 VDD
+straps). Each strap reaches both die edges. The chip grid connects to them on
+TopMetal2. The macro VDDARRAY pins are joined to VDD inside the block.
+
+The static IR drop budget is 3% per rail, 36 mV at the nominal 1.2 V, and the
+block is analysed as flat with its grid fed at every TopMetal2 strap. The
+chip grid's own drop must fit in the chip budget on top of the block's.
 
 Clocks and resets
 -----------------
@@ -36,71 +130,203 @@ Clocks and resets
      - asynchronous, active low
 
 No port is on a derived clock, and both clocks are used at the block pin as
-they arrive. The resets can be asserted and released at any time, in any
-order and independently. They have no input delay. Each is bounded by
-set_max_delay 8 ns to the registers it resets, with -ignore_clock_latency and
-set_false_path -hold, and is synchronized inside the block. With
-``scan_mode`` at 1 the reset pins act on the registers directly.
+they arrive. Each clock drives its own tree inside the block. The mean
+insertion delay from the pin to the registers is given with the results
+below, and the chip's clock tree must balance against it. The resets can be
+asserted and released at any time, in any order and independently. They have
+no input delay. Each is bounded by set_max_delay 8 ns to the registers it
+resets, with -ignore_clock_latency and set_false_path -hold, and is
+synchronized inside the block. With ``scan_mode`` at 1 the reset pins act on
+the registers directly.
 
-Pins and budgets
-----------------
+Budgets
+-------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 14 23 23
+   :widths: 40 16 22 22
 
    * - ports
-     - side
      - clock
      - ``func`` in and out
      - ``shift`` in and out
-   * - ``frame_*``
-     - west
+   * - ``frame_*``, ``pose_*``
      - ``clk``
      - 3.2 ns
      - 10 ns
-   * - ``tile_in_*``, ``tile_out_*``
-     - east
+   * - ``tile_in_*``, ``tile_out_*``, ``tile_req_*``
      - ``clk``
      - 3.6 ns
-     - 10 ns
-   * - ``tile_req_*``
-     - east
-     - ``clk``
-     - 3.6 ns
-     - 10 ns
-   * - ``pose_*``
-     - north
-     - ``clk``
-     - 3.2 ns
      - 10 ns
    * - ``ring_din``, ``ring_dout``, ``ring_shift``, ``ring_update``,
-       ``ring_capture``, ``ring_clk``, ``ring_rst_n``
-     - north
+       ``ring_capture``
      - ``ring_clk``
      - 20 ns
      - 10 ns
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``,
-       ``scan_out``
-     - south
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - ``clk``, chain 16 on ``ring_clk``
      - 3.2 ns
      - 10 ns
 
-A budget is the input or output delay outside the block, measured from the
-clock edge at the block pin. The resets are excluded from it. Every input is
-modelled as driven by sg13g2_buf_4 and every output as loaded with 20 fF.
-The chip must drive each input at least as strongly and load each output no
-more. ``scan_en`` and ``scan_mode``
-are held at 0 in functional operation.
+A budget is the input or output delay outside the block. It is counted from
+the mean clock arrival at the block's registers, so the chip sees it shifted
+by the insertion delay. The resets are excluded from it. Every input is
+modelled as driven by sg13g2_buf_4 and every output as loaded with 20 fF. The
+chip must drive each input at least as strongly and load each output no more.
+``scan_en`` and ``scan_mode`` are held at 0 in functional operation, and
+``scan_mode`` is held at 1 while the chains shift.
 
-Power
------
+Hand-off views
+--------------
 
-The supply pins VDD and VSS are on TopMetal2. The block's static IR drop is
-held to 3% per rail on its own grid. The block is analysed as flat, so the
-chip grid must add its own drop on top and share the chip budget
-accordingly.
+``make handoff`` writes the views of both revisions into
+``build/handoff/pollino_mos/`` and ``build/handoff/pollino_mos_eco/``, and
+``make handoff-pollino_mos`` or ``make handoff-pollino_mos_eco`` writes one.
+The base revision's views take 2.5 to 3.5 minutes on four threads, most of it in
+the extraction. Every file is named after the cell, ``pollino_mos``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``pollino_mos.gds``
+     - the final layout, with the SRAM layouts merged
+   * - ``pollino_mos.lef``
+     - abstract with every port, the supply straps as pins, and obstructions
+   * - ``pollino_mos.v``
+     - final netlist without supply connections, for timing and simulation
+   * - ``pollino_mos.pg.v``
+     - final netlist with VDD and VSS on every cell, for LVS at the chip
+   * - ``pollino_mos_slow_1p08V_125C.spef``, ``pollino_mos_fast_1p32V_m40C.spef``
+     - parasitics at the slow and fast corners
+   * - ``pollino_mos_func.sdc``, ``pollino_mos_shift.sdc``
+     - constraints of each mode
+   * - ``pollino_mos_MODE_CORNER.lib``
+     - timing model of the block for each mode and corner, four in all
+
+The slow corner is 1.08 V and 125 C. The fast corner is 1.32 V and -40 C for
+the cells, and the SRAM's fast view, at -55 C, is used there because the kit
+has none at -40 C. These are the corners and views of sign-off.
+
+Both netlists leave out the fill cells, which have no signal pin and no
+device, and keep the antenna diodes.
+
+The parasitics come from one extraction of the final DEF with OpenRCX, the
+kit's nominal rules and the cut resistances of sign-off. The capacitance is
+scaled by 1.12 at the slow corner and 0.88 at the fast one in the ``*C_UNIT``
+line, and the files are otherwise the same. For the base revision they are
+identical to sign-off's below the date line.
+
+The constraints are the mode's source SDC with sign-off's helper resolved.
+The helper line is removed, and each ``at_mean_arrival`` call is replaced by
+the register whose clock arrival lies nearest the mean at both corners, for
+example ``-reference_pin [get_pins {u_tile_cache.crsp_data[134]$_DFFE_PP_/CLK}]``
+for ``clk`` on the base revision. That register lies within 1 ps of the mean
+at each corner, where sign-off picks one for each corner alone. The files keep
+the written reason of every exception and need no tool beyond OpenSTA. They
+set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
+always sets, so set it before reading them. The SDC written by the layout
+flow's final report is not delivered, because the flow times the scan inputs
+without case analysis and with two extra false paths, and only in ``func``.
+
+The timing models are written by write_timing_model from the final database,
+the corner's parasitics and the mode's constraints without set_driving_cell,
+each corner in a session of its own, because with several corners loaded the
+fast model can take the slow corner's clock-to-output delays and hide hold
+misses at the chip. The setup and hold checks in the models include the
+block's 5% derates but no clock uncertainty, and the clock-to-output delays
+include neither. The chip must therefore time the models with
+set_timing_derate -cell_delay 0.95 early and 1.05 late, the uncertainties of
+its own clocks and its own input drivers. Timed so in OpenSTA, with a zero
+delay on every port, the base models read the setup slack of every port but
+the clocks, resets, ``scan_en`` and ``scan_mode`` within 5 ps and its hold
+slack within 13 ps of flat timing of the final layout with its SPEF, at both
+corners and in both modes. The models are the more pessimistic except for
+1.6 ps of setup at the fast corner.
+
+``make handoff`` ends with a check that every view exists and is not empty,
+that the abstract has every port of the netlist with its direction and a
+layer and both supply pins, and that each model reads in OpenSTA, has every
+port, and has setup, hold and clock-to-output arcs on ``clk`` and
+``ring_clk``. On the base revision it passed 3,131 items. ``make
+handoff-check-fails`` runs the same check on a truncated abstract, which must
+fail.
+
+Results
+-------
+
+The base revision's figures come from the whole sign-off run on run20. The
+late change is still being closed, and its column is filled when its sign-off
+run ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - ``pollino_mos``
+     - ``pollino_mos_eco``
+   * - hold uncertainty, transition limit
+     - 40 ps, 1.2 ns
+     - 60 ps, 0.8 ns
+   * - setup slack, ``func``, slow corner
+     - +0.015 ns
+     - to be measured
+   * - setup slack, ``shift``, slow corner
+     - +1.33 ns
+     - to be measured
+   * - hold slack, fast corner
+     - +0.036 ns
+     - to be measured
+   * - largest transition, slow corner
+     - 1.128 ns
+     - to be measured
+   * - mean clock arrival, ``clk``, slow and fast
+     - 2.219 ns, 0.960 ns
+     - to be measured
+   * - mean clock arrival, ``ring_clk``, slow and fast
+     - 0.711 ns, 0.312 ns
+     - to be measured
+   * - placed cells, cell area
+     - 150,177, 2.389 mm2
+     - to be measured
+   * - cells added or resized, limit 3% of instances
+     - 0
+     - to be measured
+   * - hold buffer area, limit 2% of cell area
+     - 0
+     - to be measured
+   * - static IR drop, limit 3% per rail
+     - 0.22% (2.67 mV) at 137.2 mW
+     - to be measured
+   * - router and DRC violations, LVS
+     - 0, 0, clean
+     - to be measured
+   * - sign-off checks failed
+     - rtl only, listed as pending
+     - to be measured
+
+Known limits
+------------
+
+* Setup at the slow corner is met by 15 ps in the base revision.
+* Utilization is 67.4% against the 66% target, since the outline was frozen as
+  the largest 3:2 rectangle under the 7 mm2 die limit.
+* The sign-off rtl check fails on the registers of nine two-dimensional arrays
+  that synthesis names by both indices. The testbench passes on the final
+  netlist, and the sign-off equivalence check proves the synthesized and final
+  netlists equal.
+* The models leave out the path exceptions that name -through or -to points,
+  which are the crossing bounds into synchronizers and handshake words inside
+  the block. No port path ends at those points.
+* The reset ports have setup arcs only, because hold from them is not checked.
+  ``scan_mode`` has no arcs, because it is held constant in both modes, and
+  ``scan_en`` has arcs only in the ``shift`` models.
+* The abstract blocks every layer over the whole die, the supply pins
+  included, so the chip must join the supply straps on TopMetal2 where they
+  reach the die edges or by straps that lie on them.
 
 Beamformer and host
 -------------------
