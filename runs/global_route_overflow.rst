@@ -1,0 +1,94 @@
+Global-route overflow at the frame-bank channels
+================================================
+
+Global routing of run20 ended at 1,390 tracks over the adjusted capacity.
+The first layout of the RTL after the pairing change (run21, commit
+``43a71bd``, the floorplan of run20) ended at 641, all but a few dozen of
+them horizontal, inside the east end of the four frame-bank channels and at
+their mouths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (banks)
+     - horizontal overflow
+     - vertical overflow
+   * - 0 and 1
+     - 201
+     - 24
+   * - 2 and 3
+     - 119
+     - 4
+   * - 4 and 5
+     - 166
+     - 32
+   * - 6 and 7
+     - 66
+     - 0
+
+The congestion report puts the excess in every gcell row of a channel, at
+two gcell columns near its east end (x = 850 and 880 um, the channel ends at
+895 um), by 2 to 7 tracks over a capacity of 30. So the cause is the number
+of nets that cross the channel's height there, not a crowded corner. A
+count of the nets in those gcells of channels 0 and 1 gives 938 nets, of
+which 95 are the lanes' interpolation nets, 58 the banks' read data and
+address nets and 758 nets between unnamed gates. The cells on those nets
+lie in the register bands along the banks' pin edges: in the east 195 um of
+that channel's bands the placement holds 468 cells, of which 102 are the
+banks' capture registers and 68 tie cells, and the rest lane logic and
+repair buffers (160 ``remap`` and 108 ``rebuffer`` cells). Along the whole
+channel, rows 2 to 4 of each band hold 80 to 265 such cells a row.
+
+Three changes were tried, each judged at global route on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (tracks)
+     - setup after the tree (flow estimate)
+     - verdict
+   * - run21
+     - none (floorplan of run20)
+     - 641
+     - +0.44 ns
+     - best
+   * - run22
+     - the band rows outside the capture registers and ties are blocked, and
+       each east mouth is held at 50% density
+     - 2,146 (channels 0 to 3: 153; 4 to 7: 1,941)
+     - -1.01 ns
+     - rejected
+   * - run24
+     - the rows of each channel's blocked middle are cut back, which takes
+       away the rails and the strap via stacks there
+     - 1,221 (channels 2 and 3: 892)
+     - -0.52 ns
+     - rejected
+   * - run25
+     - the 153 write-bus registers of the frame ingest are fixed in the strip
+       west of the column, at its middle
+     - 3,500 (vertical, in the west strip: 1,760)
+     - -1.75 ns
+     - rejected
+
+Run22 cleared channels 0 to 3, which shows that the cells in the bands were
+the load there, but the frame ingest's input path then crossed channels 4 to
+7: the frame pins are on the west edge, beside the column, and in run22 the
+nets from the input registers crossed those channels in both directions
+(132 unnamed nets, 73 bank nets and 36 skid-buffer nets ran from west of
+x = 600 um to east of x = 900 um in channel 6 and 7's mouth). Holding the
+input registers in the west strip by a placement region failed in detailed
+placement (run23: 267 repair buffers found no legal site), since the
+detailed placer keeps other cells out of a region. Fixing the write bus in
+the strip (run25) moved the load into the strip itself, whose 90 um carry
+the bus to all four channels.
+
+The overflow stays a miss (``signoff/pending``, ``global_route_overflow``).
+Its cause is the frame ingest's traffic across the bank column, whose input
+pins stand on the west edge and whose window and write logic sits east of
+it; a layout that crosses the column once, over its north end, would need
+the frame pins moved to the north-west corner. Detailed routing of run21
+completes with no violation, and the route repair and sign-off read the
+extracted wires.
