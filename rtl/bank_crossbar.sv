@@ -21,8 +21,8 @@ module bank_crossbar #(
 
   logic [7:0]       slot_hit      [SLOTS];
   logic [7:0]       slot_select   [SLOTS];
-  logic             granted_d1    [SLOTS];
-  logic             granted_d2    [SLOTS];
+  logic [SLOTS-1:0] granted_d1;
+  logic [SLOTS-1:0] granted_d2;
   logic [2:0]       bank_d1       [SLOTS];
   logic [2:0]       bank_d2       [SLOTS];
   logic [LANES-1:0] bank_request  [8];

@@ -83,8 +83,8 @@ module lane_cordic (
 
   localparam logic [15:0] ANGLE_TOTAL = angle_total();
 
-  logic                valid   [STAGES+1];
-  logic                outside [STAGES+1];
+  logic [STAGES:0]     valid;
+  logic [STAGES:0]     outside;
   logic        [21:0]  x       [STAGES+1];
   logic signed [21:0]  y       [STAGES+1];
   logic [ITERATIONS:0] turns   [STAGES+1];

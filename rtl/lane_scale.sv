@@ -21,7 +21,7 @@ module lane_scale (
 
   localparam logic [15:0] INVERSE_K = 16'd39797;
 
-  logic valid [1:2];
+  logic [2:1] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

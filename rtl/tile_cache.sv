@@ -194,7 +194,7 @@ module tile_cache #(
     logic [1:0][LANES-1:0]      lane_read;
     logic [1:0][LANES-1:0][1:0] lane_macro;
     logic [1:0]       stream_read;
-    logic             stream_pair [2];
+    logic [1:0]       stream_pair;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

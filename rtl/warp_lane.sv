@@ -244,7 +244,7 @@ module warp_lane #(
   // The four words of a neighborhood lie in four consecutive banks, so the word
   // of bank j is requested on slot j & 3 and kept in held entry j & 3. The bank
   // returns then need no steering into the entries.
-  logic        held_valid [4];
+  logic [3:0]  held_valid;
   logic [6:0]  held_beam  [4];
   logic [4:0]  held_word  [4];
   logic [63:0] held_data  [4];
@@ -341,7 +341,7 @@ module warp_lane #(
   // trail to the held words
   // a cell reads the held words four cycles after it leaves, when the data of
   // its last granted request has just been registered.
-  logic        trail_valid [1:TRAIL];
+  logic [TRAIL:1] trail_valid;
   cell_trail_t trail       [1:TRAIL];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -397,8 +397,8 @@ module warp_lane #(
   end
 
   // interpolation and blend
-  logic       tail_valid  [0:TAIL];
-  logic       tail_inside [0:TAIL];
+  logic [TAIL:0] tail_valid;
+  logic [TAIL:0] tail_inside;
   logic [7:0] sample;
   logic [7:0] new_intensity;
   logic [7:0] new_count;
