@@ -197,6 +197,65 @@ foreach name [concat $banks $cache] {
   }
 }
 
+# register bands of the frame banks
+# the placer and the repair filled the gaps between the capture registers and ties with lane logic, laid
+# out along the band as one row of gates (a lane's interpolation stretched over 800 um and lost 3.7 ns),
+# whose nets also overflowed the channels' east mouths in global routing (runs/), so each band keeps only
+# its own cells, with a margin of a few sites for a resized register; a band without its clock buffer
+# took the bank's clock 1.1 ns after its capture registers' and lost the read by 0.42 ns (runs/)
+set band_rows 4
+set band_margin [expr {4 * $site_width}]
+set band_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    lappend band_cells $inst
+  }
+}
+foreach name $banks {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set rows {}
+  if {[$macro getOrient] eq "MX"} {
+    set y [expr {$core_y + int(ceil(([$box yMax] + $halo * $dbu - $core_y) / double($row_height))) * $row_height}]
+    while {$y < [$box yMax] + $register_band} {
+      lappend rows $y
+      incr y $row_height
+    }
+  } else {
+    set y [expr {$core_y + int(floor(([$box yMin] - $halo * $dbu - $core_y) / double($row_height)) - 1) * $row_height}]
+    while {$y + $row_height > [$box yMin] - $register_band} {
+      lappend rows $y
+      incr y -$row_height
+    }
+  }
+  # the macro's clock pin keeps a window in every band row, where the tree places the buffer that drives it
+  set clock_x [lindex [[$macro findITerm A_CLK] getAvgXY] 1]
+  set clock_window [list [expr {$clock_x - int(20.0 * $dbu)}] [expr {$clock_x + int(20.0 * $dbu)}]]
+  set index 0
+  foreach y $rows {
+    set taken [list $clock_window]
+    if {$index < $band_rows} {
+      foreach inst $band_cells {
+        lassign [$inst getLocation] x inst_y
+        if {$inst_y != $y || $x < [$box xMin] - $band_margin || $x > [$box xMax]} continue
+        lappend taken [list [expr {$x - $band_margin}] [expr {$x + [[$inst getMaster] getWidth] + $band_margin}]]
+      }
+    }
+    set free_x [$box xMin]
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval left right
+      if {$left > $free_x} {
+        odb::dbBlockage_create $block $free_x $y $left [expr {$y + $row_height}]
+      }
+      set free_x [expr {max($free_x, $right)}]
+    }
+    if {$free_x < [$box xMax]} {
+      odb::dbBlockage_create $block $free_x $y [$box xMax] [expr {$y + $row_height}]
+    }
+    incr index
+  }
+}
+
 # strips between the west column and the die edge
 # logic placed there reaches the rest of the core only around the macros, so the strips stay empty
 set column_box [[$block findInst [lindex $banks 0]] getBBox]
