@@ -21,10 +21,26 @@ LAYOUT_SCRIPT = $(LAYPNR) -exit -no_init -threads $(THREADS)
 # simulation
 SIMULATE = $(POPPY) sim --top $(BENCH_TOP) --seed $(SEED) $(RTL_FILES) $(BENCH_FILES)
 
-# equivalence of the last layout netlist with the RTL
-# eqcheck refuses symbolic links in its paths, so it runs in the real folder with its inputs one below
+# equivalence of the last layout netlist with the RTL, in two proofs
+# The timing repair of the layout rebuilds cones of logic, where the stages of synthesis no longer guide the
+# proof, so the stages carry it to the synthesized netlist only, and that netlist is proved against the
+# layout netlist register by register. eqcheck refuses symbolic links in its paths, so it runs in the real
+# folder with its inputs one below.
 EQUIV_DIR = $(abspath $(BLOCK_BUILD))/equiv
-EQUIV_ODB ?= $(RESULTS)/3_6_place_repair_timing.odb
+EQUIV_ODB ?= $(RESULTS)/6_final.odb
+EQUIV_SYNTH_ODB ?= $(RESULTS)/1_synth.odb
+EQUIV_THREADS ?= 4
+EQUIV_SECONDS ?= 600
+
+# the reference names the bits of unpacked arrays as synthesis does (read_rtl -arrays in synth.tcl)
+SYNTH_ARRAYS := $(or $(shell sed -n 's/^read_rtl.* -arrays \([a-z]*\).*/\1/p' tools/synth.tcl),words)
+EQUIV_NAMES := $(if $(filter bits,$(SYNTH_ARRAYS)),slang,$(if $(filter registers,$(SYNTH_ARRAYS)),flat,verilog))
+
+# keys of both jobs
+EQUIV_JOB = "verilog_design1_top: $(DESIGN)" "verilog_design2_top: $(DESIGN)" \
+	"liberty_files:" $(patsubst %,"  - 'job/%'",$(notdir $(SLOW_LIBS))) \
+	"clock: [clk, ring_clk]" "control_rule: off" "constants: {scan_en: 0}" \
+	"threads: $(EQUIV_THREADS)" "budget_wall_s: $(EQUIV_SECONDS)"
 
 .PHONY: equiv
 equiv:
@@ -32,25 +48,29 @@ equiv:
 	mkdir -p $(EQUIV_DIR)/job
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/job/stages
 	cp $(SLOW_LIBS) $(EQUIV_DIR)/job/
+	ODB_FILE=$(EQUIV_SYNTH_ODB) NETLIST_OUT=$(EQUIV_DIR)/job/synthesized.v $(LAYPNR) -exit -no_init tools/equiv_netlist.tcl
 	ODB_FILE=$(EQUIV_ODB) NETLIST_OUT=$(EQUIV_DIR)/job/layout.v $(LAYPNR) -exit -no_init tools/equiv_netlist.tcl
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --names $(EQUIV_NAMES) --remove-port scan_out \
 		-o $(EQUIV_DIR)/job/reference.v $(RTL_FILES)
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['job/reference.v', 'job/reference.v.boxes']" \
-		"  - ['job/layout.v', 'job/reference.v.boxes']" \
-		"verilog_design1_top: $(DESIGN)" \
-		"verilog_design2_top: $(DESIGN)" \
-		"liberty_files:" $(patsubst %,"  - 'job/%'",$(notdir $(SLOW_LIBS))) \
+		"  - ['job/synthesized.v', 'job/reference.v.boxes']" \
+		$(EQUIV_JOB) \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
-		"clock: [clk, ring_clk]" \
-		"control_rule: off" \
 		"reset: {rst_n: 0, ring_rst_n: 0}" \
 		"reset_cycles: 4" \
-		"constants: {scan_en: 0}" \
 		"hints: ['job/stages']" \
-		"budget_wall_s: 3600" \
-		"report_json: equiv.json" > $(EQUIV_DIR)/equiv.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config equiv.yaml
+		"report_json: rtl.json" \
+		"log_file: rtl.log" > $(EQUIV_DIR)/rtl.yaml
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['job/synthesized.v']" \
+		"  - ['job/layout.v']" \
+		$(EQUIV_JOB) \
+		"registers: paired" \
+		"report_json: layout.json" \
+		"log_file: layout.log" > $(EQUIV_DIR)/layout.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config rtl.yaml && $(EQCHECK) --config layout.yaml
