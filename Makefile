@@ -143,6 +143,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) utilization DEF=$(BLOCK_BUILD)/placed.def
 	$(MAKE) route-checks
+	$(MAKE) equiv
 
 # the whole sign-off of the final layout, then the project's own checks on it
 signoff: final
