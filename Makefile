@@ -147,10 +147,11 @@ ci:
 
 # the whole sign-off of the final layout, then the project's own checks on it
 signoff: final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml --record
 	$(MAKE) own-checks
 
 own-checks:
+	$(MAKE) route-checks
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL)/$(DESIGN).v
 	$(MAKE) four-state
 	$(MAKE) latency
