@@ -843,15 +843,22 @@ east column stack is 2 x (2 x 191.34 + 150) + 20 + 653 + 291 plus two 20 um
 gaps, 2,050 um, both within the core height of 2,139 um. The strip under the
 east column is kept free of cells, and the tile stream pins lie on the east
 edge within the tile cache's height, so that no stream wire runs along the
-south edge.
+south edge. The frame input pins lie on the west edge beside the top frame
+bank, from its lower edge to the die's north edge, so that the input bus
+crosses the column on Metal5 over that bank and north of it rather than
+through the channels.
 
 A frame-bank pin channel of 120 x 784 um lies between two rows of 348 Metal2
 pins. Beside each macro it holds two rows of A_DOUT capture registers under
-their pins, two rows of tie cells for the macro's test inputs, each under its
-pin, and two free rows. The rest of the channel holds no cells, so that the
-channel is left to the wires that run along it. The first layouts placed lane
-registers, return selects and repair buffers inside the channels, and tie
-cells far from their pins, and global routing overflowed there (``runs/``).
+their pins and two rows of tie cells for the macro's test inputs, each under
+its pin. The gaps between them are blocked, but for a 40 um window at the
+macro's clock pin for the clock buffer that drives it, and the rest of the
+channel holds no cells, so that the channel is left to the wires that run
+along it. The first layouts placed lane registers, return selects and repair
+buffers inside the channels, and tie cells far from their pins, and global
+routing overflowed there. Later the placer strung a lane's interpolation
+along the free rows of a band, over 800 um, and without the clock window the
+bank's clock came 1.1 ns after its capture registers' (``runs/``).
 The tile cache's channels are 150 um because its read and write multiplexers
 meet both ends, and the 60 um in front of each west mouth is held at low
 density. The crossbar band carries the bank buses north and south. Its worst
