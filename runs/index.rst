@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one layout run of the whole block at full size; run20 is the layout of record. Slack is at the
+Each row is one layout run of the whole block at full size. From run21 on, "final timing" is the
+flow's own timer on parasitics extracted as sign-off extracts them (``make final-timing``). Slack is at the
 slow corner (1.08 V, 125 C) with 5% derates and the specification's
 uncertainty, from the flow's own timer with estimated parasitics. Area is the
 placed standard-cell area without fill. The record beside each row gives the
@@ -163,3 +164,83 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.377 (clock tree), 2.389 (final)
      - :doc:`run20`
+   * - run21
+     - ``43a71bd`` (register arrays packed)
+     - GDS, route repair, final timing
+     - +0.44 after the clock tree; final timing +0.037 (func, slow)
+     - 0
+     - final timing +0.073 (fast)
+     - 641 tracks
+     - 0 (router)
+     - 2.371 (clock tree), 2.384 (final)
+     - :doc:`rtl_pairing`, :doc:`global_route_overflow`, :doc:`timing_gap`
+   * - run22
+     - ``43a71bd``, register bands blocked, mouths at 50%
+     - global route, stopped
+     - -1.01 after the clock tree (a scan input path)
+     -
+     -
+     - 2,146 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run23
+     - ``43a71bd``, frame input registers in a placement region
+     - detailed placement failed (267 cells unplaced)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run24
+     - ``43a71bd``, channel-middle rows cut
+     - global route, stopped
+     - -0.52 after the clock tree
+     -
+     -
+     - 1,221 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run25
+     - ``43a71bd``, write registers fixed west of the column
+     - global route, stopped
+     - -1.75 after the clock tree
+     -
+     -
+     - 3,500 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run26
+     - ``00021b4`` (one-bit arrays packed), floorplan of run21
+     - GDS, route repair, final timing
+     - -2.55 after the clock tree; final timing -3.683 (lane 3's interpolation, strung along a band)
+     - -91.05
+     - final timing +0.035 (fast)
+     - 1,392 tracks
+     - 0 (router)
+     -
+     - :doc:`register_bands`
+   * - run27
+     - ``00021b4``, bands blocked, frame pins beside the top bank
+     - GDS, route repair, final timing
+     - -0.19 after the clock tree; final timing -0.418 (bank 5's read, clock skew)
+     - -16.38
+     - final timing +0.050 (fast)
+     - 1,507 tracks
+     - 0 (router)
+     -
+     - :doc:`register_bands`
+   * - run28
+     - ``29839c8``, clock window in each band
+     - GDS, route repair, final timing
+     - +0.19 after the clock tree; final timing +0.026 (func, slow)
+     - 0
+     - final timing +0.097 (fast)
+     - 1,141 tracks
+     - 0 (router)
+     - 2.372 (clock tree), 2.383 (final)
+     - :doc:`global_route_overflow`
