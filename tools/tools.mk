@@ -74,3 +74,8 @@ equiv:
 		"report_json: layout.json" \
 		"log_file: layout.log" > $(EQUIV_DIR)/layout.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config rtl.yaml && $(EQCHECK) --config layout.yaml
+
+# the late change on a frozen placement and netlist: the repair moves no cells and rebuilds no logic,
+# and its hold repair pads only the ends that miss the margin
+ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
+ECO_HOLD_ARGS = -hold_missed_only
