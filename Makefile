@@ -18,13 +18,14 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 include tools/tools.mk
 include tools/checks.mk
 include handoff.mk
+include eco/eco.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final final-timing route-checks ci check-floorplan signoff own-checks
+.PHONY: synth floorplan place cts route final final-timing route-checks ci check-floorplan signoff own-checks own-checks-eco
 
 synth: $(NETLIST)
 
@@ -146,9 +147,13 @@ ci:
 	$(MAKE) equiv
 
 # the whole sign-off of the final layout, then the project's own checks on it
+# both revisions: the base, then the late change on its routed database
 signoff: final
 	signoff run signoff/$(DESIGN).toml --record
 	$(MAKE) own-checks
+	$(MAKE) eco
+	signoff run signoff/$(DESIGN)_eco.toml --record
+	$(MAKE) own-checks-eco
 
 own-checks:
 	$(MAKE) route-checks
@@ -156,3 +161,8 @@ own-checks:
 	$(MAKE) four-state
 	$(MAKE) latency
 	$(MAKE) utilization DEF=$(FINAL)/$(DESIGN).def
+
+own-checks-eco:
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECKS_DIR=$(ECO_BUILD)/checks
+	$(MAKE) utilization DEF=$(ECO_FINAL)/$(DESIGN).def
+	python3 scripts/hold_buffers.py $(ECO_FINAL)/$(DESIGN).def $(ECO_REPORTS)/hold_cells.txt $(ECO_LEFS)

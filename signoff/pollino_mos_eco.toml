@@ -1,0 +1,83 @@
+include = "signoff/pollino_mos.limits.toml"
+name = "pollino_mos_eco"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pollino_mos/final/pollino_mos.v"
+def = "build/pollino_mos_eco/final/pollino_mos.def"
+gds = "build/pollino_mos_eco/final/pollino_mos.gds"
+
+[frozen]
+start = "build/pollino_mos/routed.def"
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the late change only resizes cells and adds buffers on the routed base, with the clock tree and every base cell left where they stand"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/constraints/shift.sdc"]
+
+[[timing.clock]]
+name = "clk"
+uncertainty_ns = [0.06, 0.24]
+
+[[timing.clock]]
+name = "ring_clk"
+uncertainty_ns = [0.06, 0.24]
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "100.0 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[decks]
+extra_rules = false
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, and the frozen netlist that the change is compared with already holds the chains"
+
+[[allow]]
+what = "constant_output"
+names = ["tile_req_tdata[22]", "tile_req_tdata[23]"]
+reason = "the request word pads the 22-bit tile index to three bytes with zeros, as the interface specifies"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "scan_mode bypasses both reset synchronizers in test, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request", "u_config_ring.acknowledge", "u_config_ring.want", "u_config_ring.status_request", "u_config_ring.status_acknowledge"]
+reason = "request and acknowledge levels of the two four-phase handshakes between the ring and core clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config_ring.ring_reset.stage2"]
+reason = "the core watches the ring's synchronized reset through a synchronizer of its own, to drop its valid settings while the ring is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.holding", "u_config_ring.status_hold"]
+reason = "settings and status words held still from before their request rises until its acknowledge returns"
+
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the SRAM view's load limit on A_DOUT lies below the one short wire to the capture register under the pin"
