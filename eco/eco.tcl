@@ -162,6 +162,26 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# a base cell that its new size no longer lets stand in place goes back to its old size, so that no base
+# cell moves; legalization then makes room among the new cells only
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base $name]} continue
+  lassign [dict get $base $name] master location orient
+  if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
+  dict set locked $name $inst
+  incr restored
+}
+if {$restored > 0} {
+  puts "eco: $restored resized base cells moved in legalization and went back to their size and place"
+  detailed_placement
+}
 dict for {name inst} $locked { $inst setPlacementStatus PLACED }
 check_placement
 
