@@ -72,22 +72,28 @@ RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 EXTRACT = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_RULES=$(RCX_RULES) openroad -exit -no_init -threads $(THREADS) flow/extract.tcl
 
 # the routed layout is repaired on those parasitics and routed again where it changed, and the finishing
-# stages take the result in place of the router's
+# stages take the result in place of the router's; a second round repairs on the parasitics of the first
+# round's own new wires, which detour more than the repair estimates
 REPAIR_DIR := $(BLOCK_BUILD)/route_repair
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+define route_repair_round
+	mkdir -p $(2)
+	ODB_FILE=$(1) DEF_FILE=$(abspath $(2))/routed.def $(ODB_TO_DEF)
+	EXTRACT_DEF=$(2)/routed.def EXTRACT_SPEF_DIR=$(2) $(EXTRACT) > $(2)/extract.log 2>&1
+	REPAIR_ODB_IN=$(1) REPAIR_ODB_OUT=$(2)/repaired.odb REPAIR_SPEF_DIR=$(2) \
+		REPAIR_SDC=$(abspath flow/constraints/func.sdc) TEST_INPUTS_FREE=1 REPAIR_REPORTS=$(2) \
+		REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_CELLS)" \
+		$(LAYOUT_SCRIPT) flow/route_repair.tcl > $(2)/route_repair.log 2>&1 \
+		|| (tail -20 $(2)/route_repair.log; false)
+	grep "^route repair" $(2)/route_repair.log
+endef
 $(STAMPS)/route_repair.sha1: flow/route_repair.tcl flow/extract.tcl flow/constraints/func.sdc
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/route_repair.sha1
 	rm -rf $(REPAIR_DIR)
-	mkdir -p $(REPAIR_DIR)
-	ODB_FILE=$(RESULTS)/5_3_fillcell.odb DEF_FILE=$(abspath $(REPAIR_DIR))/routed.def $(ODB_TO_DEF)
-	EXTRACT_DEF=$(REPAIR_DIR)/routed.def EXTRACT_SPEF_DIR=$(REPAIR_DIR) $(EXTRACT) > $(REPAIR_DIR)/extract.log 2>&1
-	REPAIR_ODB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_ODB_OUT=$@ REPAIR_SPEF_DIR=$(REPAIR_DIR) \
-		REPAIR_SDC=$(abspath flow/constraints/func.sdc) TEST_INPUTS_FREE=1 REPAIR_REPORTS=$(REPAIR_DIR) \
-		REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
-		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" FILL_CELLS="$(FILL_CELLS)" \
-		$(LAYOUT_SCRIPT) flow/route_repair.tcl > $(REPAIR_DIR)/route_repair.log 2>&1 \
-		|| (tail -20 $(REPAIR_DIR)/route_repair.log; false)
-	grep "^route repair" $(REPAIR_DIR)/route_repair.log
+	$(call route_repair_round,$(RESULTS)/5_3_fillcell.odb,$(REPAIR_DIR)/round1)
+	$(call route_repair_round,$(REPAIR_DIR)/round1/repaired.odb,$(REPAIR_DIR)/round2)
+	cp $(REPAIR_DIR)/round2/repaired.odb $@
 	cp $@ $(RESULTS)/5_route.odb
 
 # margins kept in hand for the finishing stages and the timer's differences from sign-off
@@ -133,7 +139,7 @@ route-checks:
 	CHECK_DEF=$(FINAL)/$(DESIGN).def FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_routed.tcl \
 		> $(FINAL)/routed_nets.txt 2>&1
 	python3 scripts/route_checks.py --timing $(FINAL_TIMING)/summary.txt --routed $(FINAL)/routed_nets.txt \
-		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/route_repair_drc.rpt \
+		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/round2/route_repair_drc.rpt \
 		--pending signoff/pending
 
 ci:

@@ -33,6 +33,57 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# every switching input port drives one buffer, which the earlier repairs may have folded into logic
+set buffered 0
+foreach port [get_ports -quiet *] {
+  set name [get_full_name $port]
+  if {[sta::port_direction $port] ne "input" || $name in {clk ring_clk}} continue
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+  set buffers 0
+  set others 0
+  foreach load [$net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      incr buffers
+    } elseif {![string match sg13g2_antenna* $master]} {
+      incr others
+    }
+  }
+  if {$others == 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -buffer_name port_buffer
+  incr buffered
+}
+puts "route repair: $buffered input ports buffered again"
+
+# leaf drivers of the clock tree whose registers stand far away get the strongest size of their kind,
+# since a register at a channel mouth was left 440 um from its leaf inverter; buffering such wires moved
+# the clock at too many registers and broke hold across the die
+set upsized 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} continue
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2} continue
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  set master [[$driver getMaster] getName]
+  if {$span < 300.0 || ![regexp {^(sg13g2_(inv|buf))_[124]$} $master -> kind]} continue
+  replace_cell [get_cells [$driver getName]] ${kind}_8
+  incr upsized
+}
+puts "route repair: $upsized clock leaf drivers upsized"
 repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
@@ -67,6 +118,20 @@ puts "route repair: [llength $changed] cells added, resized or moved ($moved mov
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPAIR_REPORTS)/route_repair_drc.rpt
+
+# the register bands' one-row blockages end off the site grid at the channels' east ends, and no filler
+# takes a site that they cut, which left NWell gaps of one site there (rule NW.b); nothing is placed after
+# this step but fill, so those blockages go first
+set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+set dropped 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box dy] == $row_height && ![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    odb::dbBlockage_destroy $blockage
+    incr dropped
+  }
+}
+puts "route repair: $dropped band blockages removed before fill"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
