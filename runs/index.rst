@@ -244,3 +244,23 @@ the flow's own timer.
      - 0 (router)
      - 2.372 (clock tree), 2.383 (final)
      - :doc:`global_route_overflow`
+   * - run29
+     - ``85bbd21``, clean clone, ``make final``
+     - GDS, whole sign-off (FAIL: electrical, clocks, drc)
+     - final timing +0.026; sign-off +0.0267 (func, slow)
+     - 0
+     - sign-off +0.0972 (fast)
+     - 1,141 tracks
+     - 0 (router), 42 NW.b (DRC deck)
+     - 2.383 (final)
+     - :doc:`closing_signoff`
+   * - run30
+     - ``d334a91``, run29 from the route repair on
+     - GDS, final timing
+     - final timing +0.044 (func, slow)
+     - 0
+     - final timing +0.097 (fast)
+     - 1,141 tracks
+     - 0 (router)
+     -
+     - :doc:`closing_signoff`

@@ -1,0 +1,63 @@
+Closing runs of the base and the late change
+============================================
+
+Run29 was built by ``make final`` in a clean clone of commit ``85bbd21`` on
+eight threads (about 16 minutes to the final layout), and the whole
+``signoff`` of ``pollino_mos`` ran on it with ``--record``
+(``runs/signoff.csv``; excerpt in ``runs/excerpts/run29_signoff.txt``). It
+reproduced run28 exactly: the final timing of the flow read +0.026 ns of
+setup and +0.097 ns of hold, and sign-off read +0.0267 ns and +0.0972 ns, so
+flow and sign-off now agree within 1 ps (:doc:`timing_gap`).
+
+The run ended in SIGNOFF FAIL: 25 checks passed, among them rtl (7 of 7 with
+every register paired, :doc:`rtl_pairing`), equiv, gatesim, crossings,
+slack, routing, antenna, ir (0.18%, 2.2 mV), power (134.4 mW), lvs and
+goals, and three failed::
+
+   FAIL  electrical   12 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst rebuffer52912/A 1.325 ns (at most 1.2)
+           fail slew/func/fast_1p32V_m40C: 4 pins over; worst u_frame_store.g_bank[3].u_sram.u_macro/A_DIN[7] 0.4706 ns (at most 0.38)
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: frame_tdata[32], frame_tdata[48], frame_tvalid
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 316.73 ps (at most 150), g_lane[3].u_warp_lane.held_data[2][30]$_DFFE_PP_/CLK; 10 of 18233 pins over
+   FAIL  drc          3 of 4 items passed
+           fail rule/NW.b: 42 ... at (894.72, 862.46), (894.72, 1300.94) ...
+
+Causes and fixes, all in the route repair (``flow/route_repair.tcl``,
+commit ``d334a91``):
+
+* Slew: the repair ran one round on estimated wires for what it changed, and
+  its new wires detoured. It now runs twice, the second round on the first
+  round's extracted parasitics, which has the fast corner's SRAM limit of
+  0.38 ns in view too.
+* Port buffers: the placement repair had folded three input buffers into
+  logic. The route repair puts a buffer back on each switching input port
+  whose net reaches logic.
+* Clock slew: a register at channel 2/3's mouth stood 440 um from its leaf
+  inverter. Buffering long clock wires (``repair_clock_nets`` at 200 and
+  400 um) moved the clock at 67 to 171 leaf nets and broke hold at 1,406 to
+  2,876 endpoints, so it was dropped; leaf drivers whose registers spread
+  over 300 um get their strongest size instead (3 drivers).
+* NW.b: the register bands' one-row blockages end off the site grid at the
+  channels' east ends, and no filler takes a site that a blockage cuts. The
+  route repair drops those blockages before fill, since only fill is placed
+  after it.
+
+Run30 is run29's database with make rerun from the route repair on, after
+``d334a91`` (the stages before it are unchanged, by content). Its final
+timing reads +0.044 ns of setup (func, slow) and +0.097 ns of hold (fast),
+with the worst slew at the slow corner exactly at its 1.2 ns limit
+(``runs/excerpts/run30_final_timing.txt``). Its whole sign-off run, the late
+change on it and that revision's sign-off were started at the time of this
+record; their results are not in this record.
+
+The late change on run29 (``make eco`` in the same clone, about 8 minutes on
+four threads) added 311 cells and resized 4, 0.21% of the 150,587 base
+instances, with no hold buffer, since no endpoint misses hold at 60 ps
+(``runs/excerpts/run29_eco_changes.txt``). A first version moved one resized
+base cell 104 um in legalization, which the frozen check failed; the script
+now gives such a cell back its size and place. Its whole sign-off has not
+run.
+
+The CI command (``make ci``) passed from a clean clone of commit ``cb45ff2``
+in 1,756 s, alongside run29's sign-off on the same machine.
