@@ -2,9 +2,11 @@ Pollino-MOS integration notes
 =============================
 
 ``pollino_mos`` is delivered as one hard block in IHP SG13G2 with two clocks,
-two resets and its own power grid. The RTL is frozen at commit ``8c1fca7``.
-Two revisions of the layout are delivered. The base revision is the layout of
-the frozen RTL (run20). The late change, revision ``pollino_mos_eco``, is made
+two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
+and changed after the freeze only for the sign-off rtl check's register
+pairing (``00021b4``). Two revisions of the layout are delivered. The base
+revision is the layout of that RTL (run29 and, after the route repair's
+last changes, run30). The late change, revision ``pollino_mos_eco``, is made
 on the routed base database with placement and clock tree frozen, and adds hold
 buffers and resized cells for a hold uncertainty of 60 ps and a transition
 limit of 0.8 ns (:doc:`specification`, Late change). Both revisions have the
@@ -257,9 +259,10 @@ fail.
 Results
 -------
 
-The base revision's figures come from the whole sign-off run on run20. The
-late change is still being closed, and its column is filled when its sign-off
-run ends.
+The base revision's figures come from the whole sign-off run on run29. The
+late change's figures come from its script's own reports on run29, since its
+sign-off run had not ended when these notes were written. Neither revision
+is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -272,52 +275,45 @@ run ends.
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.015 ns
-     - to be measured
+     - +0.027 ns
+     - +0.054 ns (estimate)
    * - setup slack, ``shift``, slow corner
-     - +1.33 ns
-     - to be measured
+     - +1.81 ns
+     - not measured
    * - hold slack, fast corner
-     - +0.036 ns
-     - to be measured
-   * - largest transition, slow corner
-     - 1.128 ns
-     - to be measured
+     - +0.097 ns
+     - +0.077 ns (estimate)
    * - mean clock arrival, ``clk``, slow and fast
-     - 2.219 ns, 0.960 ns
-     - to be measured
+     - 1.680 ns, 0.769 ns
+     - same tree
    * - mean clock arrival, ``ring_clk``, slow and fast
-     - 0.711 ns, 0.312 ns
-     - to be measured
+     - 0.766 ns, 0.320 ns
+     - same tree
    * - placed cells, cell area
-     - 150,177, 2.389 mm2
-     - to be measured
+     - 150,572, 2.383 mm2
+     - 150,587 base instances, 311 added
    * - cells added or resized, limit 3% of instances
-     - 0
-     - to be measured
+     - 
+     - 315 (0.21%)
    * - hold buffer area, limit 2% of cell area
+     - 
      - 0
-     - to be measured
    * - static IR drop, limit 3% per rail
-     - 0.22% (2.67 mV) at 137.2 mW
-     - to be measured
+     - 0.18% (2.2 mV) at 134.4 mW
+     - not measured
    * - router and DRC violations, LVS
-     - 0, 0, clean
-     - to be measured
+     - 0, 42 (NW.b), clean
+     - not measured
    * - sign-off checks failed
-     - rtl only, listed as pending
-     - to be measured
+     - electrical, clocks, drc (fixed in the route repair of run30, whose run had not ended)
+     - not run
 
 Known limits
 ------------
 
-* Setup at the slow corner is met by 15 ps in the base revision.
-* Utilization is 67.4% against the 66% target, since the outline was frozen as
+* Setup at the slow corner is met by 27 ps in the base revision (run29).
+* Utilization is 67.5% against the 66% target, since the outline was frozen as
   the largest 3:2 rectangle under the 7 mm2 die limit.
-* The sign-off rtl check fails on the registers of nine two-dimensional arrays
-  that synthesis names by both indices. The testbench passes on the final
-  netlist, and the sign-off equivalence check proves the synthesized and final
-  netlists equal.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside
   the block. No port path ends at those points.
