@@ -58,7 +58,7 @@ below are measured from the die's south-west corner along the edge.
      - west
      - Metal3
      - 68
-     - y 980.70 to 2,077.74
+     - y 1,924.86 to 2,088.66, beside the top frame bank (run29)
    * - ``tile_in_*``, ``tile_out_*``
      - east
      - Metal3
