@@ -84,7 +84,9 @@ foreach net [$block getNets] {
   incr upsized
 }
 puts "route repair: $upsized clock leaf drivers upsized"
-repair_design
+# the repair aims 5% under the slew limits, since its second round's estimate of the nets it makes left a
+# pin 1 ps over 1.2 ns after extraction (run30)
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
