@@ -47,9 +47,22 @@ Run30 is run29's database with make rerun from the route repair on, after
 ``d334a91`` (the stages before it are unchanged, by content). Its final
 timing reads +0.044 ns of setup (func, slow) and +0.097 ns of hold (fast),
 with the worst slew at the slow corner exactly at its 1.2 ns limit
-(``runs/excerpts/run30_final_timing.txt``). Its whole sign-off run, the late
-change on it and that revision's sign-off were started at the time of this
-record; their results are not in this record.
+(``runs/excerpts/run30_final_timing.txt``). Its whole sign-off run (clean clone
+files of ``d334a91``, ``--record``) had, at the time of this record, passed
+every check it had reached but two::
+
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer52912/A 1.201 ns (at most 1.2)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 288.41 ps (at most 150), u_bank_crossbar.lane_ret_data[947]$_DFF_P_/CLK; 7 of 18233 pins over
+
+The port buffers and the SRAM inputs' slews at the typical and fast corners
+pass. The remaining slew pin is 1 ps over, and the route repair now keeps 5%
+of the limits in hand (``aa50a2d``, not yet run). The clock-pin slew is
+smaller and at fewer pins than in run29, but the upsizing of far leaf
+drivers reached only three of them; both stand in ``signoff/pending``. The
+late change was built on run30 (``make eco``), and its whole sign-off was to
+follow the base's run; neither result is in this record.
 
 The late change on run29 (``make eco`` in the same clone, about 8 minutes on
 four threads) added 311 cells and resized 4, 0.21% of the 150,587 base
