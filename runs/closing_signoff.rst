@@ -47,9 +47,10 @@ Run30 is run29's database with make rerun from the route repair on, after
 ``d334a91`` (the stages before it are unchanged, by content). Its final
 timing reads +0.044 ns of setup (func, slow) and +0.097 ns of hold (fast),
 with the worst slew at the slow corner exactly at its 1.2 ns limit
-(``runs/excerpts/run30_final_timing.txt``). Its whole sign-off run (clean clone
-files of ``d334a91``, ``--record``) had, at the time of this record, passed
-every check it had reached but two::
+(``runs/excerpts/run30_final_timing.txt``). Its whole sign-off run (the files of
+``d334a91``, ``--record``, ``runs/excerpts/run30_signoff.txt``) ended in
+SIGNOFF FAIL with 26 checks passed, drc among them (the NWell gaps are
+gone), and two failed::
 
    FAIL  electrical   17 of 19 items passed
            fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer52912/A 1.201 ns (at most 1.2)

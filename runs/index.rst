@@ -256,11 +256,11 @@ the flow's own timer.
      - :doc:`closing_signoff`
    * - run30
      - ``d334a91``, run29 from the route repair on
-     - GDS, final timing
-     - final timing +0.044 (func, slow)
+     - GDS, whole sign-off (FAIL: electrical 1 pin, clocks 7 pins)
+     - final timing +0.044; sign-off +0.0448 (func, slow)
      - 0
-     - final timing +0.097 (fast)
+     - sign-off +0.0972 (fast)
      - 1,141 tracks
-     - 0 (router)
-     -
+     - 0 (router and DRC deck)
+     - 2.383 (final)
      - :doc:`closing_signoff`
