@@ -38,6 +38,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # the tree step's own repair runs before the constraints know the tree, so repair is redone in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC = $(FLOW_DIR)/constraints/func.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
@@ -66,7 +67,7 @@ $(STAMPS)/floorplan.sha1: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLO
 $(STAMPS)/macros.sha1: $(FLOW_DIR)/macros.tcl
 $(STAMPS)/stitch.sha1: $(FLOW_DIR)/scan_stitch.tcl
 $(STAMPS)/pins.sha1: $(FLOW_DIR)/pins.tcl
-$(STAMPS)/cts.sha1: $(FLOW_DIR)/post_cts.tcl
+$(STAMPS)/cts.sha1: $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl
 $(STAMPS)/grt.sha1: $(FLOW_DIR)/fastroute.tcl
 
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha1

@@ -178,7 +178,9 @@ foreach name [concat $banks $cache $spectrum $reference] {
 # the middle of each channel, beyond the register and tie rows, holds no cells, since lane registers and
 # return multiplexers placed there overflowed the frame-bank channels in global routing; the tile cache's
 # west mouths are kept clear of logic too, since detailed routing failed where its read and write
-# multiplexers packed them to 90% and more
+# multiplexers packed them to 90% and more; the frame banks' east mouths are held at half density, since
+# the late change's buffers found no room there and were routed round them, 0.4 ns over the transition
+# limit (run32), and global routing overflowed less with them (run33)
 set register_band [expr {int(($halo + 6 * 3.78) * $dbu)}]
 set mouth_depth [expr {int(60.0 * $dbu)}]
 set mouth_overlap [expr {int(20.0 * $dbu)}]
@@ -194,6 +196,10 @@ foreach name [concat $banks $cache] {
     set mouth [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth_depth}] [expr {[$box yMax] - $mouth_overlap}] \
       [$box xMin] [expr {$channel_top + $mouth_overlap}]]
     $mouth setMaxDensity 40
+  } else {
+    set mouth [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMax] - $mouth_overlap}] \
+      [expr {[$box xMax] + $mouth_depth}] [expr {$channel_top + $mouth_overlap}]]
+    $mouth setMaxDensity 50
   }
 }
 
@@ -202,7 +208,9 @@ foreach name [concat $banks $cache] {
 # out along the band as one row of gates (a lane's interpolation stretched over 800 um and lost 3.7 ns),
 # whose nets also overflowed the channels' east mouths in global routing (runs/), so each band keeps only
 # its own cells, with a margin of a few sites for a resized register; a band without its clock buffer
-# took the bank's clock 1.1 ns after its capture registers' and lost the read by 0.42 ns (runs/)
+# took the bank's clock 1.1 ns after its capture registers' and lost the read by 0.42 ns (runs/), so a
+# window at the macro's clock pin opens for the tree; left open to the placer, that window took lane and
+# crossbar registers, which the tree's buffers then pushed 400 to 550 um out of the channel (runs/)
 set band_rows 4
 set band_margin [expr {4 * $site_width}]
 set band_cells {}
@@ -233,7 +241,7 @@ foreach name $banks {
   set clock_window [list [expr {$clock_x - int(20.0 * $dbu)}] [expr {$clock_x + int(20.0 * $dbu)}]]
   set index 0
   foreach y $rows {
-    set taken [list $clock_window]
+    set taken {}
     if {$index < $band_rows} {
       foreach inst $band_cells {
         lassign [$inst getLocation] x inst_y
@@ -241,16 +249,29 @@ foreach name $banks {
         lappend taken [list [expr {$x - $band_margin}] [expr {$x + [[$inst getMaster] getWidth] + $band_margin}]]
       }
     }
+    set free {}
     set free_x [$box xMin]
     foreach interval [lsort -integer -index 0 $taken] {
       lassign $interval left right
       if {$left > $free_x} {
-        odb::dbBlockage_create $block $free_x $y $left [expr {$y + $row_height}]
+        lappend free [list $free_x $left]
       }
       set free_x [expr {max($free_x, $right)}]
     }
     if {$free_x < [$box xMax]} {
-      odb::dbBlockage_create $block $free_x $y [$box xMax] [expr {$y + $row_height}]
+      lappend free [list $free_x [$box xMax]]
+    }
+    # the window's part of each free stretch is a blockage of its own, which the clock tree's first hook
+    # removes, so that the placer leaves the window empty for the tree's buffer
+    lassign $clock_window window_left window_right
+    foreach interval $free {
+      lassign $interval left right
+      foreach {piece_left piece_right} [list $left [expr {min($right, $window_left)}] \
+        [expr {max($left, $window_left)}] [expr {min($right, $window_right)}] [expr {max($left, $window_right)}] $right] {
+        if {$piece_right > $piece_left} {
+          odb::dbBlockage_create $block $piece_left $y $piece_right [expr {$y + $row_height}]
+        }
+      }
     }
     incr index
   }

@@ -57,33 +57,6 @@ foreach port [get_ports -quiet *] {
 }
 puts "route repair: $buffered input ports buffered again"
 
-# leaf drivers of the clock tree whose registers stand far away get the strongest size of their kind,
-# since a register at a channel mouth was left 440 um from its leaf inverter; buffering such wires moved
-# the clock at too many registers and broke hold across the die
-set upsized 0
-foreach net [$block getNets] {
-  if {![string match clknet_leaf* [$net getName]]} continue
-  set xs {}
-  set ys {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} continue
-    lappend xs $x
-    lappend ys $y
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [llength $xs] < 2} continue
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
-  set master [[$driver getMaster] getName]
-  if {$span < 300.0 || ![regexp {^(sg13g2_(inv|buf))_[124]$} $master -> kind]} continue
-  replace_cell [get_cells [$driver getName]] ${kind}_8
-  incr upsized
-}
-puts "route repair: $upsized clock leaf drivers upsized"
 # the repair aims 5% under the slew limits, since its second round's estimate of the nets it makes left a
 # pin 1 ps over 1.2 ns after extraction (run30)
 repair_design -slew_margin 5
