@@ -178,9 +178,7 @@ foreach name [concat $banks $cache $spectrum $reference] {
 # the middle of each channel, beyond the register and tie rows, holds no cells, since lane registers and
 # return multiplexers placed there overflowed the frame-bank channels in global routing; the tile cache's
 # west mouths are kept clear of logic too, since detailed routing failed where its read and write
-# multiplexers packed them to 90% and more; the frame banks' east mouths are held at half density, since
-# the late change's buffers found no room there and were routed round them, 0.4 ns over the transition
-# limit (run32), and global routing overflowed less with them (run33)
+# multiplexers packed them to 90% and more
 set register_band [expr {int(($halo + 6 * 3.78) * $dbu)}]
 set mouth_depth [expr {int(60.0 * $dbu)}]
 set mouth_overlap [expr {int(20.0 * $dbu)}]
@@ -196,10 +194,6 @@ foreach name [concat $banks $cache] {
     set mouth [odb::dbBlockage_create $block [expr {[$box xMin] - $mouth_depth}] [expr {[$box yMax] - $mouth_overlap}] \
       [$box xMin] [expr {$channel_top + $mouth_overlap}]]
     $mouth setMaxDensity 40
-  } else {
-    set mouth [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMax] - $mouth_overlap}] \
-      [expr {[$box xMax] + $mouth_depth}] [expr {$channel_top + $mouth_overlap}]]
-    $mouth setMaxDensity 50
   }
 }
 

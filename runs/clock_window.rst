@@ -72,10 +72,36 @@ mouths (x = 900 to 935 um): ``load_slew60919`` at (903, 839) drives
 ``load_slew60874`` at (907, 714), and that net was routed round the crowded
 mouth. The round's estimate had them under 0.8 ns; nothing re-extracted them.
 
-Run33 keeps the east mouths of the frame-bank channels at half density (a
+Run33 kept the east mouths of the frame-bank channels at half density (a
 partial blockage 60 um deep, as the tile cache's west mouths have at 40%).
-Global routing then overflowed 1,002 tracks (run32 1,237), sign-off read
-+0.0499 ns setup and +0.0870 ns hold on the base, clocks and electrical
-passed, and the late change failed at 3 pins (worst ``load_slew66538/A``,
-1.026 ns). The change now also repairs 20% under the limit and runs a third
-round on the second round's extracted parasitics.
+Global routing then overflowed 1,002 tracks (run32 1,237), and sign-off read
++0.0499 ns setup and +0.0870 ns hold on the base, with clocks and electrical
+passing; the late change in two rounds failed at 3 pins (worst
+``load_slew66538/A``, 1.026 ns).
+
+The late change in rounds
+-------------------------
+
+The change now repairs 20% under the limit, and runs in rounds: each round's
+result is extracted as sign-off extracts it, and the next round starts by
+timing it; the first result that a round finds clean (no slew over the limit,
+setup and hold at 0.02 ns or more) is the change (``eco/eco.mk``). The first
+figures of each round, on the slow and fast corners together::
+
+   run32  round 1: 610 slew violations, setup +0.0367, hold +0.0494 ns
+          round 2:  76                  -0.5137        +0.0438
+          round 3:  15                  -0.1719        +0.0436
+          round 4:   2                  +0.0714        +0.0436
+          round 5:   0                  +0.0714        +0.0436  clean: round 4's result
+   run33  round 1: 717                  +0.0350        +0.0671
+          round 3:  27                  -2.3884        +0.0585
+          round 6:   4                  -9.5507        +0.0578  not clean after six rounds
+
+On run33 each round buffered the long net of one ``sg13g2_nand3_1``
+(``_183818_``, to a tile-cache data input) anew with a ``wire`` buffer 380 to
+560 um away from it, whose wire then read over 1.1 ns; setup on that path fell
+further every round. That layout was not kept, and the mouths are back at
+full density. On run32 the change's sign-off checks ``frozen``,
+``electrical`` and ``slack`` passed (1,575 cells added, 7 resized, none moved;
+setup +0.0732 ns, hold +0.0434 ns at 60 ps). That the change's repair can
+chase one net away from a weak driver, as on run33, stays a known weakness.
