@@ -5,7 +5,6 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_FINAL := $(ECO_BUILD)/final
 # the flow places no metal fill, so 6_1_fill.odb holds nothing that the routed stage lacks
 ECO_START := $(RESULTS)/5_route.odb
-ECO_FIRST := $(ECO_BUILD)/first_round
 
 # the stock flow's finishing steps on the ECO database, as a variant of its own
 ECO_FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -31,28 +30,39 @@ $(ECO_BUILD)/base_parasitics/slow.spef: $(BLOCK_BUILD)/routed.def flow/extract.t
 	EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF_DIR=$(abspath $(@D)) $(EXTRACT) \
 		> $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 
-# the first round starts from the base and records it
-$(ECO_FIRST)/eco.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl \
-  eco/constraints/func.sdc flow/constraints/func.sdc flow/fastroute.tcl
-	rm -rf $(ECO_BUILD)/state
-	mkdir -p $(ECO_FIRST)/reports
-	ECO_START_ODB=$(ECO_START) ECO_SPEF_DIR=$(abspath $(ECO_BUILD)/base_parasitics) \
-	ECO_REPORTS=$(abspath $(ECO_FIRST)/reports) ECO_RESULT_ODB=$(abspath $@) ECO_RESULT_SDC=$(abspath $(@D))/eco.sdc \
-		$(ECO_ROUND) > $(ECO_FIRST)/reports/eco.log 2>&1 || (tail -30 $(ECO_FIRST)/reports/eco.log; false)
-
-$(ECO_FIRST)/eco.def: $(ECO_FIRST)/eco.odb
-	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(ODB_TO_DEF)
-
-$(ECO_FIRST)/slow.spef: $(ECO_FIRST)/eco.def flow/extract.tcl
-	EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF_DIR=$(abspath $(@D)) $(EXTRACT) \
-		> $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
-
-# the second round mends what the first round's own wires broke, with their extracted parasitics
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FIRST)/slow.spef
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	ECO_START_ODB=$(abspath $(ECO_FIRST)/eco.odb) ECO_SPEF_DIR=$(abspath $(ECO_FIRST)) \
-	ECO_REPORTS=$(abspath $(ECO_REPORTS)) ECO_RESULT_ODB=$@ ECO_RESULT_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
-		$(ECO_ROUND) > $(ECO_REPORTS)/eco.log 2>&1 || (tail -30 $(ECO_REPORTS)/eco.log; false)
+# rounds of the change, each on the parasitics extracted from the one before
+# a round's repairs are estimated from placement, and its new wires at the crowded channel mouths were
+# routed round them, up to 0.47 ns over the transition limit (run32, run33), so each round's result is
+# extracted and timed as sign-off extracts it, and the change ends with the first result that the next
+# round finds clean: no slew over the limit and setup and hold slack of ECO_CLEAN_SLACK or more; a round
+# that finds it clean makes no change, and the result stays unverified only if ECO_ROUNDS run out
+ECO_ROUNDS ?= 6
+ECO_CLEAN_SLACK ?= 0.02
+# the rounds repeat exactly only at a fixed thread count, and were judged at four
+$(ECO_RESULTS)/6_1_fill.odb: override THREADS = 4
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl \
+  eco/constraints/func.sdc flow/constraints/func.sdc flow/fastroute.tcl flow/extract.tcl
+	rm -rf $(ECO_BUILD)/state $(ECO_BUILD)/round_* $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	start=$(ECO_START); parasitics=$(abspath $(ECO_BUILD)/base_parasitics); sdc=""; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		dir=$(abspath $(ECO_BUILD))/round_$$round; mkdir -p $$dir/reports; \
+		ECO_START_ODB=$$start ECO_SPEF_DIR=$$parasitics ECO_REPORTS=$$dir/reports ECO_CLEAN_SLACK=$(ECO_CLEAN_SLACK) \
+		ECO_RESULT_ODB=$$dir/eco.odb ECO_RESULT_SDC=$$dir/eco.sdc \
+			$(ECO_ROUND) > $$dir/reports/eco.log 2>&1 || { tail -30 $$dir/reports/eco.log; exit 1; }; \
+		grep "^eco round" $$dir/reports/eco.log; \
+		if [ -e $$dir/reports/clean ]; then break; fi; \
+		ODB_FILE=$$dir/eco.odb DEF_FILE=$$dir/eco.def $(ODB_TO_DEF) > $$dir/def.log 2>&1 || exit 1; \
+		EXTRACT_DEF=$$dir/eco.def EXTRACT_SPEF_DIR=$$dir $(EXTRACT) > $$dir/extract.log 2>&1 \
+			|| { tail -20 $$dir/extract.log; exit 1; }; \
+		start=$$dir/eco.odb; parasitics=$$dir; sdc=$$dir/eco.sdc; last=$$dir; \
+	done; \
+	test -n "$$sdc" || { echo "eco: the first round made no change"; exit 1; }; \
+	if [ ! -e $$dir/reports/clean ]; then echo "eco: not clean after $(ECO_ROUNDS) rounds"; fi; \
+	cp -r $$last/reports $(ECO_REPORTS); \
+	if [ -e $$dir/reports/clean ]; then cp $$dir/reports/slew_before.rpt $(ECO_REPORTS)/slew_final.rpt; \
+		cp $$dir/reports/timing_before.rpt $(ECO_REPORTS)/timing_final.rpt; fi; \
+	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc; cp $$start $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds

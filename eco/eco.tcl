@@ -26,6 +26,18 @@ report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/sle
 report_worst_slack -max -digits 4 > $reports/timing_before.rpt
 report_worst_slack -min -digits 4 >> $reports/timing_before.rpt
 
+# a later round that finds its start clean on extracted parasitics changes nothing, and the start is the result
+set slews [sta::max_slew_violation_count]
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set clean [expr {$slews == 0 && $setup >= $::env(ECO_CLEAN_SLACK) && $hold >= $::env(ECO_CLEAN_SLACK)}]
+puts [format "eco round start: %d slew violations, setup %.4f ns, hold %.4f ns%s" $slews $setup $hold \
+  [expr {$clean ? ", clean" : ""}]]
+if {$clean && [file exists $::env(ECO_STATE)/base_cells.txt]} {
+  close [open $reports/clean w]
+  exit
+}
+
 # cells at the start of this round
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,11 +117,12 @@ global_route -start_incremental
 
 # transitions against the new limit
 # the repair runs with the test inputs free and again held as the functional mode holds them, since
-# some slews differ between the two
-repair_design -match_cell_footprint
+# some slews differ between the two; it aims 20% under the limit, since the wires of the buffers that it
+# adds at the channel mouths are routed round the crowded mouths, longer than it estimates (run32)
+repair_design -match_cell_footprint -slew_margin 20
 set test_inputs [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $test_inputs
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20
 report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/slew_after_repair.rpt
 unset_case_analysis $test_inputs
 
@@ -153,23 +166,22 @@ report_worst_slack -max -digits 4 > $reports/timing_after_hold.rpt
 report_worst_slack -min -digits 4 >> $reports/timing_after_hold.rpt
 
 # legalize new and resized cells only
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
     if {[dict exists $locked $name]} { $inst setPlacementStatus PLACED }
   }
 }
 detailed_placement
 
-# a base cell that its new size no longer lets stand in place goes back to its old size, so that no base
-# cell moves; legalization then makes room among the new cells only
+# a base cell that its new size no longer lets stand in place goes back to its size and place of this
+# round's start; legalization then makes room among the new cells only
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $base $name]} continue
-  lassign [dict get $base $name] master location orient
+  if {![dict exists $base $name] || ![dict exists $start $name]} continue
+  lassign [dict get $start $name] master location orient
+  if {$master eq [[$inst getMaster] getName]} continue
   if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
   $inst swapMaster [[ord::get_db] findMaster $master]
   $inst setOrient $orient
@@ -182,6 +194,7 @@ if {$restored > 0} {
   puts "eco: $restored resized base cells moved in legalization and went back to their size and place"
   detailed_placement
 }
+
 dict for {name inst} $locked { $inst setPlacementStatus PLACED }
 check_placement
 
@@ -223,6 +236,7 @@ write_sdc $::env(ECO_RESULT_SDC)
 set added 0
 set resized 0
 set moved 0
+set farthest 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -232,7 +246,12 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $base $name] master location orient
   if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr moved }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set farthest [expr {max($farthest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+  }
 }
 set hold_area 0.0
 set out [open $hold_file w]
@@ -249,6 +268,7 @@ puts $summary "instances_added $added"
 puts $summary "hold_cells [llength $hold_cells]"
 puts $summary "instances_resized $resized"
 puts $summary "instances_moved $moved"
+puts $summary [format "largest_move_um %.2f" $farthest]
 puts $summary "nets_rerouted_this_round [dict size $touched]"
 puts $summary [format "hold_cell_area_um2 %.2f" $hold_area]
 close $summary
