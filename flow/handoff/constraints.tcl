@@ -15,10 +15,23 @@ source $::env(HANDOFF_SOURCE_SDC)
 
 # the reference register of each clock is taken with both corners loaded, so that one file serves both
 # corners, where sign-off picks one at each corner alone and both lie close to the mean arrival
-set text [read [set file [open $::env(HANDOFF_SOURCE_SDC)]]]
-close $file
+# a file that sources another beside it by its own folder (the late change's constraints do) is written
+# out with that file's lines in place of the call
+proc sdc_lines {path} {
+  set text [read [set file [open $path]]]
+  close $file
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> relative]} {
+      lappend lines {*}[sdc_lines [file join [file dirname $path] $relative]]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
 set resolved {}
-foreach line [split $text \n] {
+foreach line [sdc_lines $::env(HANDOFF_SOURCE_SDC)] {
   if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
     continue
   }
