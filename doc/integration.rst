@@ -4,12 +4,13 @@ Pollino-MOS integration notes
 ``pollino_mos`` is delivered as one hard block in IHP SG13G2 with two clocks,
 two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
 and changed after the freeze only for the sign-off rtl check's register
-pairing (``00021b4``). Two revisions of the layout are delivered. The base
-revision is the layout of that RTL (run29 and, after the route repair's
-last changes, run30). The late change, revision ``pollino_mos_eco``, is made
-on the routed base database with placement and clock tree frozen, and adds hold
-buffers and resized cells for a hold uncertainty of 60 ps and a transition
-limit of 0.8 ns (:doc:`specification`, Late change). Both revisions have the
+pairing (``00021b4``). Two revisions of the layout are delivered, both
+signed off by the ``signoff`` command from one clean ``make signoff`` of
+commit ``92f84c9`` (run34). The base revision is the layout of that RTL. The
+late change, revision ``pollino_mos_eco``, is made on the routed base
+database with placement and clock tree frozen, and adds buffers and resized
+cells (and hold buffers where an end needs them; run34 needed none) for a
+hold uncertainty of 60 ps and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both revisions have the
 same outline, pins and cell name. The ports and their protocols are given in
 :doc:`interface`.
 
@@ -58,37 +59,37 @@ below are measured from the die's south-west corner along the edge.
      - west
      - Metal3
      - 68
-     - y 1,924.86 to 2,088.66, beside the top frame bank (run29)
+     - y 1,924.86 to 2,094.54, beside the top frame bank (run34)
    * - ``tile_in_*``, ``tile_out_*``
      - east
      - Metal3
      - 308
-     - y 83.58 to 955.50, within the tile cache's height
+     - y 83.58 to 917.70, within the tile cache's height (run34)
    * - ``tile_req_*``
      - east
      - Metal3
      - 26
-     - y 1,167.18 to 2,149.14, above the tile cache
+     - y 1,167.18 to 2,149.14, above the tile cache (run34)
    * - ``pose_*``
      - north
      - Metal2
      - 66
-     - x 2,007.84 to 2,089.44
+     - x 2,110.56 to 2,228.64 (run34)
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - north
      - Metal2
      - 7
-     - x 1,805.28 to 1,917.60
+     - x 1,947.36 to 2,058.72 (run34)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - 4
-     - x 1,660.32 to 1,990.56
+     - x 1,682.40 to 2,166.24 (run34)
    * - ``scan_in``, ``scan_out``
      - south
      - Metal2
      - 34
-     - x 10.08 to 3,218.40
+     - x 9.12 to 3,217.44 (run34)
 
 Power
 -----
@@ -224,9 +225,13 @@ identical to sign-off's below the date line.
 The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
-example ``-reference_pin [get_pins {u_tile_cache.crsp_data[134]$_DFFE_PP_/CLK}]``
-for ``clk`` on the base revision. That register lies within 1 ps of the mean
-at each corner, where sign-off picks one for each corner alone. The files keep
+example ``-reference_pin [get_pins {u_phase_correlator.u_peak.value_q[3][15]$_DFFE_PP_/CLK}]``
+for ``clk`` on the base revision of run32, which run34 reproduces. The late
+change's constraints source the base's and then set its own hold uncertainty
+and transition limit; its written file holds the base's lines followed by
+those two. Sign-off picks a register for each corner alone; on
+an earlier layout the register so chosen lay within 1 ps of the mean at each
+corner, which has not been measured again on run34. The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -242,7 +247,8 @@ block's 5% derates but no clock uncertainty, and the clock-to-output delays
 include neither. The chip must therefore time the models with
 set_timing_derate -cell_delay 0.95 early and 1.05 late, the uncertainties of
 its own clocks and its own input drivers. Timed so in OpenSTA, with a zero
-delay on every port, the base models read the setup slack of every port but
+delay on every port, the base models of an earlier layout (not measured
+again on run34) read the setup slack of every port but
 the clocks, resets, ``scan_en`` and ``scan_mode`` within 5 ps and its hold
 slack within 13 ps of flat timing of the final layout with its SPEF, at both
 corners and in both modes. The models are the more pessimistic except for
@@ -252,17 +258,16 @@ corners and in both modes. The models are the more pessimistic except for
 that the abstract has every port of the netlist with its direction and a
 layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
-``ring_clk``. On the base revision it passed 3,131 items. ``make
+``ring_clk``. On both revisions of run32 it passed 3,131 items each. ``make
 handoff-check-fails`` runs the same check on a truncated abstract, which must
 fail.
 
 Results
 -------
 
-The base revision's figures come from the whole sign-off run on run29. The
-late change's figures come from its script's own reports on run29, since its
-sign-off run had not ended when these notes were written. Neither revision
-is signed off.
+The figures come from the whole sign-off runs of both revisions on run34
+(clean clone of ``92f84c9``), both SIGNOFF PASS, and from the late change's
+own reports where named.
 
 .. list-table::
    :header-rows: 1
@@ -275,45 +280,51 @@ is signed off.
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.027 ns
-     - +0.054 ns (estimate)
+     - +0.0505 ns
+     - +0.0732 ns
    * - setup slack, ``shift``, slow corner
-     - +1.81 ns
-     - not measured
-   * - hold slack, fast corner
-     - +0.097 ns
-     - +0.077 ns (estimate)
-   * - mean clock arrival, ``clk``, slow and fast
-     - 1.680 ns, 0.769 ns
+     - +1.099 ns
+     - +1.100 ns
+   * - hold slack, fast corner (both modes)
+     - +0.0692 ns
+     - +0.0434 ns
+   * - worst core-net slew, slow corner
+     - 1.085 ns
+     - 0.775 ns
+   * - mean clock arrival, ``clk``, slow, typical and fast
+     - 1.855 ns, 1.200 ns, 0.832 ns
      - same tree
-   * - mean clock arrival, ``ring_clk``, slow and fast
-     - 0.766 ns, 0.320 ns
+   * - mean clock arrival, ``ring_clk``, slow, typical and fast
+     - 0.633 ns, 0.413 ns, 0.290 ns
      - same tree
+   * - clock skew at the registers, clock-pin slew (typical)
+     - 0.308 ns, 71.9 ps
+     - same tree, 72.0 ps
    * - placed cells, cell area
-     - 150,572, 2.383 mm2
-     - 150,587 base instances, 311 added
-   * - cells added or resized, limit 3% of instances
-     - 
-     - 315 (0.21%)
+     - 151,612, 2.388 mm2
+     - 153,187, 2.400 mm2
+   * - cells added, resized, moved (limit 3% of instances)
+     -
+     - 1,574, 7, 0 (1.04%)
    * - hold buffer area, limit 2% of cell area
-     - 
+     -
      - 0
    * - static IR drop, limit 3% per rail
-     - 0.18% (2.2 mV) at 134.4 mW
-     - not measured
+     - 0.197% (2.37 mV) at 134.8 mW
+     - 0.197% (2.37 mV) at 134.9 mW
    * - router and DRC violations, LVS
-     - 0, 42 (NW.b), clean
-     - not measured
-   * - sign-off checks failed
-     - electrical, clocks, drc (fixed in the route repair of run30, whose run had not ended)
-     - not run
+     - 0, 0, clean
+     - 0, 0, clean
 
 Known limits
 ------------
 
-* Setup at the slow corner is met by 27 ps in the base revision (run29).
-* Utilization is 67.5% against the 66% target, since the outline was frozen as
-  the largest 3:2 rectangle under the 7 mm2 die limit.
+* Utilization is 67.6% (base) and 67.7% (late change) against the 66%
+  target, since the outline was frozen as the largest 3:2 rectangle under the
+  7 mm2 die limit.
+* Global routing of the base overflows 1,237 tracks at the frame-bank
+  channels' east mouths; detailed routing is clean. A further change in that
+  region should expect its wires to route round the mouths.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside
   the block. No port path ends at those points.

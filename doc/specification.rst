@@ -775,6 +775,10 @@ database of run20 (``runs/``):
 Flip-flops are close to half of the cell area, since every IHP flip-flop
 has a reset pin and a scan flip-flop takes about 64 um2.
 
+The final layout of the closing run (run34) holds 151,612 placed cells and
+2.388 mm2 of cell area (1.159 mm2 of scan flip-flops, 0.182 mm2 of buffers
+and repair), 67.6% of the frozen core.
+
 Floorplan
 ---------
 
@@ -908,6 +912,10 @@ cells of the trial synthesis. Hold buffers stay under 2% of cell area, about
 or 6,700 sg13g2_buf_1 (7.3 um2). The instance limit is reached first, so the
 repair must prefer resizing and few, strong delay cells. The free sites for
 them are kept in the pin channels and beside the crossbar band.
+
+On the closing run (run34) no endpoint missed hold at 60 ps, and the change
+is transition repair: 1,574 buffers added and 7 cells resized, 1.04% of the
+base's instances, no hold buffer and no base cell moved (``runs/``).
 
 Verification runs
 -----------------

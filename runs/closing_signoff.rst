@@ -75,3 +75,61 @@ run.
 
 The CI command (``make ci``) passed from a clean clone of commit ``cb45ff2``
 in 1,756 s, alongside run29's sign-off on the same machine.
+
+The late change's whole sign-off on run30 was cut off when its machine was
+replaced; before that it had failed electrical (6 pins over 0.8 ns, worst
+``load_slew66898/A`` at 1.101 ns), slack (setup -0.0093 ns, func, slow, one
+endpoint) and clocks (the base's clock pins), and its log is not kept.
+
+Run34: both revisions signed off
+--------------------------------
+
+Run34 is ``make signoff`` in a clean clone of commit ``92f84c9``, after the
+clock-window fix and the late change in rounds (:doc:`clock_window`,
+:doc:`eco_run`). It reproduced run32 exactly (the routed DEFs of both are
+byte-identical) and took 85 minutes. Both whole ``signoff`` runs were made
+with ``--record`` (``runs/signoff.csv``) and ended in SIGNOFF PASS::
+
+   SIGNOFF PASS pollino_mos: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pollino_mos_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's home, where the
+locked limits are not beside it; the lock check passes in the project's own
+checkout (``signoff lock``). The check lines are in
+``runs/excerpts/run34_signoff.txt`` and ``run34_eco_signoff.txt``, the slack,
+clock, slew and IR items in ``run34_timing.txt`` and ``run34_eco_timing.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pollino_mos``
+     - ``pollino_mos_eco``
+   * - setup, func, slow corner
+     - +0.0505 ns
+     - +0.0732 ns
+   * - hold, fast corner (40 ps, 60 ps)
+     - +0.0692 ns
+     - +0.0434 ns
+   * - worst core-net slew, slow corner
+     - 1.085 ns (limit 1.2)
+     - 0.775 ns (limit 0.8)
+   * - clock-pin slew, typical corner
+     - 71.9 ps
+     - 72.0 ps
+   * - IR drop, power
+     - 0.197%, 134.8 mW
+     - 0.197%, 134.9 mW
+   * - placed cells, utilization
+     - 151,612, 67.6%
+     - 153,187, 67.7%
+   * - cells added, resized, moved
+     -
+     - 1,574, 7, 0 (1.04%)
+
+The flow's final timing on run34 read +0.037 ns of setup (func, slow) and
++0.069 ns of hold (fast), 13 ps and under 1 ps from sign-off's. The project's
+own checks passed after each run: route checks (0 router violations, 0
+unrouted nets), scan shift on 17 of 17 chains in both netlists, four-state
+(12 of 12), latency (4 cycles), utilization (67.6% and 67.7%, reported), hold
+buffers (0%).

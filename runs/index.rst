@@ -264,3 +264,43 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.383 (final)
      - :doc:`closing_signoff`
+   * - run31
+     - ``7c6f755``, new machine, ``make final``
+     - GDS; sign-off clocks, electrical, slack (base and late change)
+     - final timing +0.048; late change sign-off +0.0221
+     - 0
+     - final timing +0.097 (fast)
+     - 1,117 tracks
+     - 0 (router)
+     - 2.383 (final)
+     - :doc:`clock_window`
+   * - run32
+     - ``c04f230`` without the mouth blockage (``14eec0f``)
+     - GDS, late change in rounds; sign-off clocks, electrical, slack, frozen
+     - sign-off +0.0505; late change +0.0732
+     - 0
+     - sign-off +0.0692; late change +0.0434 at 60 ps
+     - 1,237 tracks
+     - 0 (router)
+     - 2.388 (final)
+     - :doc:`clock_window`
+   * - run33
+     - ``c04f230``
+     - GDS, late change in rounds (did not converge)
+     - sign-off +0.0499; late change -9.55 after six rounds (own timer)
+     - 0
+     - sign-off +0.0870
+     - 1,002 tracks
+     - 0 (router)
+     - 2.413 (final)
+     - :doc:`clock_window`
+   * - run34
+     - ``92f84c9``, clean clone, ``make signoff``
+     - GDS of both revisions, whole sign-off of each (SIGNOFF PASS both)
+     - sign-off +0.0505; late change +0.0732
+     - 0
+     - sign-off +0.0692; late change +0.0434 at 60 ps
+     - 1,237 tracks
+     - 0 (router and DRC deck)
+     - 2.388 (final); late change 2.400
+     - :doc:`closing_signoff`, :doc:`eco_run`
