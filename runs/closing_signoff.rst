@@ -133,3 +133,12 @@ own checks passed after each run: route checks (0 router violations, 0
 unrouted nets), scan shift on 17 of 17 chains in both netlists, four-state
 (12 of 12), latency (4 cycles), utilization (67.6% and 67.7%, reported), hold
 buffers (0%).
+
+Release runs
+------------
+
+On the same two layouts, ``signoff run --release`` of each configuration
+(``--out`` of its own) ended in SIGNOFF PASS: ``pollino_mos`` with 29 checks
+passed, the record among them (every main figure within 2% of
+``runs/signoff.csv``), in 31 minutes, and ``pollino_mos_eco`` with 30, in 33
+minutes (``runs/excerpts/run34_release.txt``, ``run34_eco_release.txt``).
