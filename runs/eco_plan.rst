@@ -205,7 +205,8 @@ on it. Cells on paths under 50 ps may therefore be sized in place.
 The change starts from ``5_route.odb``. The flow places no metal fill, so
 run20's ``6_1_fill.odb`` is the same file, and the routed stage is the one
 whose DEF (``routed.def``) is the frozen start of the sign-off comparison.
-The change runs in two rounds. The first starts from the base and its
+As planned on run20, the change ran in two rounds; since ``92f84c9`` it runs
+in rounds until a round finds its start clean (:doc:`eco_run`). The first starts from the base and its
 sign-off parasitics. Its result is extracted again, and the second round
 repairs what the first round's own wires left, with those parasitics. The
 estimates of new nets had a median error of 1%, but one in ten came out 26%
