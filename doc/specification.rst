@@ -744,6 +744,33 @@ all. SCE is driven by ``scan_en``, so every gated register shifts.
 Cell area
 ---------
 
+The block was planned at about 110,000 cells as placed, with six lanes. It
+is built with ``LANES`` = 4, the least count that holds the frame budget
+(Frame cycle budget), and still comes out larger, because the lanes, the
+spectrum path and the scan flip-flops took more cells than the plan
+estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - cells
+     - against 110,000
+   * - synthesized netlist of the frozen RTL
+     - 129,525
+     - 1.18 times
+   * - placed cells of the final layout (run34)
+     - 151,612
+     - 1.38 times
+
+The sign-off's size check takes its reference from the locked ``cells``
+figure of 220,000 and allows a synthesized netlist of up to 1.5 times that.
+The figure is set well above the estimate because the count moves widely
+with the synthesis settings and the RTL's area work (the trial synthesis at
+four lanes gave 160,620 cells, ``runs/trial_synthesis.rst``), so the check
+bounds a netlist that has run away rather than the estimate. Nothing is
+unmet under that figure.
+
 The RTL is frozen at the commit that the README names. Synthesis of the
 frozen RTL gives 129,525 cells with 18,233 registers. After scan insertion,
 placement, the clock tree and the placement's repair, the project's
