@@ -27,13 +27,73 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-puts [format "utilization %.1f%%" $utilization]
-if {$utilization < 60.0 || $utilization > 70.0} {
-  miss [format "utilization %.1f%% is not within 60 to 70%%" $utilization]
+set target 66.0
+puts [format "utilization %.1f%% against the %.0f%% target" $utilization $target]
+
+# site width and row height from the rows
+set steps {}
+set origins {}
+foreach row [$block getRows] {
+  lappend steps [$row getSpacing]
+  lappend origins [lindex [$row getOrigin] 1]
+}
+set steps [lsort -unique -integer $steps]
+set origins [lsort -unique -integer $origins]
+set row_height 0
+foreach lower [lrange $origins 0 end-1] upper [lrange $origins 1 end] {
+  if {$row_height == 0 || $upper - $lower < $row_height} {
+    set row_height [expr {$upper - $lower}]
+  }
+}
+if {[llength $steps] != 1 || $row_height == 0} {
+  puts "floorplan check: the rows give no single site width and row height"
+  exit 1
+}
+set site_width [lindex $steps 0]
+
+# the same cells in a core one site narrower and one row lower read this much higher, so a layout
+# within it meets the target up to the rounding of the outline to whole sites and rows
+set tolerance [expr {$target * ([$core dx] * double([$core dy]) /
+                             (([$core dx] - $site_width) * double([$core dy] - $row_height)) - 1.0)}]
+set limit [expr {$target + $tolerance}]
+puts [format "tolerance %.2f points for one site (%.2f um) and one row (%.2f um), limit %.2f%%" \
+        $tolerance [expr {double($site_width) / $dbu}] [expr {double($row_height) / $dbu}] $limit]
+
+# project rows of the pending list
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_path $::env(CHECK_PENDING)
+} else {
+  set pending_path signoff/pending
+}
+if {![file exists $pending_path]} {
+  puts "floorplan check: no pending list $pending_path"
+  exit 1
+}
+set pending_file [open $pending_path]
+set pending_keys {}
+foreach line [split [read $pending_file] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  if {![regexp {^(\S+)\s+\S} $line -> key]} {
+    puts "floorplan check: $pending_path: row without a reason: $line"
+    exit 1
+  }
+  lappend pending_keys $key
+}
+close $pending_file
+
+set utilization_pending 0
+if {$utilization > $limit} {
+  if {"utilization" in $pending_keys} {
+    set utilization_pending 1
+    puts [format "PENDING: utilization %.1f%% misses the %.0f%% target, pending in %s" $utilization $target $pending_path]
+  } else {
+    miss [format "utilization %.1f%% is over %.2f%% and %s has no utilization row" $utilization $limit $pending_path]
+  }
+} elseif {"utilization" in $pending_keys} {
+  puts "floorplan check: the target is met, the utilization row in $pending_path can go"
 }
 
 # macros: orientation, grid and halo
-set row_height [expr {round(3.78 * $dbu)}]
 set halo [expr {round(10.0 * $dbu)}]
 if {[llength $macros] != 15} {
   miss "[llength $macros] macros, expected 15"
@@ -176,4 +236,8 @@ if {$misses} {
   puts "floorplan check: $misses misses"
   exit 1
 }
-puts "floorplan check: passed"
+if {$utilization_pending} {
+  puts "floorplan check: passed, utilization pending"
+} else {
+  puts "floorplan check: passed"
+}

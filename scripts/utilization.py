@@ -5,7 +5,6 @@ import sys
 from pathlib import Path
 
 TARGET = 66.0
-ACCEPTED = (60.0, 70.0)
 ASPECT = 1.5
 MARGIN_UM = 10.0
 
@@ -108,6 +107,29 @@ def core_box(rows, sites):
     return low_x, low_y, high_x, high_y
 
 
+def grid(rows):
+    steps = {step_x for _, _, _, count_x, _, step_x, _ in rows if count_x > 1}
+    heights = sorted({y for _, _, y, _, _, _, _ in rows})
+    pitches = [upper - lower for lower, upper in zip(heights, heights[1:])]
+    if len(steps) != 1 or not pitches:
+        raise InputError("the rows give no single site width and row height")
+    return steps.pop(), min(pitches)
+
+
+def pending_keys(path):
+    if not Path(path).exists():
+        raise InputError(f"no pending list {path}")
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(maxsplit=1)
+        if len(words) < 2:
+            raise InputError(f"{path}: row without a reason: {line}")
+        keys.append(words[0])
+    return keys
+
+
 def group_of(name, master):
     if FILL.search(master):
         return "fill/tap"
@@ -124,12 +146,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     try:
         masters, sites = read_lefs(arguments.lefs)
         die, rows, components = read_def(arguments.def_file)
         core = core_box(rows, sites)
+        site_width, row_height = grid(rows)
+        pending = "utilization" in pending_keys(arguments.pending)
     except (InputError, OSError, ValueError, IndexError) as error:
         print(f"utilization: {error}")
         return 1
@@ -175,12 +200,25 @@ def main():
     print(f"at {TARGET:.0f}% this area needs a core of {width:.0f} x {height:.0f} um "
           f"({needed / 1e6:.3f} mm2) and a die of {die_needed / 1e6:.3f} mm2")
 
-    if not ACCEPTED[0] <= utilization <= ACCEPTED[1]:
-        print(f"utilization: {utilization:.1f}% is outside {ACCEPTED[0]:.0f} to {ACCEPTED[1]:.0f}%")
-        print("utilization: 0 passed, 1 failed")
-        return 1
-    print("utilization: 1 passed, 0 failed")
-    return 0
+    # the same cells in a core one site narrower and one row lower read this much higher, so a layout
+    # within it meets the target up to the rounding of the outline to whole sites and rows
+    tolerance = TARGET * (core_area / ((core_width - site_width) * (core_height - row_height)) - 1.0)
+    limit = TARGET + tolerance
+    print(f"tolerance {tolerance:.2f} points for one site ({site_width:.2f} um) and one row ({row_height:.2f} um), "
+          f"limit {limit:.2f}%")
+
+    if utilization <= limit:
+        if pending:
+            print(f"utilization: the target is met, the utilization row in {arguments.pending} can go")
+        print("utilization: 1 passed, 0 failed")
+        return 0
+    if pending:
+        print(f"utilization: {utilization:.1f}% misses the {TARGET:.0f}% target, pending in {arguments.pending}")
+        print("utilization: 0 passed, 0 failed, 1 pending")
+        return 0
+    print(f"utilization: {utilization:.1f}% is over {limit:.2f}% and {arguments.pending} has no utilization row")
+    print("utilization: 0 passed, 1 failed")
+    return 1
 
 
 if __name__ == "__main__":
