@@ -89,7 +89,8 @@
       "+test=ring_reset +seed=7",
       "+test=reset_min +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=writeback_reset",
-      "+test=writeback_stall"
+      "+test=writeback_stall",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -997,5 +997,11 @@ before the previous frame's pose has left or without a valid set.
    * - ``test=writeback_stall``
      - ``tile_out`` held into the next frame's warp, no tile fetched before
        its writeback has ended
+   * - ``test=edges``
+     - fans whose candidate boxes reach past the map's low and high edges on
+       both axes, with an inner range (``range_min`` 24 and 9), the second
+       set taken as the initial pose after a core reset, and a beat with
+       first and last flags together, which is dropped and counted
 
-All ten runs pass at commit 46443cc.
+The first ten runs passed at commit 46443cc, and all eleven pass on the RTL
+and on the synthesized and final netlists in the sign-off of release 1.1.

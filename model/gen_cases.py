@@ -137,7 +137,17 @@ TESTS = {
         "frames": [frame(91), frame(91, 2, 8), frame(91, 4, 16)],
         "parts": [[(0, 0), (1, 0), (2, 0)]],
     },
+    "edges": {
+        "sets": [fan(40, 65490, 61000, 7000, 120, range_min=24), fan(65500, 30, 28000, 6000, 100, range_min=9)],
+        "frames": [frame(101), frame(101, 2, 8), frame(101, -3, 4), frame(102),
+                   frame(103, length=1, tlast=0), frame(102, 1, -8)],
+        "parts": [[(0, 0), (1, 0), (2, 0)], [(3, 1), (4, 1), (5, 1)]],
+    },
 }
+
+# the map holds data on tiles of these tests' first lists
+MAP_TESTS = ["workload", "fans", "neighbors", "truncated", "stalls", "core_reset", "ring_reset",
+             "reset_min", "writeback_reset", "writeback_stall"]
 
 
 def checksum(words):
@@ -155,7 +165,8 @@ def initial_map():
     # a few tiles of the first lists hold data, with empty and saturated counts among them
     rng = random.Random(7)
     touched = set()
-    for case in TESTS.values():
+    for name in MAP_TESTS:
+        case = TESTS[name]
         touched.update(sequencer.tile_index(x, y) for x, y in first_list(case["sets"][0]))
     chosen = sorted(touched)[::max(1, len(touched) // 12)][:12]
     counts = [0, 0, 1, 2, 3, 7, 30, 128, 254, 255]

@@ -517,6 +517,31 @@ module pollino_tb;
     check_results("ring_reset");
   endtask
 
+  // fans that reach past the map's low and high edges with an inner range, one set each side of a core
+  // reset, so the second set's apex is taken as the initial pose from the ring's resend, and a beat with
+  // both first and last flags between the second set's frames
+  task automatic run_edges();
+    watchdog = 150000;
+    fork
+      source.send(0, 3);
+    join_none
+    power_up();
+    send_set(0);
+    wait_done("first corner");
+    send_set(1);
+    wait_cycles(200);
+    phase = "core reset";
+    core_reset_fall();
+    wait_cycles(2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    fork
+      source.send(3, 3);
+    join_none
+    wait_done("second corner");
+    check_results("edges");
+  endtask
+
   // the engine must take frames again after a core reset, from the ring's own resend
   task automatic expect_recovery(input string what);
     int waited;
@@ -708,6 +733,7 @@ module pollino_tb;
       "fans":            run_fans();
       "neighbors":       run_frames("neighbors", 3);
       "truncated":       run_frames("truncated", 6);
+      "edges":           run_edges();
       "stalls":          run_stalls();
       "core_reset":      run_core_reset();
       "ring_reset":      run_ring_reset();
