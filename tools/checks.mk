@@ -54,3 +54,22 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g
 
 utilization:
 	python3 scripts/utilization.py $(DEF) $(UTILIZATION_LEFS)
+
+# phase CORDIC mutant of rtl/corr_cordic_vector.sv line 89, every input pair against the unchanged module
+CORDIC_MUTANT_DIR = $(CHECKS_DIR)/cordic_mutant
+
+.PHONY: cordic-mutant
+
+cordic-mutant:
+	rm -rf $(CORDIC_MUTANT_DIR)
+	mkdir -p $(CORDIC_MUTANT_DIR)/slices
+	python3 tests/mutants/cordic_mutant.py rtl/corr_cordic_vector.sv $(CORDIC_MUTANT_DIR)/corr_cordic_vector_mutant.sv
+	$(POPPY) verilate --cc --exe --build -O3 -j 4 -Wno-fatal --top-module cordic_pair \
+		--Mdir $(CORDIC_MUTANT_DIR)/obj -o cordic_harness rtl/corr_cordic_vector.sv \
+		$(CORDIC_MUTANT_DIR)/corr_cordic_vector_mutant.sv tests/mutants/cordic_pair.sv \
+		$(CURDIR)/tests/mutants/cordic_harness.cpp > $(CORDIC_MUTANT_DIR)/build.log 2>&1 \
+		|| (tail -20 $(CORDIC_MUTANT_DIR)/build.log; echo "cordic mutant: the build failed"; false)
+	timeout $(CHECK_SECONDS) $(CORDIC_MUTANT_DIR)/obj/cordic_harness --folder $(CORDIC_MUTANT_DIR)/slices \
+		--processes 4 > $(CORDIC_MUTANT_DIR)/harness.log 2>&1 \
+		|| (cat $(CORDIC_MUTANT_DIR)/harness.log; echo "cordic mutant: the run failed or ran past $(CHECK_SECONDS) s"; false)
+	cat $(CORDIC_MUTANT_DIR)/harness.log
