@@ -19,6 +19,8 @@ include tools/tools.mk
 include tools/checks.mk
 include handoff.mk
 include eco/eco.mk
+include tests/mutants/proofs.mk
+include tests/mutants/pose.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -142,9 +144,15 @@ route-checks:
 		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/round2/route_repair_drc.rpt \
 		--pending signoff/pending
 
+# the surviving mutants of the sign-off's draw: proofs that they change no output, each also seen to
+# fail on an observable change, and the phase CORDIC mutant over every input
+.PHONY: survivors
+survivors: mutant-proofs pose-proof cordic-mutant mutant-proofs-negative pose-proof-negative
+
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) four-state latency
+	$(MAKE) -j 4 survivors
 	$(MAKE) final
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def
 	$(MAKE) check-floorplan
