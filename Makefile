@@ -21,6 +21,7 @@ include handoff.mk
 include eco/eco.mk
 include tests/mutants/proofs.mk
 include tests/mutants/pose.mk
+include tests/mutants/collect.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -147,7 +148,8 @@ route-checks:
 # the surviving mutants of the sign-off's draw: proofs that they change no output, each also seen to
 # fail on an observable change, and the phase CORDIC mutant over every input
 .PHONY: survivors
-survivors: mutant-proofs pose-proof cordic-mutant mutant-proofs-negative pose-proof-negative
+survivors: mutant-proofs pose-proof collect-proof cordic-mutant mutant-proofs-negative pose-proof-negative \
+	collect-proof-negative collect-trace
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
