@@ -73,3 +73,18 @@ cordic-mutant:
 		--processes 4 > $(CORDIC_MUTANT_DIR)/harness.log 2>&1 \
 		|| (cat $(CORDIC_MUTANT_DIR)/harness.log; echo "cordic mutant: the run failed or ran past $(CHECK_SECONDS) s"; false)
 	cat $(CORDIC_MUTANT_DIR)/harness.log
+
+# the write-address mutant of rtl/phase_correlator.sv with the forward range pass restarted inside a group,
+# which the block never does, must write to another address; the mutant copy comes from collect-proof
+COLLECT_TRACE_LOG = $(BUILD)/$(DESIGN)/checks/collect_proof/trace_sim.log
+CORRELATOR_FILES = rtl/phase_correlator.sv rtl/corr_cordic_rotate.sv rtl/corr_cordic_vector.sv rtl/corr_multiply.sv \
+	rtl/corr_peak.sv rtl/corr_pose.sv rtl/corr_refine.sv
+
+.PHONY: collect-trace
+
+collect-trace: collect-proof
+	timeout $(CHECK_SECONDS) $(POPPY) sim --top collect_trace_tb --seed 1 tests/mutants/collect_trace_tb.sv \
+		tests/mutants/collect_miter.sv $(COLLECT_BUILD)/proof/phase_correlator_mutant.sv $(CORRELATOR_FILES) \
+		tests/mutants/collect_sram_cut.sv > $(COLLECT_TRACE_LOG) 2>&1 \
+		|| (tail -20 $(COLLECT_TRACE_LOG); echo "collect trace: the simulation failed or ran past $(CHECK_SECONDS) s"; false)
+	grep "macro pins differ" $(COLLECT_TRACE_LOG)
