@@ -6,7 +6,9 @@ two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
 and changed after the freeze only for the sign-off rtl check's register
 pairing (``00021b4``). Two revisions of the layout are delivered, both
 signed off by the ``signoff`` command from one clean ``make signoff`` of
-commit ``92f84c9`` (run34). The base revision is the layout of that RTL. The
+commit ``92f84c9`` (run34), and again for release 1.1 from commit
+``a9cdc4c`` (run35), which rebuilt the same layouts bit for bit. The base
+revision is the layout of that RTL. The
 late change, revision ``pollino_mos_eco``, is made on the routed base
 database with placement and clock tree frozen, and adds buffers and resized
 cells (and hold buffers where an end needs them; run34 needed none) for a
@@ -267,7 +269,8 @@ Results
 
 The figures come from the whole sign-off runs of both revisions on run34
 (clean clone of ``92f84c9``), both SIGNOFF PASS, and from the late change's
-own reports where named.
+own reports where named. Run35 (release 1.1) gave the same layouts and the
+same figures.
 
 .. list-table::
    :header-rows: 1

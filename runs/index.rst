@@ -304,3 +304,13 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.388 (final); late change 2.400
      - :doc:`closing_signoff`, :doc:`eco_run`
+   * - run35
+     - ``a9cdc4c``, clean clone beside the checkout, ``make signoff``
+     - GDS of both revisions, whole sign-off of each with the lock check (SIGNOFF PASS both); the same DEF and netlist as run34
+     - sign-off +0.0505; late change +0.0732
+     - 0
+     - sign-off +0.0692; late change +0.0434 at 60 ps
+     - 1,237 tracks
+     - 0 (router and DRC deck)
+     - 2.388 (final); late change 2.400
+     - :doc:`closing_signoff`, :doc:`mutant_survivors`

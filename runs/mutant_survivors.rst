@@ -1,0 +1,245 @@
+Surviving mutants of release 1.0
+================================
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. Release 1.0 caught 28 and 15 of them, above the bars of 85%
+and 70%, and seven survived. The draw depends only on the text of each
+expression, so the same seven survive in both revisions and in every run
+since. Each was rerun with the command that its log keeps, and its logic was
+read. None of the seven changed anything that reached a port. Six are now
+proved equivalent to the original in their unit, three of them under the
+guarantees that the rest of the block gives the unit, and the last is shown
+to need spectrum values that the block never produces, except in one corner
+of nearly black frames that stays open.
+
+The proofs read the original and a mutated copy of the unit with Yosys
+(``read_slang``), give every register a common start of zeros, leave every
+input free (``rst_n`` included) except where a model of the unit's
+surroundings is named below, and compare the two in ABC. The mutated copy
+is made from the unchanged RTL by a text edit that stops with an error when
+the edited line is not found exactly as expected. A proof passes only on
+ABC's "Networks are equivalent"; a counterexample, an undecided result, a
+time-out or a missing file fails. ``make survivors`` runs all of them and the
+bad-input runs below, and CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 22 40
+
+   * - mutant
+     - change
+     - class
+     - result
+   * - 1 (all)
+     - ``corr_cordic_vector`` line 89, bit 5 of ``y_previous`` stuck at 0 in
+       the subtract arm of iteration 13
+     - never reached by the block's data
+     - the unit's angle changes by 4 for 4,709,654 of the 2^32 inputs, all
+       longer than 1.098 times full scale; proved unreachable for every
+       frame with a window row sum of 16 or more, open below
+   * - 11 (all)
+     - ``tile_list_builder`` line 118, ``ROTATE_CCW`` read as ``ROTATE_CW``
+       in the load of ``bit_index`` and ``subtract_phase``
+     - reached, masked
+     - equivalent with all inputs free
+   * - 90 (control)
+     - ``phase_correlator`` line 332, ``rotate_out_valid`` stuck at 1 in the
+       pose unit's ``rotate_valid``
+     - reached only after a core reset, masked
+     - equivalent with all inputs free
+   * - 97 (control)
+     - ``tile_list_builder`` line 58, ``state == BOX`` inverted in the load of
+       the tile bounds
+     - masked while the pose holds still
+     - equivalent under the tile sequencer's guarantees
+   * - 98 (control)
+     - ``phase_correlator`` line 178, the hold of ``write_address_q`` in
+       groups 0 to 2 stuck off
+     - reached, masked while forward range passes run whole
+     - equivalent under whole passes
+   * - 101 (control)
+     - ``tile_list_builder`` line 35, the load condition of ``edge_half``,
+       ``limit_outer`` and ``limit_inner`` inverted
+     - masked while the settings hold still
+     - equivalent under the tile sequencer's guarantees
+   * - 102 (control)
+     - ``fft_pass_control`` line 282, ``clear || frame_abort`` stuck at 0 in
+       the logic of ``r1_half``
+     - reached, masked
+     - equivalent with all inputs free
+
+Causes
+------
+
+Mutant 102 lets ``r1_half`` load in a clear or abort cycle. It reaches only
+``r2_half`` and then ``feed_high``, which ``r2_valid`` masks, and the clear
+zeroes ``r1_valid`` in the same cycle. A frame that is aborted in a range
+pass reaches the changed logic, but nothing downstream reads the value.
+
+Mutant 11 loads the multiply counters in ``ROTATE_CW`` instead of
+``ROTATE_CCW``. The counters are read only in ``MULTIPLY``, which is always
+entered from ``ROTATE_CCW``, which is always entered from ``ROTATE_CW``, so
+both copies enter ``MULTIPLY`` with 23 and 0.
+
+Mutant 90 passes the rotation CORDIC's tag to the pose unit without its
+valid. The tag chain has no reset, so the two differ only when a core reset
+cuts a pose rotation in flight. The stray pulse sets ``rotated_q`` and loads
+``cos_q`` and ``sin_q`` within 17 cycles of the release, but the next
+``frame_start`` clears ``rotated_q``, and the first frame after a core reset
+has no reference and starts no translation.
+
+Mutants 97 and 101 make the list builder reload the tile bounds and the fan
+and range limits in every cycle of a list instead of once. The copies then
+agree as long as the pose and the settings hold still while the list is
+built, which the tile sequencer guarantees: the warp pose loads on the start
+that starts the builder, the start is taken only while no warp is busy, and
+a set is loaded at a frame's first beat, which is admitted only after the
+previous warp has ended (specification, sections Settings and Frame
+admission). The proofs wrap both copies in the same model of those
+guarantees (``tests/mutants/list_builder_env.sv``). With the settings left
+free, mutant 101 changes the list, and the check says so (below).
+
+Mutant 98 loads the reference write address at every phase instead of at
+the last phase of each group of four. A group's write waits one cycle when a
+reference read falls in the cycle after its last phase, and the read comes
+three cycles before the phase of its own index leaves the CORDIC, so the
+next group's first phase can never overtake a waiting write while the bins
+come in whole groups. A forward range pass always sends bins 0 to 2047 once
+it has begun, because no frame is admitted or aborted while the engine is
+busy (Frame admission), so the proof models the bin index as a count that
+restarts at 0 only after whole groups. Without that model the mutant is
+observable: a unit trace that restarts the pass three cycles into a group
+(``make collect-trace``) writes group 0 to address 1 in the mutant.
+
+Mutant 1 changes the phase of a bin only when its vector is longer than
+35,992, 1.098 times full scale of one component. An exhaustive unit run of
+the RTL (``make cordic-mutant``, the original and the mutant side by side
+over every input pair) found 4,709,654 such inputs, all with both
+components of 16,433 or more, and always a change of -4 in 2^16 of a turn.
+The forward range pass never gives such a bin when the bearing pass's
+largest value has its top bit at bit 4 or higher, which holds for every
+frame with a window row sum of 16 or more: every bearing output is at most
+its row's sum plus the transform's rounding, and the pass normalization and
+the range pass's own rounding then bound every range output below 35,992
+(``tests/mutants/cordic_reach.py bounds``). Where the top bit is bit 2 the
+bound leaves room, and an exhaustive run over all 1,329,890,704 rows with a
+sum of 7 or less (``tests/mutants/cordic_rows.cpp``) found none that reaches
+the region. Where it is bit 3, rows whose sums are all 15 or less (a window
+mean below a quarter of one step), the bound leaves room and a search over
+such rows came no closer than 16.64 of the 17.57 needed. That corner is not
+proved, so mutant 1 stays a survivor of this kind, not a proved one.
+
+Proofs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - proof
+     - engine
+     - result
+   * - 102
+     - ``mutant-proof-pass_half``
+     - ``miter``, ``dprove``
+     - equivalent
+   * - 11
+     - ``mutant-proof-multiply_count``
+     - ``bmc3 -F 8``, then one-step induction over the outputs, the equal
+       registers and two counter properties
+     - equivalent
+   * - 97
+     - ``mutant-proof-tile_box``
+     - as 11, with the bounds' properties
+     - equivalent
+   * - 101
+     - ``mutant-proof-frame_parameters``
+     - as 11, with the limits' properties
+     - equivalent
+   * - 98
+     - ``collect-proof``
+     - ``dprove`` on the macro pins and the bin counters, then ``scorr`` and
+       ``&cec`` on every output
+     - equivalent
+   * - 90
+     - ``pose-proof``
+     - ``dprove`` on the translation control, then ``scorr`` under that
+       result and ``&cec`` on every output
+     - equivalent
+
+``make -j 4 survivors`` ran all of them, the CORDIC run and the bad inputs
+in 7 minutes at commit ``184ac5a`` (the slowest are the three list builder
+proofs, about 400 s each); the closing lines are in
+``runs/excerpts/release11_survivors.txt``.
+
+For mutants 11, 97 and 101 the engines could not find unaided that a
+register differs only while nothing reads it, so the proof netlist holds
+both copies and asserts, besides the outputs, that every register outside
+the mutated logic is equal and one to four properties of the mutated
+registers. The base case and the induction step cover all assertions
+together, so nothing is assumed. For mutants 90 and 98 the reference macro
+is cut out of both copies and one free read word is shared. For mutant 90
+this is sound because the macro's inputs come from the bin phase logic
+alone, which the mutation does not reach. For mutant 98, whose mutation
+drives the macro's address, a first step proves the macro's pins equal
+whenever they matter (``ram_en`` always, ``ram_we`` and ``ram_addr`` when
+enabled, the write word when written), so both macros see the same accesses
+and return the same words.
+
+Bad inputs
+----------
+
+Each check was seen to fail:
+
+* ``mutant-negative-tile_scan`` (``state == BOX`` changed to ``state ==
+  SCAN`` in the same place) ends in a counterexample in frame 3.
+* ``mutant-negative-settings_free`` (mutant 101 with the settings hold taken
+  out of the model) ends in a counterexample in frame 1.
+* ``pose-proof-negative`` (``rotate_out_valid`` held at 1 on the whole net,
+  so that ``cph_valid`` sees it too) ends in "Networks are NOT EQUIVALENT"
+  and a trace from ``bmc3``.
+* ``collect-proof-negative`` (the write-address edit that also moves the
+  load of the first phase of a group) ends in a counterexample at the macro
+  pins in frame 21, and ``collect-trace`` shows the difference with the
+  bin index left free.
+* ``cordic-mutant`` fails when no input tells the mutant apart, and the
+  mutant generators stop when their RTL line changes (seen on an edited copy
+  of ``corr_cordic_vector.sv``).
+
+The mutants in the whole sign-off
+---------------------------------
+
+The testbench gained ``test=edges`` in this release, for the map's edges on
+both axes, the inner range and a beat with first and last flags together,
+which no run reached. It catches no further mutant of the draw, which is
+expected, since the seven that survive change no output. The whole sign-off
+of run35 (``make signoff`` in a clean clone of ``a9cdc4c``) gave the same
+figures in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run34)
+     - release 1.1 (run35)
+   * - mutants over all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - mutants in control logic
+     - 15 of 20 (75%)
+     - 15 of 20 (75%)
+   * - survivors proved to change no output
+     - none
+     - 6 of 7
+   * - lines, branches
+     - 99.51%, 98.50%
+     - 99.62%, 99.19%
+   * - testbench runs, on RTL and both netlists
+     - 10
+     - 11
+
+Each survivor was then rerun with the command that its log keeps in run35's
+mutant check, once for every one of the eleven runs, and each passed all
+eleven, as the proofs say it must. The same loop on mutant 0, which the draw
+catches, failed all eleven runs, so the loop does select the mutant. Mutant 1 stays open for the nearly
+black frames described above; it is listed in the README.
