@@ -142,3 +142,33 @@ On the same two layouts, ``signoff run --release`` of each configuration
 passed, the record among them (every main figure within 2% of
 ``runs/signoff.csv``), in 31 minutes, and ``pollino_mos_eco`` with 30, in 33
 minutes (``runs/excerpts/run34_release.txt``, ``run34_eco_release.txt``).
+
+Run35: release 1.1
+------------------
+
+Run35 is ``make signoff`` in a clean clone of commit ``a9cdc4c`` made beside
+the project's checkout, so that the sign-off's lock check compares the
+locked limits (82 minutes, eight threads). Between run34 and this commit only
+the testbench (the run ``test=edges``), the case generator, the pending list,
+the utilization checks and documents changed, so the flow rebuilt run34's
+layouts bit for bit: the final DEF and netlist are identical to those that
+``make final`` gave on this machine at ``f005ca4``, and the late change
+repeated its rounds (610, 76, 15, 2 and 0 slew violations at their starts).
+The committed pictures therefore show run35 as well.
+
+Both whole runs with ``--record`` ended in SIGNOFF PASS, ``pollino_mos`` with
+29 checks passed and ``pollino_mos_eco`` with 30, the lock check among them,
+and wrote the same figures into ``runs/signoff.csv`` as run34
+(``runs/excerpts/run35_signoff.txt``, ``run35_eco_signoff.txt``). The bench
+and gatesim checks ran eleven runs, ``test=edges`` included, on the RTL and
+on both netlists of each revision. The project's own checks passed after each
+run: route checks (0 router violations), scan shift (17 of 17 chains on both
+netlists), four-state (12 of 12), latency (4 cycles), hold buffers (0%), and
+the utilization script, which now reports 67.6% and 67.7% as misses that are
+pending.
+
+On the same layouts, ``signoff run --release`` of each configuration (``--out``
+of its own) ended in SIGNOFF PASS: ``pollino_mos`` with 30 checks passed,
+lock and record among them, in 30 minutes, and ``pollino_mos_eco``
+with 31, lock, frozen and record among them, in 32 minutes (``runs/excerpts/run35_release.txt``,
+``run35_eco_release.txt``).
