@@ -147,9 +147,14 @@ route-checks:
 
 # the surviving mutants of the sign-off's draw: proofs that they change no output, each also seen to
 # fail on an observable change, and the phase CORDIC mutant over every input
-.PHONY: survivors
-survivors: mutant-proofs pose-proof collect-proof cordic-mutant mutant-proofs-negative pose-proof-negative \
-	collect-proof-negative collect-trace
+.PHONY: survivors cordic-reach
+survivors: mutant-proofs pose-proof collect-proof cordic-mutant cordic-reach mutant-proofs-negative \
+	pose-proof-negative collect-proof-negative collect-trace
+
+# no window row that the bearing pass can write feeds the range pass a bin that the CORDIC mutant changes
+cordic-reach:
+	python3 tests/mutants/cordic_reach.py bounds
+	python3 tests/mutants/cordic_tree.py
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants

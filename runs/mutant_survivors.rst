@@ -8,9 +8,8 @@ expression, so the same seven survive in both revisions and in every run
 since. Each was rerun with the command that its log keeps, and its logic was
 read. None of the seven changed anything that reached a port. Six are now
 proved equivalent to the original in their unit, three of them under the
-guarantees that the rest of the block gives the unit, and the last is shown
-to need spectrum values that the block never produces, except in one corner
-of nearly black frames that stays open.
+guarantees that the rest of the block gives the unit, and the last is proved
+to need spectrum values that the block never produces.
 
 The proofs read the original and a mutated copy of the unit with Yosys
 (``read_slang``), give every register a common start of zeros, leave every
@@ -35,8 +34,8 @@ bad-input runs below, and CI runs it.
        the subtract arm of iteration 13
      - never reached by the block's data
      - the unit's angle changes by 4 for 4,709,654 of the 2^32 inputs, all
-       longer than 1.098 times full scale; proved unreachable for every
-       frame with a window row sum of 16 or more, open below
+       longer than 1.098 times full scale; proved unreachable from any
+       frame
    * - 11 (all)
      - ``tile_list_builder`` line 118, ``ROTATE_CCW`` read as ``ROTATE_CW``
        in the load of ``bit_index`` and ``subtract_phase``
@@ -125,9 +124,18 @@ the range pass's own rounding then bound every range output below 35,992
 bound leaves room, and an exhaustive run over all 1,329,890,704 rows with a
 sum of 7 or less (``tests/mutants/cordic_rows.cpp``) found none that reaches
 the region. Where it is bit 3, rows whose sums are all 15 or less (a window
-mean below a quarter of one step), the bound leaves room and a search over
-such rows came no closer than 16.64 of the 17.57 needed. That corner is not
-proved, so mutant 1 stays a survivor of this kind, not a proved one.
+mean below a quarter of one step), the range pass would need a bearing
+output of length 17.57 or more. Each output of the 64-point transform
+depends on the inputs through a binary tree whose two branches at every
+butterfly take disjoint inputs, so a dynamic programme over that tree, with
+the exact fixed-point operation of every node, finds every value that any
+row with a sum of 15 or less can give (``tests/mutants/cordic_tree.py``,
+``make cordic-reach``, 100 s). The longest is 17.20 (|X|^2 = 296, bin 1
+at (-14, -10), from w(22) = 1, w(25) = 4, w(26) = 3, w(27) = 6 and w(28) =
+1), which reaches only about 35,240 in the range pass. The programme matches
+the model on every row with a sum of 4 or less (814,385 rows) and on 20,000
+random rows, and reproduces the enumeration's 74 for sums of 7 or less. So
+no frame feeds the CORDIC a bin that the mutant changes.
 
 Proofs
 ------
@@ -161,6 +169,11 @@ Proofs
      - ``dprove`` on the macro pins and the bin counters, then ``scorr`` and
        ``&cec`` on every output
      - equivalent
+   * - 1
+     - ``cordic-mutant``, ``cordic-reach``
+     - exhaustive unit run, bound of the range pass, tree programme over
+       the bearing transform
+     - the changed inputs are never produced
    * - 90
      - ``pose-proof``
      - ``dprove`` on the translation control, then ``scorr`` under that
@@ -170,7 +183,8 @@ Proofs
 ``make -j 4 survivors`` ran all of them, the CORDIC run and the bad inputs
 in 7 minutes at commit ``184ac5a`` (the slowest are the three list builder
 proofs, about 400 s each); the closing lines are in
-``runs/excerpts/release11_survivors.txt``.
+``runs/excerpts/release11_survivors.txt``. ``cordic-reach`` joined the target
+afterwards and adds about 100 s on one core.
 
 For mutants 11, 97 and 101 the engines could not find unaided that a
 register differs only while nothing reads it, so the proof netlist holds
@@ -205,6 +219,9 @@ Each check was seen to fail:
 * ``cordic-mutant`` fails when no input tells the mutant apart, and the
   mutant generators stop when their RTL line changes (seen on an edited copy
   of ``corr_cordic_vector.sv``).
+* ``cordic_tree.py --target 16.0`` reports a reaching row and exits 1, and
+  with the halving of sums changed from floor to rounding its cross-checks
+  fail and it exits 2.
 
 The mutants in the whole sign-off
 ---------------------------------
@@ -230,7 +247,7 @@ figures in both revisions:
      - 15 of 20 (75%)
    * - survivors proved to change no output
      - none
-     - 6 of 7
+     - 7 of 7
    * - lines, branches
      - 99.51%, 98.50%
      - 99.62%, 99.19%
@@ -241,5 +258,4 @@ figures in both revisions:
 Each survivor was then rerun with the command that its log keeps in run35's
 mutant check, once for every one of the eleven runs, and each passed all
 eleven, as the proofs say it must. The same loop on mutant 0, which the draw
-catches, failed all eleven runs, so the loop does select the mutant. Mutant 1 stays open for the nearly
-black frames described above; it is listed in the README.
+catches, failed all eleven runs, so the loop does select the mutant.
