@@ -172,3 +172,9 @@ of its own) ended in SIGNOFF PASS: ``pollino_mos`` with 30 checks passed,
 lock and record among them, in 30 minutes, and ``pollino_mos_eco``
 with 31, lock, frozen and record among them, in 32 minutes (``runs/excerpts/run35_release.txt``,
 ``run35_eco_release.txt``).
+
+CI (``.ci/run``, which calls ``make ci``) passed from a clean clone of
+``114da1c`` in 1,198 s with an empty ``HOME``, through the lock, design,
+bench, coverage and mutant checks, ``make survivors``, the layout to the
+final database, the early check, the floorplan and utilization checks, the
+route checks and both equivalence proofs.
