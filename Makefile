@@ -145,6 +145,56 @@ route-checks:
 		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/round2/route_repair_drc.rpt \
 		--pending signoff/pending
 
+# cell area of the last layout by class and by the stage that added each cell, and its repair buffers by the
+# nets that they buffer
+AREA_DIR := $(BLOCK_BUILD)/area
+AREA_STAGES := 1_synth 2_1_floorplan 3_3_place_gp 3_4_place_resized 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_route
+.PHONY: area-table
+area-table:
+	rm -rf $(AREA_DIR)
+	mkdir -p $(AREA_DIR)
+	for stage in $(AREA_STAGES); do \
+		AREA_ODB=$(RESULTS)/$$stage.odb AREA_OUT=$(abspath $(AREA_DIR))/$$stage.txt \
+			$(LAYOUT_SCRIPT) scripts/area_dump.tcl > $(AREA_DIR)/$$stage.log 2>&1 || exit 1; \
+	done
+	for round in 1 2; do \
+		AREA_ODB=$(REPAIR_DIR)/round$$round/repaired.odb AREA_OUT=$(abspath $(AREA_DIR))/route_repair_round$$round.txt \
+			$(LAYOUT_SCRIPT) scripts/area_dump.tcl > $(AREA_DIR)/route_repair_round$$round.log 2>&1 || exit 1; \
+	done
+	AREA_ODB=$(REPAIR_DIR)/round2/repaired.odb AREA_OUT=$(abspath $(AREA_DIR))/buffers.txt \
+		$(LAYOUT_SCRIPT) scripts/buffer_nets.tcl > $(AREA_DIR)/buffers.log 2>&1
+	python3 scripts/area_table.py $(AREA_DIR) --buffers $(AREA_DIR)/buffers.txt --names $(AREA_DIR)/names \
+		| tee $(AREA_DIR)/area_table.txt
+
+# how hold slack moves from the tree stage's estimate to the routed layout's extraction, end by end
+HOLD_GAP_DIR := $(BLOCK_BUILD)/hold_gap
+HOLD_ENDS = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TEST_INPUTS_FREE=1 \
+	HOLD_SDC=flow/constraints/func.sdc $(LAYOUT_SCRIPT) scripts/hold_ends.tcl
+.PHONY: hold-gap
+hold-gap:
+	rm -rf $(HOLD_GAP_DIR)
+	mkdir -p $(HOLD_GAP_DIR)
+	HOLD_ODB=$(RESULTS)/4_1_cts.odb HOLD_SPEF_DIR= HOLD_OUT=$(HOLD_GAP_DIR)/tree.txt $(HOLD_ENDS) \
+		> $(HOLD_GAP_DIR)/tree.log 2>&1 & \
+	HOLD_ODB=$(RESULTS)/5_3_fillcell.odb HOLD_SPEF_DIR=$(REPAIR_DIR)/round1 HOLD_OUT=$(HOLD_GAP_DIR)/routed.txt $(HOLD_ENDS) \
+		> $(HOLD_GAP_DIR)/routed.log 2>&1 & \
+	wait
+	python3 scripts/hold_gap.py $(HOLD_GAP_DIR)/tree.txt $(HOLD_GAP_DIR)/routed.txt | tee $(HOLD_GAP_DIR)/hold_gap.txt
+
+# what each group of repair buffers buys: the tree stage's timing and limit violations with the group taken out
+WORTH_GROUPS := scan_en high_fanout_control frame_bank_channels_and_mouths crossbar other_logic
+.PHONY: buffer-worth
+buffer-worth:
+	for group in $(WORTH_GROUPS); do \
+		PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TEST_INPUTS_FREE=1 \
+			WORTH_ODB=$(RESULTS)/4_1_cts.odb WORTH_SDC=flow/constraints/func.sdc WORTH_NAMES=$(AREA_DIR)/names/$$group.txt \
+			$(LAYOUT_SCRIPT) scripts/buffer_worth.tcl > $(AREA_DIR)/worth_$$group.log 2>&1 & \
+	done; wait
+	for group in $(WORTH_GROUPS); do \
+		grep -c "^buffer worth" $(AREA_DIR)/worth_$$group.log | grep -qx 2 || { echo "buffer worth: $$group gave no figures"; exit 1; }; \
+		echo "$$group"; grep "^buffer worth" $(AREA_DIR)/worth_$$group.log; \
+	done | tee $(AREA_DIR)/buffer_worth.txt
+
 # the surviving mutants of the sign-off's draw: proofs that they change no output, each also seen to
 # fail on an observable change, and the phase CORDIC mutant over every input
 .PHONY: survivors cordic-reach
@@ -185,5 +235,5 @@ own-checks:
 
 own-checks-eco:
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v CHECKS_DIR=$(ECO_BUILD)/checks
-	$(MAKE) utilization DEF=$(ECO_FINAL)/$(DESIGN).def
+	$(MAKE) utilization DEF=$(ECO_FINAL)/$(DESIGN).def BASE_DEF=$(FINAL)/$(DESIGN).def
 	python3 scripts/hold_buffers.py $(ECO_FINAL)/$(DESIGN).def $(ECO_REPORTS)/hold_cells.txt $(ECO_LEFS)
