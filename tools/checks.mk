@@ -53,7 +53,7 @@ UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 utilization:
-	python3 scripts/utilization.py $(DEF) $(UTILIZATION_LEFS)
+	python3 scripts/utilization.py $(DEF) $(UTILIZATION_LEFS) $(if $(BASE_DEF),--base $(BASE_DEF))
 
 # phase CORDIC mutant of rtl/corr_cordic_vector.sv line 89, every input pair against the unchanged module
 CORDIC_MUTANT_DIR = $(CHECKS_DIR)/cordic_mutant
