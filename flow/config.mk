@@ -41,11 +41,15 @@ export BLOCK_SDC = $(FLOW_DIR)/constraints/func.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
-export HOLD_SLACK_MARGIN = 0.1
+# the margin is derived in the specification's timing section
+export HOLD_SLACK_MARGIN = 0.06
 
 # routing
 # the floorplan stores the layer adjustments in the database, so they are set again before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# the repair on global-route parasitics runs in the hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # without Metal1 the frame banks' pin channels reached 250% in global routing (runs/)
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -68,7 +72,7 @@ $(STAMPS)/macros.sha1: $(FLOW_DIR)/macros.tcl
 $(STAMPS)/stitch.sha1: $(FLOW_DIR)/scan_stitch.tcl
 $(STAMPS)/pins.sha1: $(FLOW_DIR)/pins.tcl
 $(STAMPS)/cts.sha1: $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl
-$(STAMPS)/grt.sha1: $(FLOW_DIR)/fastroute.tcl
+$(STAMPS)/grt.sha1: $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl
 
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha1
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.sha1

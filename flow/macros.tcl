@@ -97,6 +97,7 @@ set row_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 set core_x [$core xMin]
 set core_y [$core yMin]
+set shared_ties 0
 foreach name [concat $banks $cache $spectrum $reference] {
   set macro [$block findInst $name]
   set box [$macro getBBox]
@@ -133,22 +134,54 @@ foreach name [concat $banks $cache $spectrum $reference] {
 
   # tie cells of the macro's inputs
   # the ties are made before the macros are placed and the placer leaves them where they were, so their
-  # wires crossed whole channels (278 tie nets through one frame-bank channel); each goes into the two rows
-  # beyond the capture registers, under its pin, and is kept from the repair, which otherwise shares ties
-  # between neighbouring pins and places the new ones where the rows have room
-  set taken [dict create]
+  # wires crossed whole channels (278 tie nets through one frame-bank channel); they go into the two rows
+  # beyond the capture registers and are kept from the repair, which otherwise places the ties that it
+  # shares where the rows have room
+  # every tied pin had a tie of its own, 2,154 single-pin ties in all (runs/), so up to eight pins of one
+  # level within 48 um, four bit slices, now share the tie placed under the middle of the group
+  set tied {}
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} continue
     set tie ""
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         set tie [$driver getInst]
       }
     }
-    if {$tie eq "" || [llength [$net getITerms]] != 2} continue
+    if {$tie eq ""} continue
+    lappend tied [list [lindex [$iterm getAvgXY] 1] [[$tie getMaster] getName] $iterm $tie]
+  }
+  set groups {}
+  foreach kind {sg13g2_tielo sg13g2_tiehi} {
+    set group {}
+    foreach pin [lsort -integer -index 0 $tied] {
+      if {[lindex $pin 1] ne $kind} continue
+      if {[llength $group] == 8 || ([llength $group] > 0 && [lindex $pin 0] - [lindex $group 0 0] > 48 * $dbu)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $pin
+    }
+    if {[llength $group] > 0} { lappend groups $group }
+  }
+
+  set taken [dict create]
+  foreach group $groups {
+    lassign [lindex $group 0] first_x kind first_iterm tie
+    set net [$first_iterm getNet]
+    foreach pin [lrange $group 1 end] {
+      lassign $pin pin_x pin_kind iterm other
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $old
+      incr shared_ties
+    }
+    set middle [lindex $group [expr {[llength $group] / 2}] 0]
     set sites [expr {[[$tie getMaster] getWidth] / $site_width}]
-    set pin_site [expr {int(round(([lindex [$iterm getAvgXY] 1] - $core_x) / double($site_width)))}]
+    set pin_site [expr {int(round(($middle - $core_x) / double($site_width)))}]
     set placed 0
     for {set shift 0} {$shift < 40 && !$placed} {incr shift} {
       foreach row {2 3} {
@@ -172,6 +205,10 @@ foreach name [concat $banks $cache $spectrum $reference] {
       }
     }
   }
+}
+puts "macros: $shared_ties tie cells removed, their SRAM pins share a neighbour's tie"
+if {$shared_ties == 0} {
+  utl::error FLW 12 "no SRAM pins share a tie cell"
 }
 
 # pin channels

@@ -86,6 +86,11 @@ if {[info exists ::env(TEST_INPUTS_FREE)]} {
   # scan_mode only selects the reset synchronizers' bypass and is held at 0 or 1 in each mode, so it starts
   # no path that either mode times, and the layout flow would otherwise repair its path to tile_in_tready
   set_false_path -from [get_ports scan_mode]
+  # layout flow only: scan_en switches only while shifting, and the shift mode times its paths at 40 ns, five
+  # core periods, so the layout repairs them to that rather than to the 4.8 ns of the core budget, which no
+  # mode checks and which cost its buffer tree about a thousand repair buffers (runs/)
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # resets
