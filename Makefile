@@ -40,14 +40,16 @@ $(STAMPS)/%.sha1:
 
 $(STAMPS)/rtl.sha1: $(RTL_FILES) flow/constraints/func.sdc tools/synth.tcl
 $(STAMPS)/netlist.sha1: $(NETLIST)
+$(STAMPS)/layout_sdc.sha1: flow/constraints/func.sdc
 
 $(NETLIST): $(STAMPS)/rtl.sha1
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# a netlist of new content restarts the layout from its first stage
-$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha1
+# a netlist or constraints of new content restart the layout from its first stage
+# the constraints once restarted only the synthesis, and the layout kept the copy that it had (run40)
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha1 $(STAMPS)/layout_sdc.sha1
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $@
 	cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
