@@ -624,6 +624,23 @@ holds about 5.5 ns of logic, at most one 16 x 16 multiply or a 24-bit add and
 a mux. The SRAM clock-to-output is 6.4 to 6.6 ns at the slow corner, so
 A_DOUT goes straight into the wrapper register.
 
+The layout repairs hold to the 40 ps uncertainty plus a margin of 60 ps
+(``HOLD_SLACK_MARGIN``) at the clock tree and on global routes, and then to
+the uncertainty plus 30 ps on sign-off's own parasitics after detailed
+routing (route repair). The margin covers two things. The first is the
+difference between the flow's timing and sign-off's on the same parasitics,
+which is 0 ps (``runs/timing_gap.rst``). The second is how far an end's hold
+slack moves from the tree stage's placement estimate to the extraction of the
+routed layout. On run35, for the 8,162 ends with 0.1 to 0.2 ns of hold slack
+at the tree, it moved by -0.024 ns or less at 95% of them, -0.056 ns or less
+at 99% and -0.141 ns at the worst (``make hold-gap``). A margin of 60 ps
+therefore covers 99% of the ends, and route repair mends the rest on
+extracted parasitics. Its 30 ps cover the routing of the nets that it
+changes: on run35 its second round started at +0.040 ns after the first had
+aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
+margin. The late change's 60 ps uncertainty is left to the late change, so
+its own hold repair mends the ends between the two.
+
 Three things cross between the clocks: the settings (ring to core), the
 status word (core to ring) and the ring reset level (ring to core). Settings
 and status each use a four-phase request and acknowledge handshake of
@@ -741,6 +758,13 @@ Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, one per lane, one
 for the FFT engine and correlator and one for ingest, so ``LANES`` + 2 in
 all. SCE is driven by ``scan_en``, so every gated register shifts.
 
+The layout leaves ``scan_en`` and ``scan_mode`` free, so that ``scan_en`` gets
+a buffer tree and the shift paths get hold repair. In the layout's
+constraints only, paths from ``scan_en`` have five core periods for setup
+(``set_multicycle_path -setup 5``, ``-hold 4``), the 40 ns at which the shift
+mode times them. Nothing rests on that exception at sign-off, which holds
+``scan_en`` at 0 in ``func`` and times the same paths in ``shift``.
+
 Cell area
 ---------
 
@@ -802,9 +826,14 @@ database of run20 (``runs/``):
 Flip-flops are close to half of the cell area, since every IHP flip-flop
 has a reset pin and a scan flip-flop takes about 64 um2.
 
-The final layout of the closing run (run34) holds 151,612 placed cells and
-2.388 mm2 of cell area (1.159 mm2 of scan flip-flops, 0.182 mm2 of buffers
-and repair), 67.6% of the frozen core.
+The final layout of run34 held 151,612 placed cells and 2.388 mm2 of cell
+area (1.159 mm2 of scan flip-flops, 0.182 mm2 of buffers and repair), 67.6%
+of the frozen core. Sharing the SRAMs' tie cells and repairing hold only at
+the ends that miss its margin brought run39 to 147,244 cells and 2.362 mm2,
+67.2% (``runs/area_recovery.rst``). The scan flip-flops and the synthesized
+logic alone take 2.125 mm2 of the 2.289 mm2 that the target leaves, and the
+cells' fanout limit of 8 asks for at least 10,368 buffers, so the rest does
+not fit under the target.
 
 Floorplan
 ---------
@@ -940,9 +969,12 @@ or 6,700 sg13g2_buf_1 (7.3 um2). The instance limit is reached first, so the
 repair must prefer resizing and few, strong delay cells. The free sites for
 them are kept in the pin channels and beside the crossbar band.
 
-On the closing run (run34) no endpoint missed hold at 60 ps, and the change
-is transition repair: 1,574 buffers added and 7 cells resized, 1.04% of the
-base's instances, no hold buffer and no base cell moved (``runs/``).
+The base is repaired for its own 40 ps (Clocks), so the change repairs
+hold at the ends whose slack lies between the two uncertainties, besides
+the transitions. Its utilization is reported against the base's outline
+with its growth over the base (``make utilization`` with ``BASE_DEF``). The
+66% target judges the base, whose outline the change keeps, and the change's
+growth is judged by the two limits above.
 
 Verification runs
 -----------------

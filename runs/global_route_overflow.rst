@@ -92,3 +92,11 @@ it; a layout that crosses the column once, over its north end, would need
 the frame pins moved to the north-west corner. Detailed routing of run21
 completes with no violation, and the route repair and sign-off read the
 extracted wires.
+
+Run38 let neighbouring tied SRAM pins share their tie cells, which took 2,115
+of the 2,154 single-pin ties out of the tie rows of the bands, and global
+routing's overflow fell from 1,123 tracks (run37) to 254; run39 ended at 204,
+with the tightest gcell at (979, 288) um, in the east mouth of channel 0 to
+1 (:doc:`area_recovery`). The first routes overflowed 56,942 tracks against
+70,677, so the ties' short nets had taken room that the bank nets then found.
+The overflow is still not zero and stays listed.

@@ -314,3 +314,53 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.388 (final); late change 2.400
      - :doc:`closing_signoff`, :doc:`mutant_survivors`
+   * - run36
+     - ``6122607`` with ``GPL_KEEP_OVERFLOW = 0`` given to make
+     - clock tree
+     - +0.34 (tree)
+     - 0
+     - +0.10 (tree)
+     - not routed
+     -
+     - 2.376 (tree)
+     - :doc:`area_recovery`
+   * - run37
+     - ``6122607`` with ``HOLD_SLACK_MARGIN = 0.06`` given to make
+     - global route (route repair not judged)
+     - +0.42 (tree)
+     - 0
+     - +0.06 (tree)
+     - 1,123 tracks
+     -
+     - 2.383 (global route)
+     - :doc:`area_recovery`
+   * - run38
+     - the tie sharing and ``scan_en`` constraint of ``33a6cb7``, margin 0.06, hold repairs padding
+     - routed, route repair
+     - +0.29 (tree)
+     - 0
+     - +0.045 (routed, before route repair)
+     - 254 tracks
+     - 0 (router)
+     - 2.387 (final)
+     - :doc:`area_recovery`
+   * - run39
+     - ``33a6cb7``
+     - GDS, final timing
+     - final timing +0.080
+     - 0
+     - final timing +0.022
+     - 204 tracks
+     - 0 (router)
+     - 2.362 (final)
+     - :doc:`area_recovery`
+   * - run40
+     - ``33a6cb7``, in a build whose layout kept the constraints of run35 up to the tree
+     - GDS, final timing (not kept)
+     - final timing +0.224
+     - 0
+     - final timing +0.031
+     - 129 tracks
+     - 0 (router)
+     - 2.370 (final)
+     - :doc:`area_recovery`
