@@ -13,7 +13,7 @@ ECO_FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspa
 # a round of the change: repair with the start's sign-off parasitics, legalize, route what changed
 # the repair runs with the test inputs free, as the layout flow does, so that the shift paths get hold repair
 ECO_ROUND = PLATFORM_DIR=$(PLATFORM_DIR) ECO_SDC=$(abspath eco/constraints/func.sdc) TEST_INPUTS_FREE=1 \
-	ECO_STATE=$(abspath $(ECO_BUILD)/state) ECO_FASTROUTE_TCL=$(abspath flow/fastroute.tcl) \
+	ECO_STATE=$(abspath $(ECO_BUILD)/state) ECO_FASTROUTE_TCL=$(abspath flow/fastroute.tcl) ECO_EXTRACT_RULES=$(RCX_RULES) \
 	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" $(LAYOUT_SCRIPT) eco/eco.tcl
 
@@ -31,26 +31,29 @@ $(ECO_BUILD)/base_parasitics/slow.spef: $(BLOCK_BUILD)/routed.def flow/extract.t
 		> $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 
 # rounds of the change, each on the parasitics extracted from the one before
-# a round's repairs are estimated from placement, and its new wires at the crowded channel mouths were
-# routed round them, up to 0.47 ns over the transition limit (run32, run33), so each round's result is
-# extracted and timed as sign-off extracts it, and the change ends with the first result that the next
-# round finds clean: no slew over the limit and setup and hold slack of ECO_CLEAN_SLACK or more; a round
-# that finds it clean makes no change, and the result stays unverified only if ECO_ROUNDS run out
+# a round times its own nets on global routes and again once routed, and repairs what their detours left
+# before it ends, but the router also moves its neighbours, so each round's result is extracted and timed as
+# sign-off extracts it; the change ends with the first result that the next round finds clean (no slew over
+# the limit, setup and hold slack of ECO_CLEAN_SLACK or more), and fails if ECO_ROUNDS pass without one
+# each round's figures are collected in rounds.rpt, also when the change fails
 ECO_ROUNDS ?= 6
 ECO_CLEAN_SLACK ?= 0.02
 # the rounds repeat exactly only at a fixed thread count, and were judged at four
 $(ECO_RESULTS)/6_1_fill.odb: override THREADS = 4
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl \
   eco/constraints/func.sdc flow/constraints/func.sdc flow/fastroute.tcl flow/extract.tcl
-	rm -rf $(ECO_BUILD)/state $(ECO_BUILD)/round_* $(ECO_REPORTS)
+	rm -rf $(ECO_BUILD)/state $(ECO_BUILD)/round_* $(ECO_BUILD)/rounds.rpt $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
 	start=$(ECO_START); parasitics=$(abspath $(ECO_BUILD)/base_parasitics); sdc=""; \
+	rounds=$(abspath $(ECO_BUILD))/rounds.rpt; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		dir=$(abspath $(ECO_BUILD))/round_$$round; mkdir -p $$dir/reports; \
 		ECO_START_ODB=$$start ECO_SPEF_DIR=$$parasitics ECO_REPORTS=$$dir/reports ECO_CLEAN_SLACK=$(ECO_CLEAN_SLACK) \
 		ECO_RESULT_ODB=$$dir/eco.odb ECO_RESULT_SDC=$$dir/eco.sdc \
 			$(ECO_ROUND) > $$dir/reports/eco.log 2>&1 || { tail -30 $$dir/reports/eco.log; exit 1; }; \
-		grep "^eco round" $$dir/reports/eco.log; \
+		echo "round $$round" >> $$rounds; \
+		grep "^eco" $$dir/reports/eco.log | tee -a $$rounds | grep "^eco round"; \
+		if [ -e $$dir/reports/eco_changes.rpt ]; then sed 's/^/  /' $$dir/reports/eco_changes.rpt >> $$rounds; fi; \
 		if [ -e $$dir/reports/clean ]; then break; fi; \
 		ODB_FILE=$$dir/eco.odb DEF_FILE=$$dir/eco.def $(ODB_TO_DEF) > $$dir/def.log 2>&1 || exit 1; \
 		EXTRACT_DEF=$$dir/eco.def EXTRACT_SPEF_DIR=$$dir $(EXTRACT) > $$dir/extract.log 2>&1 \
@@ -58,8 +61,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef
 		start=$$dir/eco.odb; parasitics=$$dir; sdc=$$dir/eco.sdc; last=$$dir; \
 	done; \
 	test -n "$$sdc" || { echo "eco: the first round made no change"; exit 1; }; \
-	if [ ! -e $$dir/reports/clean ]; then echo "eco: not clean after $(ECO_ROUNDS) rounds"; fi; \
-	cp -r $$last/reports $(ECO_REPORTS); \
+	if [ ! -e $$dir/reports/clean ]; then echo "eco: not clean after $(ECO_ROUNDS) rounds, see $$rounds"; exit 1; fi; \
+	cp -r $$last/reports $(ECO_REPORTS); cp $$rounds $(ECO_REPORTS)/rounds.rpt; \
 	if [ -e $$dir/reports/clean ]; then cp $$dir/reports/slew_before.rpt $(ECO_REPORTS)/slew_final.rpt; \
 		cp $$dir/reports/timing_before.rpt $(ECO_REPORTS)/timing_final.rpt; fi; \
 	cp $$sdc $(ECO_RESULTS)/6_1_fill.sdc; cp $$start $@

@@ -101,129 +101,404 @@ if {$first_round} {
 # every larger size of the drivers concerned is wider than the cell, and a resized cell that no longer
 # fits must move, while a buffer costs the same one instance of the budget, so the repairs buffer around
 # the base cells; cells of earlier rounds stay free
-proc lock_base {block base} {
+proc lock_base {} {
+  global block base locked
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base [$inst getName]]} {
       $inst setPlacementStatus LOCKED
-      dict set ::locked [$inst getName] $inst
+      dict set locked [$inst getName] $inst
     }
   }
 }
 set locked [dict create]
-lock_base $block $base
+lock_base
 
-source $::env(ECO_FASTROUTE_TCL)
-global_route -start_incremental
+proc pin_location {pin} {
+  global dbu
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
-# transitions against the new limit
-# the repair runs with the test inputs free and again held as the functional mode holds them, since
-# some slews differ between the two; it aims 20% under the limit, since the wires of the buffers that it
-# adds at the channel mouths are routed round the crowded mouths, longer than it estimates (run32)
-repair_design -match_cell_footprint -slew_margin 20
-set test_inputs [get_ports {scan_en scan_mode}]
-set_case_analysis 0 $test_inputs
-repair_design -match_cell_footprint -slew_margin 20
-report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/slew_after_repair.rpt
-unset_case_analysis $test_inputs
+proc repair_pass {suffix} {
+  global block base reports locked hold_added
 
-# setup
-# routing a round moved the closest path by 37 ps through rerouted and newly coupled neighbours, so the
-# cells of paths under 50 ps may be sized in place
-report_worst_slack -max -digits 4 > $reports/timing_after_repair.rpt
-report_tns -digits 4 >> $reports/timing_after_repair.rpt
-set setup_margin 0.05
-foreach end [sta::find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
-  foreach pin [[$end path] pins] {
-    if {[$pin is_top_level_port]} continue
-    set db_inst [sta::sta_to_db_inst [$pin instance]]
-    if {[dict exists $locked [$db_inst getName]]} { $db_inst setPlacementStatus PLACED }
+  # transitions against the new limit
+  # the repair runs with the test inputs free and again held as the functional mode holds them, since
+  # some slews differ between the two; it aims 20% under the limit, since new wires are routed round the
+  # crowded channel mouths, longer than any estimate before detailed routing
+  repair_design -match_cell_footprint -slew_margin 20
+  set test_inputs [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $test_inputs
+  repair_design -match_cell_footprint -slew_margin 20
+  report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/slew_after_repair$suffix.rpt
+  unset_case_analysis $test_inputs
+
+  # setup
+  # routing a round moved the closest path by 37 ps through rerouted and newly coupled neighbours, so the
+  # cells of paths under 50 ps may be sized in place
+  report_worst_slack -max -digits 4 > $reports/timing_after_repair$suffix.rpt
+  report_tns -digits 4 >> $reports/timing_after_repair$suffix.rpt
+  set setup_margin 0.05
+  foreach end [sta::find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $locked [$db_inst getName]]} { $db_inst setPlacementStatus PLACED }
+    }
   }
-}
-repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_ARGS)
-lock_base $block $base
-report_worst_slack -max -digits 4 > $reports/timing_after_setup.rpt
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::env(ECO_REPAIR_ARGS)
+  lock_base
+  report_worst_slack -max -digits 4 > $reports/timing_after_setup$suffix.rpt
 
-# hold
-# unchanged nets keep sign-off's own extraction, so the margin only has to cover the nets that this round
-# makes or routes again, which are estimated from placement here
-set before_hold [dict create]
-foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-  {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
+  # hold
+  # unchanged nets keep sign-off's own extraction, so the margin only has to cover the nets that this round
+  # makes or routes again
+  set before_hold [dict create]
+  foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+  repair_timing -hold -hold_margin 0.03 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+    {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
 
-# ends that repair left
-foreach end [sta::find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_full_name [$end pin]]
-  if {[get_ports -quiet $pin] ne ""} continue
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name hold_mend -net_name hold_mend
+  # ends that repair left
+  # those under the round's clean slack get a delay cell at their pin, since repair left a scan input at
+  # +5 ps in every later pass, and the round could not end clean
+  foreach end [sta::find_timing_paths -path_delay min -slack_max $::env(ECO_CLEAN_SLACK) -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] -location [pin_location $pin] \
+      -buffer_name hold_mend -net_name hold_mend
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} { dict set hold_added [$inst getName] 1 }
+  }
+  report_worst_slack -max -digits 4 > $reports/timing_after_hold$suffix.rpt
+  report_worst_slack -min -digits 4 >> $reports/timing_after_hold$suffix.rpt
 }
-set hold_cells $earlier_hold
-foreach inst [$block getInsts] {
-  if {![dict exists $before_hold [$inst getName]]} { lappend hold_cells [$inst getName] }
+
+# distance of a new cell from the box of the other pins on its nets
+proc pin_offsets {} {
+  global block start
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [$other getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+    if {$xs eq {}} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xCenter], [lindex $xs 0]), [lindex $xs end])}]
+    set y [expr {min(max([$box yCenter], [lindex $ys 0]), [lindex $ys end])}]
+    set offset [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    lappend offsets [list $offset $inst $x $y]
+  }
+  return [lsort -integer -decreasing -index 0 $offsets]
 }
-report_worst_slack -max -digits 4 > $reports/timing_after_hold.rpt
-report_worst_slack -min -digits 4 >> $reports/timing_after_hold.rpt
 
 # legalize new and resized cells only
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
-    if {[dict exists $locked $name]} { $inst setPlacementStatus PLACED }
+set far_limit 20
+proc legalize {} {
+  global block start base locked kept dbu far_limit
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+      if {[dict exists $locked $name]} { $inst setPlacementStatus PLACED }
+    }
   }
-}
-detailed_placement
-
-# a base cell that its new size no longer lets stand in place goes back to its size and place of this
-# round's start; legalization then makes room among the new cells only
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base $name] || ![dict exists $start $name]} continue
-  lassign [dict get $start $name] master location orient
-  if {$master eq [[$inst getMaster] getName]} continue
-  if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus LOCKED
-  dict set locked $name $inst
-  incr restored
-}
-if {$restored > 0} {
-  puts "eco: $restored resized base cells moved in legalization and went back to their size and place"
   detailed_placement
-}
 
-dict for {name inst} $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# nets whose pins changed or moved in this round
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name]} {
+  # a base cell that its new size no longer lets stand in place goes back to its size and place of this
+  # round's start; legalization then makes room among the new cells only
+  # it is also kept from sizing for the rest of the round, since the next pass sized it again rather than
+  # buffer its net, and left the net over the limit
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name] || ![dict exists $start $name]} continue
     lassign [dict get $start $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    if {$master eq [[$inst getMaster] getName]} continue
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    $inst setDoNotTouch 1
+    dict set locked $name $inst
+    dict set kept $name $inst
+    incr restored
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  lock_base
+  if {$restored > 0} {
+    puts "eco: $restored resized base cells moved in legalization and went back to their size and place"
+    detailed_placement
+  }
+
+  # new cells far from their pins
+  # the repair finds room for a buffer in full channel rows only across the channel or farther away (run33);
+  # setting such cells back at their pins and legalizing them again moved one 868 um, so they stay where
+  # the repair put them and are counted, and the timing on their routes decides whether they serve
+  set far 0
+  set farthest 0.0
+  foreach offset [pin_offsets] {
+    set distance [lindex $offset 0]
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+    if {$distance > $far_limit * $dbu} { incr far }
+  }
+  puts [format "eco: %d new cells over %d um from the box of their pins, farthest %.1f um" $far $far_limit $farthest]
+
+  check_placement
+  return [list $far $farthest]
+}
+
+proc placements {} {
+  global block
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# nets whose pins changed or moved since the given placements
+proc touched_nets {reference} {
+  global block
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name]} {
+      lassign [dict get $reference $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  return $touched
+}
+
+proc route_globally {reference} {
+  dict for {name net} [touched_nets $reference] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+}
+
+# sign-off parasitics of the nets that the round left alone
+proc read_spef_except {touched} {
+  global spef_dir
+  set skip_names [dict create]
+  dict for {name net} $touched { dict set skip_names [string map {\\ {}} $name] 1 }
+  foreach corner {slow fast} {
+    set in [open $spef_dir/$corner.spef]
+    set filtered [file dirname $::env(ECO_RESULT_ODB)]/untouched_$corner.spef
+    set out [open $filtered w]
+    fconfigure $in -buffersize 1048576
+    fconfigure $out -buffersize 1048576
+    set ids [dict create]
+    set in_map 0
+    set skip 0
+    while {[gets $in line] >= 0} {
+      if {[string index $line 0] eq "*"} {
+        if {$in_map && [regexp {^(\*[0-9]+) (.*)$} $line -> id name]} {
+          if {[dict exists $skip_names [string map {\\ {}} $name]]} { dict set ids $id 1 }
+        } elseif {$line eq "*NAME_MAP"} {
+          set in_map 1
+        } elseif {[string match {\*D_NET *} $line]} {
+          set in_map 0
+          set key [lindex [split $line] 1]
+          set skip [expr {[dict exists $ids $key] || [dict exists $skip_names [string map {\\ {}} $key]]}]
+        } elseif {$skip && $line eq "*END"} {
+          set skip 0
+          continue
+        } elseif {[string match {\*PORTS*} $line]} {
+          set in_map 0
+        }
+      }
+      if {!$skip} { puts $out $line }
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $filtered
+    file delete $filtered
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+proc report_figures {label} {
+  global reports
+  set file [string map {" " _} $label]
+  report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/slew_$file.rpt
+  report_worst_slack -max -digits 4 > $reports/timing_$file.rpt
+  report_worst_slack -min -digits 4 >> $reports/timing_$file.rpt
+  set slews [sta::max_slew_violation_count]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  puts [format "eco round %s: %d slew violations, setup %.4f ns, hold %.4f ns" $label $slews $setup $hold]
+  return [list $slews $setup $hold]
 }
+
+# the round's nets on global routes, every other net on sign-off's extraction
+proc time_global_routes {label} {
+  global start
+  set touched [touched_nets $start]
+  estimate_parasitics -global_routing
+  read_spef_except $touched
+  return [report_figures $label]
+}
+
+# the round's nets as routed, extracted with sign-off's rules and corner scaling
+# the placement and global-route estimates both missed the detours that new wires take round the crowded
+# channel mouths (net59923 of run35: 216 um apart, 1,107 um routed, where global routing saw no detour), so
+# the round is timed on its own routes before it ends
+proc time_routes {label rerouted} {
+  global start
+  set nets {}
+  dict for {name net} [dict merge $rerouted [touched_nets $start]] { lappend nets [sta::find_net $name] }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_EXTRACT_RULES)
+  set nominal [file dirname $::env(ECO_RESULT_ODB)]/routed_nominal.spef
+  write_spef -nets $nets $nominal
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $nominal]
+    set scaled [file dirname $::env(ECO_RESULT_ODB)]/routed_$corner.spef
+    set out [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+      if {$line eq "*C_UNIT 1 PF"} {
+        puts $out "*C_UNIT $scale PF"
+        set found 1
+        break
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$found} { error "no capacitance unit line in $nominal" }
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+  file delete $nominal
+  return [report_figures $label]
+}
+
+source $::env(ECO_FASTROUTE_TCL)
+set hold_added [dict create]
+set kept [dict create]
+
+# first pass on placement estimates
+global_route -start_incremental
+repair_pass ""
+legalize
+route_globally $start
+set first [time_global_routes "first pass"]
+
+# second pass on global routes
+global_route -start_incremental
+set reference [placements]
+repair_pass "_second"
+lassign [legalize] far farthest
+route_globally $reference
+set second [time_global_routes "second pass"]
 
 # routing of what changed
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-  check_antennas -report_file $reports/antenna.rpt
+# antenna repair and detailed routing follow every pass from here on
+# the router also moves wires of nets that the round left alone, and those are timed on the new routes too
+proc wire_lengths {} {
+  global block
+  set lengths [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set lengths [$net getName] [$wire getLength] }
+  }
+  return $lengths
 }
+
+proc route_in_detail {} {
+  global block reports rerouted
+  set lengths [wire_lengths]
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  if {[check_antennas -report_file $reports/antenna.rpt] > 0} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+    check_antennas -report_file $reports/antenna.rpt
+  }
+  set count 0
+  dict for {name length} $lengths {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] != $length} {
+      dict set rerouted $name $net
+      incr count
+    }
+  }
+  puts "eco: the router moved the wires of $count nets that this pass left alone"
+}
+set rerouted [dict create]
+route_in_detail
+set routed [time_routes "routed" $rerouted]
+
+# passes on the routed wires
+# a pass repairs what the detours left, and only its own changes are routed again
+set clean_slack $::env(ECO_CLEAN_SLACK)
+set routed_passes 0
+while {$routed_passes < 4} {
+  lassign $routed slews setup hold
+  if {$slews == 0 && $setup >= $clean_slack && $hold >= $clean_slack} break
+  incr routed_passes
+  global_route -start_incremental
+  set reference [placements]
+  repair_pass "_routed_$routed_passes"
+  lassign [legalize] far farthest
+  set changed [touched_nets $reference]
+  route_globally $reference
+  # the new nets of the pass are routed first and held near their shortest length, as the nets that
+  # detoured through the mouths were otherwise routed round them again
+  dict for {name net} $changed {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set shortest [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set_net_routing -max_length [expr {round(1.5 * $shortest + 30)}] [sta::find_net $name]
+  }
+  route_in_detail
+  set routed [time_routes "routed pass $routed_passes" $rerouted]
+  if {[dict size $changed] == 0} break
+}
+
+# base cells free again
+# they stay locked until here, since with them free after legalization four base flops and buffers moved
+# by up to 0.96 um while the round routed and placed its antenna diodes
+dict for {name inst} $locked { $inst setPlacementStatus PLACED }
+dict for {name inst} $kept { $inst setDoNotTouch 0 }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -236,7 +511,7 @@ write_sdc $::env(ECO_RESULT_SDC)
 set added 0
 set resized 0
 set moved 0
-set farthest 0.0
+set farthest_base 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -250,8 +525,12 @@ foreach inst [$block getInsts] {
     incr moved
     lassign $location x0 y0
     lassign [$inst getLocation] x y
-    set farthest [expr {max($farthest, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+    set farthest_base [expr {max($farthest_base, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
   }
+}
+set hold_cells $earlier_hold
+dict for {name value} $hold_added {
+  if {[$block findInst $name] ne "NULL"} { lappend hold_cells $name }
 }
 set hold_area 0.0
 set out [open $hold_file w]
@@ -267,8 +546,15 @@ puts $summary "base_instances [dict size $base]"
 puts $summary "instances_added $added"
 puts $summary "hold_cells [llength $hold_cells]"
 puts $summary "instances_resized $resized"
+puts $summary [format "changed_percent %.2f" [expr {100.0 * ($added + $resized) / [dict size $base]}]]
 puts $summary "instances_moved $moved"
-puts $summary [format "largest_move_um %.2f" $farthest]
-puts $summary "nets_rerouted_this_round [dict size $touched]"
+puts $summary [format "largest_move_um %.2f" $farthest_base]
+puts $summary "new_cells_far_from_pins $far"
+puts $summary [format "largest_pin_offset_um %.2f" $farthest]
+puts $summary "nets_rerouted_this_round [dict size [touched_nets $start]]"
 puts $summary [format "hold_cell_area_um2 %.2f" $hold_area]
+puts $summary [format "estimate_first_pass %d %.4f %.4f" {*}$first]
+puts $summary [format "estimate_second_pass %d %.4f %.4f" {*}$second]
+puts $summary "routed_passes $routed_passes"
+puts $summary [format "routed %d %.4f %.4f" {*}$routed]
 close $summary
