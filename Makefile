@@ -210,7 +210,7 @@ cordic-reach:
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) four-state latency
+	$(MAKE) four-state latency guarantees
 	$(MAKE) -j 4 survivors
 	$(MAKE) final
 	signoff run signoff/$(DESIGN).toml --early $(BLOCK_BUILD)/placed.def

@@ -223,6 +223,192 @@ Each check was seen to fail:
   with the halving of sums changed from floor to rounding its cross-checks
   fail and it exits 2.
 
+Guarantees in the testbench runs
+--------------------------------
+
+The proofs of mutants 97, 101 and 98 hold only while the rest of the block
+behaves as their models say. ``make guarantees`` checks those models against
+the block itself. Two checkers (``scripts/guarantees.sv``) are bound into the
+tile sequencer and the phase correlator while the testbench runs unchanged,
+and each of the assertions below reports by name. The first four check the
+list builder's model of mutants 97 and 101, and ``bins_in_turn`` checks the
+bin count of mutant 98. Together the first four keep the settings still from
+the cycle before a start and the pose from the cycle after it to the end of
+the warp, which holds the whole list, since a start is only taken while no
+warp is busy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - assertion
+     - bound into
+     - checks in every cycle of the unit's clock
+   * - ``pose_at_start``
+     - ``tile_sequencer``
+     - the pose at the list builder's ports (``warp_heading``,
+       ``warp_pos_x``, ``warp_pos_y``) changes only in the cycle after a
+       start
+   * - ``settings_idle``
+     - ``tile_sequencer``
+     - ``fan_half``, ``range_min`` and ``range_max`` at the list builder
+       change only after a cycle with no warp busy and no start
+   * - ``settings_before_start``
+     - ``tile_sequencer``
+     - a start is taken only in a cycle whose settings equal those of the
+       cycle before
+   * - ``busy_until_end``
+     - ``tile_sequencer``
+     - ``warp_busy`` rises only after a start and falls only after
+       ``list_end`` with no active slot
+   * - ``bins_in_turn``
+     - ``phase_correlator``
+     - every forward bin carries the count of bins since the core reset or
+       the last restart, and the index returns to 0 only where that count is
+       a multiple of four
+
+``pose_at_start``, ``settings_idle`` and ``busy_until_end`` compare two
+samples with no core reset between them. A reset clears ``warp_busy``, and
+the model's pose and settings registers have no reset and may load while the
+builder is held idle. The bin count restarts with the correlator's reset, as
+in the model.
+
+All eleven runs of the testbench were checked, with the plusargs of the
+design description and an 8 ns clock. No assertion fired. The simulator
+runs in four states and takes the Verilator options of ``test=reset_min`` as
+plain plusargs, so that run starts from unknown values instead of random
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - starts
+     - lists
+     - settings changes
+     - forward bins
+     - whole passes
+   * - ``test=workload``
+     - 3
+     - 3
+     - 1
+     - 6,144
+     - 3
+   * - ``test=fans``
+     - 5
+     - 5
+     - 3
+     - 10,240
+     - 5
+   * - ``test=neighbors``
+     - 3
+     - 3
+     - 1
+     - 6,144
+     - 3
+   * - ``test=truncated``
+     - 3
+     - 3
+     - 1
+     - 6,144
+     - 3
+   * - ``test=stalls``, seed 3
+     - 3
+     - 3
+     - 1
+     - 6,144
+     - 3
+   * - ``test=core_reset``, seed 5
+     - 4
+     - 4
+     - 2
+     - 8,192
+     - 4
+   * - ``test=ring_reset``, seed 7
+     - 4
+     - 4
+     - 2
+     - 8,192
+     - 4
+   * - ``test=reset_min``, seed 11
+     - 3
+     - 3
+     - 3
+     - 6,144
+     - 3
+   * - ``test=writeback_reset``
+     - 3
+     - 3
+     - 2
+     - 6,144
+     - 3
+   * - ``test=writeback_stall``
+     - 3
+     - 3
+     - 1
+     - 6,144
+     - 3
+   * - ``test=edges``
+     - 5
+     - 5
+     - 2
+     - 10,240
+     - 5
+   * - all runs
+     - 39
+     - 39
+     - 19
+     - 79,872
+     - 39
+
+The lists took 162,586 cycles together. Every forward range pass ran whole,
+so no run restarted a pass, even at a group boundary, and no core reset fell
+inside a pass. A reset inside a pass is allowed by the model but remains
+unexercised.
+
+Each assertion was seen to fail in a probe run of ``test=workload`` with
+``+guarantee_probe=NAME``, which breaks that guarantee once by a force and
+ends the run 8 cycles later. A probe run passes only when its own assertion
+fires after the probe and no other does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - broken guarantee
+     - cycle
+     - failures
+   * - ``pose_at_start``
+     - bit 8 of ``warp_pos_x`` inverted in the scan of the second list
+     - 30,201
+     - 1
+   * - ``settings_idle``
+     - bit 0 of ``range_max`` inverted in the scan of the second list
+     - 30,201
+     - 1
+   * - ``settings_before_start``
+     - bit 0 of ``fan_half`` inverted in the cycle of the third start
+     - 52,701
+     - 1
+   * - ``busy_until_end``
+     - ``warp_busy`` forced low in the scan of the second list
+     - 30,201
+     - 1
+   * - ``bins_in_turn``
+     - ``fwd_index`` forced to 0 for one beat at bin 6 of the second pass
+     - 22,313
+     - 2
+
+The second failure of ``bins_in_turn`` is bin 7, which follows the forced
+restart. The target also fails on a missing log or exit status, a
+simulation that fails or runs past ``CHECK_SECONDS``, a run that does not
+report ``BENCH PASS``, any other error line, and a run that builds no list or
+no whole pass. With ``CHECK_SECONDS=1`` it failed on the 10 of the 16 runs
+that timed out. On copies of the run folder it failed once for each of these:
+the workload log replaced by a probe log (an assertion in a normal run), a
+probe log replaced by a normal log (a probe that does not fire), a deleted
+log, and an exit status of 124 or 1. CI runs ``make guarantees``.
+
 The mutants in the whole sign-off
 ---------------------------------
 
