@@ -47,6 +47,28 @@ latency:
 	python3 scripts/latency.py $(LATENCY_DIR)/bench.log $(LATENCY_DIR)/bench.status \
 		$(LATENCY_DIR)/probe.log $(LATENCY_DIR)/probe.status
 
+# guarantees of the surroundings that the mutant proofs assume, from checkers bound in during every bench run
+# each probe run breaks one guarantee in the workload run, and only that guarantee's assertion may fire
+GUARANTEES_DIR = $(CHECKS_DIR)/guarantees
+GUARANTEES_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads 2 --top pollino_tb --seed 1 \
+	$(RTL_FILES) $(LATENCY_BENCH) scripts/guarantees.sv $(KIT_MODELS)
+
+.PHONY: guarantees
+
+guarantees:
+	rm -rf $(GUARANTEES_DIR)
+	mkdir -p $(GUARANTEES_DIR)
+	python3 scripts/guarantees.py runs design.json > $(GUARANTEES_DIR)/runs.txt
+	while read -r name plusargs; do \
+		$(GUARANTEES_SIM) $$plusargs < /dev/null > "$(GUARANTEES_DIR)/$$name.log" 2>&1; \
+		echo $$? > "$(GUARANTEES_DIR)/$$name.status"; \
+	done < $(GUARANTEES_DIR)/runs.txt
+	for probe in $$(python3 scripts/guarantees.py probes); do \
+		$(GUARANTEES_SIM) +test=workload +guarantee_probe=$$probe < /dev/null > $(GUARANTEES_DIR)/probe_$$probe.log 2>&1; \
+		echo $$? > $(GUARANTEES_DIR)/probe_$$probe.status; \
+	done
+	python3 scripts/guarantees.py check $(GUARANTEES_DIR)
+
 # core utilization of a laid-out design, with the cell area by group
 DEF ?= $(BUILD)/$(DESIGN)/placed.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
