@@ -75,7 +75,11 @@ equiv:
 		"log_file: layout.log" > $(EQUIV_DIR)/layout.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config rtl.yaml && $(EQCHECK) --config layout.yaml
 
+# hold repair pads only the ends that miss its margin, in the layout's stages and route repair
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # the late change on a frozen placement and netlist: the repair moves no cells and rebuilds no logic,
 # and its hold repair pads only the ends that miss the margin
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
-ECO_HOLD_ARGS = -hold_missed_only
+ECO_HOLD_ARGS = $(HOLD_REPAIR_ARGS)
+ECO_HOOKS = $(abspath tools/eco_hooks.tcl)
