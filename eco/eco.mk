@@ -15,7 +15,7 @@ ECO_FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspa
 ECO_ROUND = PLATFORM_DIR=$(PLATFORM_DIR) ECO_SDC=$(abspath eco/constraints/func.sdc) TEST_INPUTS_FREE=1 \
 	ECO_STATE=$(abspath $(ECO_BUILD)/state) ECO_FASTROUTE_TCL=$(abspath flow/fastroute.tcl) ECO_EXTRACT_RULES=$(RCX_RULES) \
 	MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" $(LAYOUT_SCRIPT) eco/eco.tcl
+	ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_SCRIPT) eco/eco.tcl
 
 ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
@@ -40,7 +40,7 @@ ECO_ROUNDS ?= 6
 ECO_CLEAN_SLACK ?= 0.02
 # the rounds repeat exactly only at a fixed thread count, and were judged at four
 $(ECO_RESULTS)/6_1_fill.odb: override THREADS = 4
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl $(ECO_HOOKS) \
   eco/constraints/func.sdc flow/constraints/func.sdc flow/fastroute.tcl flow/extract.tcl
 	rm -rf $(ECO_BUILD)/state $(ECO_BUILD)/round_* $(ECO_BUILD)/rounds.rpt $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)

@@ -1,3 +1,5 @@
+source $::env(ECO_HOOKS)
+
 # libraries by corner
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -487,7 +489,7 @@ while {$routed_passes < 4} {
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set shortest [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-    set_net_routing -max_length [expr {round(1.5 * $shortest + 30)}] [sta::find_net $name]
+    bound_net_length [sta::find_net $name] [expr {round(1.5 * $shortest + 30)}]
   }
   route_in_detail
   set routed [time_routes "routed pass $routed_passes" $rerouted]

@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper -setup
-repair_timing_helper -hold -hold_missed_only
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
-repair_timing_helper -hold -hold_missed_only
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

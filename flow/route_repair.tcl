@@ -61,7 +61,7 @@ puts "route repair: $buffered input ports buffered again"
 # pin 1 ps over 1.2 ns after extraction (run30)
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement
 
