@@ -95,8 +95,11 @@ extracted wires.
 
 Run38 let neighbouring tied SRAM pins share their tie cells, which took 2,115
 of the 2,154 single-pin ties out of the tie rows of the bands, and global
-routing's overflow fell from 1,123 tracks (run37) to 254; run39 ended at 204,
-with the tightest gcell at (979, 288) um, in the east mouth of channel 0 to
-1 (:doc:`area_recovery`). The first routes overflowed 56,942 tracks against
+routing's overflow fell from 1,123 tracks (run37) to 254; run39 ended at 204
+(:doc:`area_recovery`). The first routes overflowed 56,942 tracks against
 70,677, so the ties' short nets had taken room that the bank nets then found.
-The overflow is still not zero and stays listed.
+Of run39's 204 tracks, 49 are left at the east mouths of the frame-bank
+channels and 153 at the west mouth of the tile cache's first channel (x 2,330
+to 2,440 um, y 270 to 420 um), where the cache's read and write multiplexers
+meet (``final_congestion.png``). The overflow is still not zero and stays
+listed.
