@@ -1036,4 +1036,12 @@ before the previous frame's pose has left or without a valid set.
        first and last flags together, which is dropped and counted
 
 The first ten runs passed at commit 46443cc, and all eleven pass on the RTL
-and on the synthesized and final netlists in the sign-off of release 1.1.
+and on the synthesized and final netlists in the sign-offs of releases 1.1
+and 1.2.
+
+The proofs of the surviving mutants 97, 101 and 98 assume that the tile
+sequencer holds pose and settings still during a list and that forward range
+passes run whole. ``make guarantees`` binds five assertions of these into
+the tile sequencer and the phase correlator during all eleven runs, and runs
+the workload once more for each assertion with its guarantee broken, where
+that assertion alone must fire (``runs/mutant_survivors.rst``).
