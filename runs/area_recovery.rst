@@ -344,6 +344,39 @@ Run39's cells by class and stage:
      - 21,532 / 156,748
      - 852 / 10,647
 
+Power on the workload
+---------------------
+
+The sign-off's power check on the testbench workload read, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - total
+     - clock
+     - sequential
+     - combinational
+     - macros
+     - switching
+   * - run35
+     - 134.78
+     - 26.56
+     - 77.15
+     - 17.10
+     - 13.98
+     - 33.42
+   * - run41 (run39's layout, rebuilt)
+     - 136.87
+     - 29.03
+     - 77.19
+     - 16.67
+     - 13.97
+     - 30.90
+
+The new layout's wires switch 2.5 mW less, and its clock tree, with larger
+drivers (50,126 um2 against 44,500), takes 2.5 mW more.
+
 What failed or was left out
 ---------------------------
 

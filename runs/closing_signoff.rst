@@ -178,3 +178,47 @@ CI (``.ci/run``, which calls ``make ci``) passed from a clean clone of
 bench, coverage and mutant checks, ``make survivors``, the layout to the
 final database, the early check, the floorplan and utilization checks, the
 route checks and both equivalence proofs.
+
+Run41: release 1.2
+------------------
+
+Run41 is ``make signoff`` in a clean clone of commit ``52d6b64`` made beside
+the project's checkout (82 minutes, eight threads, the late change at four).
+It rebuilt run39's layouts byte for byte: the routed and final DEFs of the
+base and the final DEF of the late change equal those of the checkout's own
+build, and the late change repeated its rounds (635, 1 and 0 slew violations
+at their starts, :doc:`eco_recovered_base`). The committed pictures show
+run41.
+
+Both whole runs with ``--record`` ended in SIGNOFF PASS, ``pollino_mos`` with
+29 checks passed and ``pollino_mos_eco`` with 30, the lock check among them,
+and wrote their figures into ``runs/signoff.csv``
+(``runs/excerpts/run41_signoff.txt``, ``run41_eco_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - late change
+   * - setup (func, slow)
+     - +0.0807 ns
+     - +0.1817 ns
+   * - hold (fast)
+     - +0.0332 ns at 40 ps
+     - +0.0318 ns at 60 ps
+   * - worst core-net transition (slow)
+     - 1.093 ns of 1.2
+     - 0.641 ns of 0.8
+   * - cell area, utilization
+     - 2.362 mm2, 67.2%
+     - 2.375 mm2, 67.4%
+   * - power on the workload, IR drop
+     - 136.9 mW, 0.206%
+     - 137.0 mW, 0.206%
+
+The project's own checks passed after each run: route checks (0 router
+violations, no unrouted net), scan shift (17 of 17 chains on both netlists),
+four-state (12 of 12), latency (4 cycles), hold buffers (38 cells, 0.012%),
+and the utilization script, which reports the base's 67.2% as a pending miss
+and judges the late change by its base, with 1.05% more cells.

@@ -364,3 +364,13 @@ the flow's own timer.
      - 0 (router)
      - 2.370 (final)
      - :doc:`area_recovery`
+   * - run41
+     - ``52d6b64``, clean clone beside the checkout, ``make signoff``
+     - GDS of both revisions, whole sign-off of each with the lock check (SIGNOFF PASS both); the same DEFs as run39
+     - sign-off +0.0807; late change +0.1817
+     - 0
+     - sign-off +0.0332; late change +0.0318 at 60 ps
+     - 204 tracks
+     - 0 (router and DRC deck)
+     - 2.362 (final); late change 2.375
+     - :doc:`closing_signoff`, :doc:`eco_recovered_base`
