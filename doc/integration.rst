@@ -5,15 +5,18 @@ Pollino-MOS integration notes
 two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
 and changed after the freeze only for the sign-off rtl check's register
 pairing (``00021b4``). Two revisions of the layout are delivered, both
-signed off by the ``signoff`` command from one clean ``make signoff`` of
-commit ``92f84c9`` (run34), and again for release 1.1 from commit
-``a9cdc4c`` (run35), which rebuilt the same layouts bit for bit. The base
-revision is the layout of that RTL. The
-late change, revision ``pollino_mos_eco``, is made on the routed base
-database with placement and clock tree frozen, and adds buffers and resized
-cells (and hold buffers where an end needs them; run34 needed none) for a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both revisions have the
-same outline, pins and cell name. The ports and their protocols are given in
+signed off by the ``signoff`` command from one clean ``make signoff``: of
+commit ``92f84c9`` (run34) for releases 1.0 and 1.1, and of commit
+``52d6b64`` (run41) for release 1.2. The base revision is the layout of that
+RTL. The late change, revision ``pollino_mos_eco``, is made on the routed
+base database with placement and clock tree frozen, and adds buffers,
+resized cells and hold buffers (38 on run41) for a hold uncertainty of 60 ps
+and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both
+revisions of a release have the same outline, pins and cell name. Release
+1.2 is a new layout of the same RTL and outline: its pins stay on the sides,
+layers and spans below, but 337 of them moved along their edge from the
+positions of release 1.1, so a chip floorplan must take the views of the
+release that it uses. The ports and their protocols are given in
 :doc:`interface`.
 
 Outline
@@ -61,37 +64,37 @@ below are measured from the die's south-west corner along the edge.
      - west
      - Metal3
      - 68
-     - y 1,924.86 to 2,094.54, beside the top frame bank (run34)
+     - y 2,008.02 to 2,149.14, beside the top frame bank (run41)
    * - ``tile_in_*``, ``tile_out_*``
      - east
      - Metal3
      - 308
-     - y 83.58 to 917.70, within the tile cache's height (run34)
+     - y 83.58 to 903.42, within the tile cache's height (run41)
    * - ``tile_req_*``
      - east
      - Metal3
      - 26
-     - y 1,167.18 to 2,149.14, above the tile cache (run34)
+     - y 1,167.18 to 2,149.14, above the tile cache (run41)
    * - ``pose_*``
      - north
      - Metal2
      - 66
-     - x 2,110.56 to 2,228.64 (run34)
+     - x 2,115.36 to 2,226.72 (run41)
    * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
      - north
      - Metal2
      - 7
-     - x 1,947.36 to 2,058.72 (run34)
+     - x 1,963.68 to 2,105.76 (run41)
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
      - south
      - Metal2
      - 4
-     - x 1,682.40 to 2,166.24 (run34)
+     - x 1,690.08 to 2,166.24 (run41)
    * - ``scan_in``, ``scan_out``
      - south
      - Metal2
      - 34
-     - x 9.12 to 3,217.44 (run34)
+     - x 10.08 to 3,216.48 (run41)
 
 Power
 -----
@@ -227,13 +230,13 @@ identical to sign-off's below the date line.
 The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
-example ``-reference_pin [get_pins {u_phase_correlator.u_peak.value_q[3][15]$_DFFE_PP_/CLK}]``
-for ``clk`` on the base revision of run32, which run34 reproduces. The late
+example ``-reference_pin [get_pins {u_fft_engine.u_pipeline.u_pair3.u_second.line[0][9]$_DFF_P_/CLK}]``
+for ``clk`` on the base revision of run41. The late
 change's constraints source the base's and then set its own hold uncertainty
 and transition limit; its written file holds the base's lines followed by
 those two. Sign-off picks a register for each corner alone; on
 an earlier layout the register so chosen lay within 1 ps of the mean at each
-corner, which has not been measured again on run34. The files keep
+corner, which has not been measured again on run34 or run41. The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -250,7 +253,7 @@ include neither. The chip must therefore time the models with
 set_timing_derate -cell_delay 0.95 early and 1.05 late, the uncertainties of
 its own clocks and its own input drivers. Timed so in OpenSTA, with a zero
 delay on every port, the base models of an earlier layout (not measured
-again on run34) read the setup slack of every port but
+again on run34 or run41) read the setup slack of every port but
 the clocks, resets, ``scan_en`` and ``scan_mode`` within 5 ps and its hold
 slack within 13 ps of flat timing of the final layout with its SPEF, at both
 corners and in both modes. The models are the more pessimistic except for
@@ -260,17 +263,18 @@ corners and in both modes. The models are the more pessimistic except for
 that the abstract has every port of the netlist with its direction and a
 layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
-``ring_clk``. On both revisions of run32 it passed 3,131 items each. ``make
+``ring_clk``. On both revisions of run41 (built in the project's checkout,
+with the same DEFs) it passed 3,131 items each. ``make
 handoff-check-fails`` runs the same check on a truncated abstract, which must
 fail.
 
 Results
 -------
 
-The figures come from the whole sign-off runs of both revisions on run34
-(clean clone of ``92f84c9``), both SIGNOFF PASS, and from the late change's
-own reports where named. Run35 (release 1.1) gave the same layouts and the
-same figures.
+The figures come from the whole sign-off runs of both revisions on run41
+(clean clone of ``52d6b64``), both SIGNOFF PASS, and from the late change's
+own reports where named. Releases 1.0 and 1.1 (run34 and run35) are in the
+project's run records.
 
 .. list-table::
    :header-rows: 1
@@ -283,51 +287,57 @@ same figures.
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.0505 ns
-     - +0.0732 ns
+     - +0.0807 ns
+     - +0.1817 ns
    * - setup slack, ``shift``, slow corner
-     - +1.099 ns
-     - +1.100 ns
+     - +2.423 ns
+     - +2.423 ns
    * - hold slack, fast corner (both modes)
-     - +0.0692 ns
-     - +0.0434 ns
+     - +0.0332 ns
+     - +0.0318 ns
    * - worst core-net slew, slow corner
-     - 1.085 ns
-     - 0.775 ns
+     - 1.093 ns
+     - 0.641 ns
    * - mean clock arrival, ``clk``, slow, typical and fast
-     - 1.855 ns, 1.200 ns, 0.832 ns
+     - 2.115 ns, 1.370 ns, 0.940 ns
      - same tree
    * - mean clock arrival, ``ring_clk``, slow, typical and fast
-     - 0.633 ns, 0.413 ns, 0.290 ns
+     - 0.745 ns, 0.474 ns, 0.324 ns
      - same tree
    * - clock skew at the registers, clock-pin slew (typical)
-     - 0.308 ns, 71.9 ps
-     - same tree, 72.0 ps
+     - 0.468 ns, 73.8 ps
+     - same tree, 76.2 ps
    * - placed cells, cell area
-     - 151,612, 2.388 mm2
-     - 153,187, 2.400 mm2
+     - 147,244, 2.362 mm2
+     - 148,795, 2.375 mm2
    * - cells added, resized, moved (limit 3% of instances)
      -
-     - 1,574, 7, 0 (1.04%)
+     - 1,551, 1, 0 (1.05%)
    * - hold buffer area, limit 2% of cell area
      -
-     - 0
+     - 38 cells, 287 um2 (0.012%)
    * - static IR drop, limit 3% per rail
-     - 0.197% (2.37 mV) at 134.8 mW
-     - 0.197% (2.37 mV) at 134.9 mW
+     - 0.206% (2.47 mV) at 136.9 mW
+     - 0.206% (2.47 mV) at 137.0 mW
    * - router and DRC violations, LVS
      - 0, 0, clean
      - 0, 0, clean
 
+The clock tree of release 1.2 arrives 0.26 ns later at the slow corner than
+that of release 1.1 (1.855 ns) and spreads over 0.468 ns at the registers
+against 0.308 ns. The sign-off's clock check passed on both, with port
+registers within 0.37 ns of the mean against its 0.5 ns.
+
 Known limits
 ------------
 
-* Utilization is 67.6% (base) and 67.7% (late change) against the 66%
+* Utilization is 67.2% (base) and 67.4% (late change) against the 66%
   target, since the outline was frozen as the largest 3:2 rectangle under the
   7 mm2 die limit.
-* Global routing of the base overflows 1,237 tracks at the frame-bank
-  channels' east mouths; detailed routing is clean. A further change in that
-  region should expect its wires to route round the mouths.
+* Global routing of the base overflows 204 tracks, mostly at the tile
+  cache's first west mouth and the frame-bank channels' east mouths; detailed
+  routing is clean. A further change in those regions should expect its wires
+  to route round the mouths.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside
   the block. No port path ends at those points.
