@@ -113,3 +113,20 @@ Floorplan check without the row::
 A missing pending list and a row without a reason were also given to both
 checks, and each failed. The utilization script was not run on the late
 change's final DEF, and ``make ci`` was not run.
+
+A revision against its base
+---------------------------
+
+The late change keeps the base's outline, so ``make utilization`` with
+``BASE_DEF`` judges the revision by its base's utilization against the
+target and fails if the revision adds more than 3% of the base's cells. On
+run41 the late change read 67.4% with 1,551 cells (1.05%) over the base's
+67.2%, and passed through the base's pending row. Given run35's late change
+with run35's placed DEF as its base, which lacks the cells of the tree and
+the later repairs, it failed::
+
+   $ python3 scripts/utilization.py .../pollino_mos_eco/final/pollino_mos.def LEFS --base .../pollino_mos/placed.def
+   base .../pollino_mos/placed.def: 145251 cells, 2.3218 mm2, utilization 66.6%
+   revision adds 7936 cells (5.46% of the base's) and 0.0783 mm2, +1.14 points
+   utilization: the revision adds more than 3% of the base's cells
+   utilization: 0 passed, 1 failed
