@@ -389,6 +389,13 @@ What failed or was left out
   was built.
 * The high-fanout control trees carry setup (-46 ns without them), so they
   were left to the repair.
+* Setup repair was not cut further. It aims at 0 ps at the tree and on
+  global routes, and at 30 ps on extracted parasitics in route repair, the
+  flow's timing equals sign-off's on the same parasitics
+  (``runs/timing_gap.rst``), and the base closes at +0.08 ns.
+* repair_design's buffers and fanout limit were left as they are. The limit
+  of 8 is the cells' own, which the sign-off's electrical check applies, and
+  the buffer groups above the bound buy transitions as well.
 * The tree of run38 and run39 has 123 fewer cells than run35's but 5,600 um2
   more, from larger drivers. Its cause was not looked into.
 * Global routing reports 1,216,806 Metal4 tracks on run38 and run39 against
