@@ -222,3 +222,10 @@ violations, no unrouted net), scan shift (17 of 17 chains on both netlists),
 four-state (12 of 12), latency (4 cycles), hold buffers (38 cells, 0.012%),
 and the utilization script, which reports the base's 67.2% as a pending miss
 and judges the late change by its base, with 1.05% more cells.
+
+On the same layouts, ``signoff run --release`` of each configuration (``--out``
+of its own) ended in SIGNOFF PASS: ``pollino_mos`` with 30 checks passed,
+lock and record among them, in 35 minutes, and ``pollino_mos_eco`` with 31,
+lock, frozen and record among them, in 31 minutes
+(``runs/excerpts/run41_release.txt``, ``run41_eco_release.txt``). The record
+check compared every main figure with ``runs/signoff.csv`` as run41 wrote it.
