@@ -229,3 +229,10 @@ lock and record among them, in 35 minutes, and ``pollino_mos_eco`` with 31,
 lock, frozen and record among them, in 31 minutes
 (``runs/excerpts/run41_release.txt``, ``run41_eco_release.txt``). The record
 check compared every main figure with ``runs/signoff.csv`` as run41 wrote it.
+
+CI (``.ci/run``, which calls ``make ci``) passed from a clean clone of
+``e146add`` in 1,277 s with an empty ``HOME``, through the lock, design,
+bench, coverage and mutant checks, the four-state, latency and guarantee
+checks, ``make survivors``, the layout to the final database, the early
+check, the floorplan check (66.4% after placement, pending) and the
+utilization script, the route checks and both equivalence proofs.
