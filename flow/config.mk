@@ -32,6 +32,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# the pins are fixed from the pin table just before pin placement, not in the floorplan, because with
+# every pin placed the flow skips the first global placement, and the scan stitching needs its locations
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # clock tree and repair
@@ -70,7 +72,7 @@ $(STAMPS)/floorplan.sha1: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tracks.tcl $(FLO
   $(FLOW_DIR)/config.mk
 $(STAMPS)/macros.sha1: $(FLOW_DIR)/macros.tcl
 $(STAMPS)/stitch.sha1: $(FLOW_DIR)/scan_stitch.tcl
-$(STAMPS)/pins.sha1: $(FLOW_DIR)/pins.tcl
+$(STAMPS)/pins.sha1: $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pin_table.csv
 $(STAMPS)/cts.sha1: $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl
 $(STAMPS)/grt.sha1: $(FLOW_DIR)/fastroute.tcl $(FLOW_DIR)/post_grt.tcl
 

@@ -1,39 +1,29 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
-# frame input faces the beamformer
-# the frame banks' column fills the west edge, so the input pins stand beside its top bank, where their
-# wires cross the column on Metal5 over that bank and north of it, and not through the banks' channels
-set top_bank_low 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_frame_store.* [$inst getName]]} {
-    set top_bank_low [expr {max($top_bank_low, [[$inst getBBox] yMin])}]
+# pin table
+set table_path [file join [file dirname [info script]] pin_table.csv]
+set table [open $table_path]
+set rows [lsearch -all -inline -not -regexp [split [read $table] "\n"] {^(#|pin,|\s*$)}]
+close $table
+
+# every signal pin at its table position
+# place_pin leaves the pin FIRM, so the place_pins that follows keeps it where it is
+set placed [dict create]
+foreach row $rows {
+  if {[llength [split $row ,]] != 7} {
+    utl::error FLW 15 "$table_path: unparsed row $row"
   }
-}
-set top_bank_low [expr {$top_bank_low / double($dbu)}]
-set_io_pin_constraint -region left:${top_bank_low}-${die_top} -pin_names [get_ports frame_*]
-
-# tile streams face the map DMA beside the tile cache
-# the cache's channels open to the east strip, so the stream pins stay within the cache's height and no
-# stream wire runs along the die's south edge
-set cache_low 1e9
-set cache_high 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_tile_cache.* [$inst getName]]} {
-    set cache_low [expr {min($cache_low, [[$inst getBBox] yMin])}]
-    set cache_high [expr {max($cache_high, [[$inst getBBox] yMax])}]
+  lassign [split $row ,] pin edge layer x y width height
+  if {[$block findBTerm $pin] eq "NULL"} {
+    utl::error FLW 13 "$table_path lists $pin, which is no port of the design"
   }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $pin 1
 }
-set cache_low [expr {$cache_low / double($dbu)}]
-set cache_high [expr {$cache_high / double($dbu)}]
-set_io_pin_constraint -region right:${cache_low}-${cache_high} -pin_names [get_ports {tile_in_* tile_out_*}]
 
-# tile requests above the cache
-set_io_pin_constraint -region right:${cache_high}-${die_top} -pin_names [get_ports tile_req_*]
-
-# pose and configuration ring
-set_io_pin_constraint -region top:* -pin_names [get_ports {pose_* ring_*}]
-
-# clock, reset and test
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {clk rst_n scan_*}]
+# a port without a row would be left to place_pins, which no longer has regions to keep it on its edge
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [dict exists $placed [$bterm getName]]} continue
+  utl::error FLW 14 "port [$bterm getName] has no row in $table_path"
+}
+puts "pins: [dict size $placed] placed from $table_path"

@@ -121,12 +121,55 @@ foreach inst [$block getInsts] {
   }
 }
 
-# pins by edge
+# pin table
+if {[info exists ::env(CHECK_PINS)]} {
+  set table_path $::env(CHECK_PINS)
+} else {
+  set table_path flow/pin_table.csv
+}
+if {![file exists $table_path]} {
+  puts "floorplan check: no pin table $table_path"
+  exit 1
+}
+set table_file [open $table_path]
+set table_lines [split [read $table_file] "\n"]
+close $table_file
+set columns [lsearch -inline -not -regexp $table_lines {^(#|\s*$)}]
+if {$columns ne "pin,edge,layer,x,y,width,height"} {
+  puts "floorplan check: $table_path has the columns '$columns', expected pin,edge,layer,x,y,width,height"
+  exit 1
+}
+set table [dict create]
+foreach line [lsearch -all -inline -not -regexp $table_lines {^(#|pin,|\s*$)}] {
+  set fields [split $line ,]
+  lassign $fields pin edge layer x y width height
+  if {[llength $fields] != 7 || $edge ni {west east south north} ||
+      ![string is double -strict $x] || ![string is double -strict $y] ||
+      ![string is double -strict $width] || ![string is double -strict $height]} {
+    puts "floorplan check: $table_path: unparsed row: $line"
+    exit 1
+  }
+  if {[dict exists $table $pin]} {
+    puts "floorplan check: $table_path lists $pin twice"
+    exit 1
+  }
+  dict set table $pin [list $edge $layer $x $y $width $height]
+}
+if {[dict size $table] == 0} {
+  puts "floorplan check: $table_path has no pins"
+  exit 1
+}
+
+# pins by edge, and each at its table position
+# centres are compared at twice the database unit, since a centre can fall on half a unit
 set die [$block getDieArea]
 set sides {frame_* west tile_* east pose_* north ring_* north clk south rst_n south scan_* south}
+set at_position 0
+set seen [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  dict set seen $name 1
   set side ""
   foreach {pattern edge} $sides {
     if {[string match $pattern $name]} {
@@ -134,7 +177,17 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set bpins [$bterm getBPins]
+  set boxes [concat {*}[lmap bpin $bpins { $bpin getBoxes }]]
+  if {[llength $boxes] != 1} {
+    miss "pin $name has [llength $boxes] shapes, expected one"
+    continue
+  }
+  if {[[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    miss "pin $name is not placed"
+    continue
+  }
+  set box [lindex $boxes 0]
   set found [expr {
     [$box xMin] == [$die xMin] ? "west" :
     [$box xMax] == [$die xMax] ? "east" :
@@ -143,7 +196,29 @@ foreach bterm [$block getBTerms] {
   if {$side ne $found} {
     miss "pin $name is on the $found edge, expected $side"
   }
+
+  if {![dict exists $table $name]} {
+    miss "pin $name is not in $table_path"
+    continue
+  }
+  lassign [dict get $table $name] edge layer x y width height
+  set actual [format "%s on %s at (%s %s) size %s x %s" $found [[$box getTechLayer] getName] \
+                [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+                [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+  if {$found ne $edge || [[$box getTechLayer] getName] ne $layer ||
+      [$box xMin] + [$box xMax] != round(2 * $x * $dbu) || [$box yMin] + [$box yMax] != round(2 * $y * $dbu) ||
+      [$box getDX] != round($width * $dbu) || [$box getDY] != round($height * $dbu)} {
+    miss "pin $name is $actual, the pin table has $edge on $layer at ($x $y) size $width x $height"
+  } else {
+    incr at_position
+  }
 }
+dict for {pin row} $table {
+  if {![dict exists $seen $pin]} {
+    miss "pin $pin of $table_path is missing from the design"
+  }
+}
+puts "pins: $at_position of [dict size $table] at their positions in $table_path"
 
 # loads of a net, seen through buffers and pairs of inverters
 proc loads {net {inverted 0}} {
