@@ -69,6 +69,25 @@ guarantees:
 	done
 	python3 scripts/guarantees.py check $(GUARANTEES_DIR)
 
+# how often each large enable group loads while its unit's clock runs, from a checker bound into the top during
+# the workload run; ENABLE_SOURCES names a folder with the rtl and tb of the netlist measured
+ENABLE_SOURCES ?= .
+ENABLE_ACTIVITY_DIR ?= $(CHECKS_DIR)/enable_activity
+ENABLE_ACTIVITY_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads 2 --top pollino_tb --seed 1 \
+	$(addprefix $(ENABLE_SOURCES)/,$(RTL_FILES) $(LATENCY_BENCH)) scripts/enable_activity.sv $(KIT_MODELS) +test=workload
+
+.PHONY: enable-activity
+
+enable-activity:
+	rm -rf $(ENABLE_ACTIVITY_DIR)
+	mkdir -p $(ENABLE_ACTIVITY_DIR)
+	$(ENABLE_ACTIVITY_SIM) < /dev/null > $(ENABLE_ACTIVITY_DIR)/workload.log 2>&1; echo $$? > $(ENABLE_ACTIVITY_DIR)/workload.status
+	python3 scripts/enable_groups.py activity $(ENABLE_ACTIVITY_DIR)/workload.log $(ENABLE_ACTIVITY_DIR)/workload.status \
+		> $(ENABLE_ACTIVITY_DIR)/activity.txt
+	head -n -1 $(ENABLE_ACTIVITY_DIR)/workload.log > $(ENABLE_ACTIVITY_DIR)/cut.log
+	python3 scripts/enable_groups.py activity $(ENABLE_ACTIVITY_DIR)/cut.log $(ENABLE_ACTIVITY_DIR)/workload.status \
+		2>&1 | grep "no count for u_config_ring.load"
+
 # core utilization of a laid-out design, with the cell area by group
 DEF ?= $(BUILD)/$(DESIGN)/placed.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
