@@ -168,6 +168,31 @@ area-table:
 	python3 scripts/area_table.py $(AREA_DIR) --buffers $(AREA_DIR)/buffers.txt --names $(AREA_DIR)/names \
 		| tee $(AREA_DIR)/area_table.txt
 
+# registers behind a hold multiplexer in the synthesized netlist, by unit and enable, with the share of the final
+# layout's buffers on each enable and the enable's activity in the workload run
+ENABLE_DIR ?= $(BLOCK_BUILD)/enable_groups
+ENABLE_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ENABLE_ODB ?= $(RESULTS)/6_final.odb
+ENABLE_SURVEY ?=
+.PHONY: enable-groups enable-groups-test
+
+# a known pair of hold registers and a counter must give one group of two, and a broken feedback one register
+enable-groups-test:
+	python3 scripts/enable_groups.py groups tests/enable_groups/holds.v --liberty $(ENABLE_LIBERTY) --expect 2,1
+	python3 scripts/enable_groups.py groups tests/enable_groups/holds_broken.v --liberty $(ENABLE_LIBERTY) --expect 2,1 \
+		2>&1 | grep "expected 2 hold registers in 1 groups, found 1 in 1"
+
+enable-groups: enable-groups-test enable-activity
+	rm -rf $(ENABLE_DIR)
+	mkdir -p $(ENABLE_DIR)
+	AREA_ODB=$(ENABLE_ODB) AREA_OUT=$(abspath $(ENABLE_DIR))/buffers.txt \
+		$(LAYOUT_SCRIPT) scripts/buffer_nets.tcl > $(ENABLE_DIR)/buffers.log 2>&1
+	python3 scripts/enable_groups.py groups $(NETLIST) --liberty $(ENABLE_LIBERTY) --buffers $(ENABLE_DIR)/buffers.txt \
+		$(if $(ENABLE_SURVEY),--survey $(ENABLE_SURVEY)) --activity $(ENABLE_ACTIVITY_DIR)/workload.log \
+		--activity-status $(ENABLE_ACTIVITY_DIR)/workload.status --out $(ENABLE_DIR) --rows 80 \
+		> $(ENABLE_DIR)/enable_groups.txt
+	head -3 $(ENABLE_DIR)/enable_groups.txt
+
 # how hold slack moves from the tree stage's estimate to the routed layout's extraction, end by end
 HOLD_GAP_DIR := $(BLOCK_BUILD)/hold_gap
 HOLD_ENDS = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TEST_INPUTS_FREE=1 \
