@@ -641,6 +641,112 @@ aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
 margin. The late change's 60 ps uncertainty is left to the late change, so
 its own hold repair mends the ends between the two.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+SG13G2 has no enable flip-flop, so a register that loads under an enable
+carries a hold multiplexer on its D input (about 16 um2 in the forms that
+synthesis chooses), and its enable net needs a buffer tree. Release 1.3
+moves the largest such groups from the data path to clock gates. This
+changes the RTL after the freeze. The reason is the cell area of release
+1.2, 67.2% of the core against the 66% target, where 9,930 registers sat
+behind hold multiplexers with 159,017 um2 of hold cells and 20,786 um2 of
+enable trees (``runs/enable_groups.rst``). The outline, pins, macros, ports
+and limits are unchanged.
+
+Every gate is an sg13g2_slgcp_1 behind ``clock_gate``, with ``scan_en`` on
+its test enable, so shift clocks every register and the chains keep their
+lengths. A gate's enable is exactly the group's old load condition, so the
+block stays cycle-exact. An enable is computed only from registers through
+at most five levels of logic, never from a port, an SRAM output or a grant of
+the same cycle, because a gate's clock pin sees the edge before its registers
+do. A gate inside a lane sits on the lane's gated clock, so the lane's
+condition is ANDed in by the series connection and no register is behind
+more than two gates. Synchronizers, reset synchronizers, the ring domain,
+SRAM clocks and registers that capture a frame or tile beat as it is
+accepted are never gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers each
+     - enable
+     - unit gate
+   * - coordinate pipeline (``lane_cordic``, ``lane_scale``)
+     - 1 a lane
+     - 416
+     - ``advance``
+     - lane
+   * - fetch queue entry ``waiting[e]``
+     - 2 a lane
+     - 35
+     - ``waiting_push && waiting_write == e``
+     - lane
+   * - held bank word ``held_data[s]``
+     - 4 a lane
+     - 64
+     - ``return_pending[3][s]``
+     - lane
+   * - tile word buffer column ``word_buffer[e][c]``
+     - 16 a lane
+     - 16
+     - return of buffer ``e`` or blend of its column ``c``
+     - lane
+   * - cache response ``crsp_data`` of lane ``l``
+     - 4
+     - 64
+     - ``lane_read[1][l]``
+     - none
+   * - cache stream response ``sout_rsp_data``
+     - 1
+     - 128
+     - ``stream_read[1]``
+     - none
+   * - active settings ``settings_active``
+     - 1
+     - 168
+     - ``frame_start``
+     - none
+
+That is 98 gates over 4,544 registers, and 104 gates with the six unit gates.
+The pair writer's first halves (512 registers) qualify by their source but
+their enable is 11 to 13 levels deep, so they stay on multiplexers. The map
+DMA queue and the skid buffers load on a port's handshake, and the ring's
+registers are in the ring domain.
+
+The gate side was budgeted on a trial synthesis, clock tree and placement of
+the change, against the same stages of release 1.2 (project's utilization
+script on the tree stage's DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group of cells
+     - release 1.2 (mm2)
+     - trial (mm2)
+   * - logic
+     - 0.9850
+     - 0.9120
+   * - clock tree, gates included
+     - 0.0503
+     - 0.0636
+   * - buffers and repair
+     - 0.1532
+     - 0.1484
+   * - placed cells
+     - 2.3473
+     - 2.2824
+
+The hold cells and enable terms go with the logic (-0.073 mm2). The gates
+themselves take 0.003 mm2 and the buffers of their subtrees 0.010 mm2, since
+the fanout limit of 8 holds on every gated branch. Hold cells for registers
+split from their neighbours are counted at the final layout (Cell area).
+Each gate is followed by a clock buffer in the tree, so no gate drives more
+than about 0.02 pF; every clock net of the base is checked against 0.8 ns at
+the slow corner before the late change starts (``make clock-gates``).
+
 Three things cross between the clocks: the settings (ring to core), the
 status word (core to ring) and the ring reset level (ring to core). Settings
 and status each use a four-phase request and acknowledge handshake of
@@ -754,9 +860,10 @@ one on ``ring_clk``. With the 23,546 flip-flops of the trial synthesis the
      - 0 by case analysis
      - timed input, drives SCE of every clock gate
 
-Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``, one per lane, one
-for the FFT engine and correlator and one for ingest, so ``LANES`` + 2 in
-all. SCE is driven by ``scan_en``, so every gated register shifts.
+Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``: one per lane, one
+for the FFT engine and correlator and one for ingest (``LANES`` + 2 unit
+gates), and the 98 register gates of Register clock gating. SCE is driven by
+``scan_en``, so every gated register shifts.
 
 The layout leaves ``scan_en`` and ``scan_mode`` free, so that ``scan_en`` gets
 a buffer tree and the shift paths get hold repair. In the layout's

@@ -7,6 +7,7 @@ module config_ring (
     input  logic         ring_update,
     input  logic         ring_capture,
     input  logic         scan_mode,
+    input  logic         scan_en,
     input  logic         clk,
     input  logic         rst_n,
     input  logic         frame_start,
@@ -162,7 +163,6 @@ module config_ring (
             acknowledge <= 1'b0;
             want <= 1'b1;
             settings_pending <= '0;
-            settings_active <= '0;
         end else begin
             if (!ring_live) begin
                 settings_pending[175] <= 1'b0;
@@ -175,10 +175,24 @@ module config_ring (
             if (!request_core && acknowledge) begin
                 acknowledge <= 1'b0;
             end
+        end
+    end
 
-            if (frame_start) begin
-                settings_active <= settings_pending;
-            end
+    // settings take effect at a frame start
+    logic settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk         (clk),
+        .enable      (frame_start),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settings_active <= '0;
+        end else begin
+            settings_active <= settings_pending;
         end
     end
 

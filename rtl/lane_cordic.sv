@@ -1,7 +1,6 @@
 module lane_cordic (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
   input  logic        in_valid,
   input  logic [23:0] in_x,
   input  logic [23:0] in_y,
@@ -105,7 +104,7 @@ module lane_cordic (
       for (int k = 0; k <= STAGES; k++) begin
         valid[k] <= 1'b0;
       end
-    end else if (enable) begin
+    end else begin
       valid[0] <= in_valid;
       for (int k = 1; k <= STAGES; k++) begin
         valid[k] <= valid[k-1];
@@ -118,12 +117,10 @@ module lane_cordic (
   logic               fold_q;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      outside[0] <= !(in_x_inside && in_y_inside);
-      fold_x_q <= fold_x[19:0];
-      fold_y_q <= fold_y[20:0];
-      fold_q <= in_x[23];
-    end
+    outside[0] <= !(in_x_inside && in_y_inside);
+    fold_x_q <= fold_x[19:0];
+    fold_y_q <= fold_y[20:0];
+    fold_q <= in_x[23];
   end
 
   assign x[0] = {2'b00, fold_x_q};
@@ -152,19 +149,15 @@ module lane_cordic (
     end
 
     always_ff @(posedge clk) begin
-      if (enable) begin
-        outside[k] <= outside[k-1];
-        x_q <= rotated[43:22];
-        turns_q <= turns_next;
-      end
+      outside[k] <= outside[k-1];
+      x_q <= rotated[43:22];
+      turns_q <= turns_next;
     end
 
     // the last stage has no use for y
     if (k < STAGES) begin : g_y
       always_ff @(posedge clk) begin
-        if (enable) begin
-          y_q <= rotated[WIDTH-1:0];
-        end
+        y_q <= rotated[WIDTH-1:0];
       end
     end else begin : g_no_y
       assign y_q = '0;

@@ -1,7 +1,6 @@
 module lane_scale (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        enable,
   input  logic [15:0] heading,
   input  logic [15:0] fan_half,
   input  logic [15:0] beam_scale,
@@ -27,7 +26,7 @@ module lane_scale (
     if (!rst_n) begin
       valid[1] <= 1'b0;
       valid[2] <= 1'b0;
-    end else if (enable) begin
+    end else begin
       valid[1] <= in_valid;
       valid[2] <= valid[1];
     end
@@ -46,11 +45,9 @@ module lane_scale (
   assign bearing = in_phi - heading + fan_half;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      outside_1 <= in_outside || offset_product[37] || ({1'b0, bearing} > {fan_half, 1'b0});
-      range_offset <= offset_product[36:16];
-      bearing_q <= bearing;
-    end
+    outside_1 <= in_outside || offset_product[37] || ({1'b0, bearing} > {fan_half, 1'b0});
+    range_offset <= offset_product[36:16];
+    bearing_q <= bearing;
   end
 
   // range and beam products
@@ -65,12 +62,10 @@ module lane_scale (
   assign beam_product = bearing_q * beam_scale;
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      outside_2 <= outside_1;
-      range_q16 <= range_product[36:16];
-      range_fraction <= range_product[15:8];
-      beam_q14 <= beam_product[31:14];
-    end
+    outside_2 <= outside_1;
+    range_q16 <= range_product[36:16];
+    range_fraction <= range_product[15:8];
+    beam_q14 <= beam_product[31:14];
   end
 
   // limits, checked where the result is used

@@ -81,6 +81,7 @@ module pollino_mos
     .ring_update     (ring_update),
     .ring_capture    (ring_capture),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .clk             (clk),
     .rst_n           (core_rst_n),
     .frame_start     (frame_start),
@@ -442,6 +443,7 @@ module pollino_mos
     ) u_warp_lane (
       .clk            (lane_clk[lane]),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .heading        (warp_heading),
       .pos_x          (warp_pos_x),
       .pos_y          (warp_pos_y),
@@ -508,6 +510,7 @@ module pollino_mos
   ) u_tile_cache (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .creq_valid     (creq_valid),
     .creq_we        (creq_we),
     .creq_addr      (creq_addr),

@@ -3,6 +3,7 @@ module tile_cache #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
 
     // lane ports
     input  logic [LANES-1:0]    creq_valid,
@@ -216,16 +217,39 @@ module tile_cache #(
         for (int l = 0; l < LANES; l++) begin
             lane_macro[0][l] <= creq_addr[11*l +: 2];
             lane_macro[1][l] <= lane_macro[0][l];
-            if (lane_read[1][l]) begin
-                crsp_data[64*l +: 64] <= macro_rdata[lane_macro[1][l]];
-            end
         end
         stream_pair[0] <= pair_read[1];
         stream_pair[1] <= stream_pair[0];
-        if (stream_read[1]) begin
-            sout_rsp_data <= stream_pair[1] ? {macro_rdata[3], macro_rdata[2]}
-                                            : {macro_rdata[1], macro_rdata[0]};
+    end
+
+    // response registers load only in their return cycle
+    for (genvar l = 0; l < LANES; l++) begin : g_response
+        logic response_clk;
+
+        clock_gate u_response_gate (
+            .clk         (clk),
+            .enable      (lane_read[1][l]),
+            .test_enable (scan_en),
+            .gated_clk   (response_clk)
+        );
+
+        always_ff @(posedge response_clk) begin
+            crsp_data[64*l +: 64] <= macro_rdata[lane_macro[1][l]];
         end
+    end
+
+    logic stream_clk;
+
+    clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (stream_read[1]),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+        sout_rsp_data <= stream_pair[1] ? {macro_rdata[3], macro_rdata[2]}
+                                        : {macro_rdata[1], macro_rdata[0]};
     end
 
 endmodule

@@ -3,6 +3,7 @@ module warp_lane #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [15:0]  heading,
   input  logic [23:0]  pos_x,
   input  logic [23:0]  pos_y,
@@ -133,6 +134,16 @@ module warp_lane #(
     end
   end
 
+  // the coordinate pipeline moves only on advance
+  logic        pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // polar coordinates
   logic        polar_valid;
   logic        polar_outside;
@@ -140,9 +151,8 @@ module warp_lane #(
   logic [15:0] polar_phi;
 
   lane_cordic u_cordic (
-    .clk        (clk),
+    .clk        (pipeline_clk),
     .rst_n      (rst_n),
-    .enable     (advance),
     .in_valid   (cell_active),
     .in_x       (cell_dx),
     .in_y       (cell_dy),
@@ -161,9 +171,8 @@ module warp_lane #(
   logic [7:0]  scaled_range_fraction;
 
   lane_scale u_scale (
-    .clk               (clk),
+    .clk               (pipeline_clk),
     .rst_n             (rst_n),
-    .enable            (advance),
     .heading           (heading),
     .fan_half          (fan_half),
     .beam_scale        (beam_scale),
@@ -218,9 +227,18 @@ module warp_lane #(
   assign head_word_next = head.range[7:3] + 5'd1;
   assign head_word_cross = &head.range[2:0];
 
-  always_ff @(posedge clk) begin
-    if (waiting_push) begin
-      waiting[waiting_write] <= scaled_entry;
+  for (genvar e = 0; e < 2; e++) begin : g_waiting
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (waiting_push && waiting_write == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      waiting[e] <= scaled_entry;
     end
   end
 
@@ -321,11 +339,18 @@ module warp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (return_pending[RETURN_DELAY][s]) begin
-        held_data[s] <= lane_ret_data[64*s +: 64];
-      end
+  for (genvar s = 0; s < 4; s++) begin : g_held
+    logic held_clk;
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (return_pending[RETURN_DELAY][s]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_data[s] <= lane_ret_data[64*s +: 64];
     end
   end
 
@@ -561,16 +586,29 @@ module warp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending[RETURN_DELAY]) begin
-      word_buffer[load_buffer[INDEX-1:0]] <= crsp_data;
-    end
-    // each column is written with a constant select, because yosys writes a variable
-    // part-select write out as a select at a negative offset, which verilator reads as zero
-    if (blend_write) begin
-      for (int c = 0; c < 4; c++) begin
-        if (blend_column == 2'(c)) begin
-          word_buffer[blend_buffer[INDEX-1:0]][16*c +: 16] <= {new_count, new_intensity};
+  // one gate for each column of each buffer, which loads a returned word or a blended cell
+  // a blended cell wins over a word returned in the same cycle
+  for (genvar e = 0; e < BUFFERS; e++) begin : g_word
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic load_column;
+      logic blend_column_write;
+      logic column_clk;
+
+      assign load_column = read_pending[RETURN_DELAY] && load_buffer[INDEX-1:0] == INDEX'(e);
+      assign blend_column_write = blend_write && blend_buffer[INDEX-1:0] == INDEX'(e) && blend_column == 2'(c);
+
+      clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (load_column || blend_column_write),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        if (blend_column_write) begin
+          word_buffer[e][16*c +: 16] <= {new_count, new_intensity};
+        end else begin
+          word_buffer[e][16*c +: 16] <= crsp_data[16*c +: 16];
         end
       end
     end
