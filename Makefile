@@ -193,6 +193,23 @@ enable-groups: enable-groups-test enable-activity
 		> $(ENABLE_DIR)/enable_groups.txt
 	head -3 $(ENABLE_DIR)/enable_groups.txt
 
+# clock gates: enable slack at the gates, and every clock net's slew against the late change's limit
+GATES_DIR := $(BLOCK_BUILD)/clock_gates
+GATES_ODB ?= $(RESULTS)/4_1_cts.odb
+GATES_SPEF_DIR ?=
+GATES_SLEW_LIMIT ?= 0.8
+.PHONY: clock-gates
+clock-gates:
+	rm -rf $(GATES_DIR)
+	mkdir -p $(GATES_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TEST_INPUTS_FREE=1 \
+		GATES_SDC=flow/constraints/func.sdc GATES_ODB=$(GATES_ODB) GATES_SPEF_DIR=$(GATES_SPEF_DIR) \
+		GATES_OUT=$(abspath $(GATES_DIR)) GATES_SLEW_LIMIT=$(GATES_SLEW_LIMIT) \
+		$(LAYOUT_SCRIPT) scripts/clock_gates.tcl > $(GATES_DIR)/clock_gates.log 2>&1 \
+		|| (tail -20 $(GATES_DIR)/clock_gates.log; false)
+	grep -h "clock gates:\|clock nets:" $(GATES_DIR)/clock_gates.log
+	sed -n 5,9p $(GATES_DIR)/enables.txt
+
 # how hold slack moves from the tree stage's estimate to the routed layout's extraction, end by end
 HOLD_GAP_DIR := $(BLOCK_BUILD)/hold_gap
 HOLD_ENDS = PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TEST_INPUTS_FREE=1 \
