@@ -43,6 +43,10 @@ export BLOCK_SDC = $(FLOW_DIR)/constraints/func.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 8
+# buffers and inverters both, or the tree builder keeps to buffers alone wherever two register paths would
+# differ in over 16 cells, a rule of a sign-off that this block does not use, at 17% more latency (run41)
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 # the margin is derived in the specification's timing section
 export HOLD_SLACK_MARGIN = 0.06
 
