@@ -26,19 +26,31 @@ if {[llength $gates] == 0} {
 }
 
 # each gate's output net and its loads, slow corner
+# a gate may drive only the tree's buffers, which the late change cannot add where a gate drives registers
 set report [open $::env(GATES_OUT)/gates.txt w]
+set direct 0
 foreach gate $gates {
   set name [get_full_name $gate]
   set net [get_nets -of_objects [get_pins $name/GCLK]]
-  set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
-  puts $report "gate $name sinks $sinks"
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  puts $report "gate $name sinks [llength $loads]"
+  if {[[[ord::get_db_block] findNet [get_full_name $net]] getSigType] ne "CLOCK"} {
+    puts "GATES-ERROR the output net of $name is not a clock net"
+    exit 1
+  }
+  foreach load $loads {
+    if {[get_property [get_cells -of_objects $load] is_sequential]} {
+      puts "GATE-DIRECT $name drives [get_full_name $load]"
+      incr direct
+    }
+  }
 }
 close $report
 foreach gate $gates {
   report_net -corner slow -digits 4 [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] \
     >> $::env(GATES_OUT)/gates.txt
 }
-puts "clock gates: [llength $gates]"
+puts "clock gates: [llength $gates], $direct register clock pins driven by a gate directly"
 
 # enable timing at the gates, setup at the slow corner
 set enables [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
@@ -74,6 +86,6 @@ if {$pins == 0} {
   exit 1
 }
 puts [format "clock nets: %d pins, worst slew %.4f ns at %s, %d over %.3f ns" $pins $worst $worst_pin $over $limit]
-if {$over > 0} {
+if {$over > 0 || $direct > 0} {
   exit 1
 }
