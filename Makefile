@@ -243,7 +243,8 @@ buffer-worth:
 # fail on an observable change, and the phase CORDIC mutant over every input
 .PHONY: survivors cordic-reach
 survivors: mutant-proofs pose-proof collect-proof cordic-mutant cordic-reach mutant-proofs-negative \
-	pose-proof-negative collect-proof-negative collect-trace
+	pose-proof-negative collect-proof-negative collect-trace frame-store-proof frame-store-proof-negative \
+	status-trace status-trace-negative
 
 # no window row that the bearing pass can write feeds the range pass a bin that the CORDIC mutant changes
 cordic-reach:

@@ -1,15 +1,28 @@
-Surviving mutants of release 1.0
-================================
+Surviving mutants
+=================
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. Release 1.0 caught 28 and 15 of them, above the bars of 85%
-and 70%, and seven survived. The draw depends only on the text of each
-expression, so the same seven survive in both revisions and in every run
-since. Each was rerun with the command that its log keeps, and its logic was
-read. None of the seven changed anything that reached a port. Six are now
-proved equivalent to the original in their unit, three of them under the
-guarantees that the rest of the block gives the unit, and the last is proved
-to need spectrum values that the block never produces.
+control logic. The draw depends only on the text of each expression.
+Releases 1.0 to 1.2 caught 28 and 15 of their draws, above the bars of 85%
+and 70%, with the same seven survivors in each. Release 1.3 put
+register groups behind clock gates in six files (commit ``d016bc7``), which
+changed the set. A partial sign-off of that RTL, the mutant check alone,
+caught 27 of 30 (90%) and 14 of 20 (70%, at the bar), and nine survived.
+
+The mutant numbers in this document come from the draw of release 1.3's
+RTL. The seven old survivors are all in it, and their units are unchanged.
+Mutants 1, 11 and 90 kept their numbers, and 95, 96, 99 and 100 were 97,
+98, 101 and 102 in the draw of releases 1.0 to 1.2. Mutants 27 and 108 are
+new survivors.
+
+Eight of the nine change nothing that a port can show. Six are proved
+equivalent to the original in their unit, three of them under the
+guarantees that the rest of the block gives the unit. Mutant 1 is proved to
+need spectrum values that the block never produces. Mutant 27 is proved to
+reach its SRAM macro through a fixed permutation of the addresses, which
+the macro's unknown start contents hide. Mutant 108 changes the status word
+that the configuration ring shifts out, and it is listed as a miss because
+no testbench run reads the status while it changes.
 
 The proofs read the original and a mutated copy of the unit with Yosys
 (``read_slang``), give every register a common start of zeros, leave every
@@ -17,9 +30,9 @@ input free (``rst_n`` included) except where a model of the unit's
 surroundings is named below, and compare the two in ABC. The mutated copy
 is made from the unchanged RTL by a text edit that stops with an error when
 the edited line is not found exactly as expected. A proof passes only on
-ABC's "Networks are equivalent"; a counterexample, an undecided result, a
-time-out or a missing file fails. ``make survivors`` runs all of them and the
-bad-input runs below, and CI runs it.
+ABC's "Networks are equivalent", and a counterexample, an undecided result,
+a time-out or a missing file fails. ``make survivors`` runs all of them and
+the bad-input runs below, and CI runs it.
 
 .. list-table::
    :header-rows: 1
@@ -41,36 +54,47 @@ bad-input runs below, and CI runs it.
        in the load of ``bit_index`` and ``subtract_phase``
      - reached, masked
      - equivalent with all inputs free
+   * - 27 (all)
+     - ``frame_store`` line 21, bit 1 of bank 7's SRAM address inverted
+       after the select of the write or read address
+     - reached, hidden by the macro's start contents
+     - macro pins equal but for the inverted bit, for all inputs; the macro
+       model returns the same words from equal contents
    * - 90 (control)
      - ``phase_correlator`` line 332, ``rotate_out_valid`` stuck at 1 in the
        pose unit's ``rotate_valid``
      - reached only after a core reset, masked
      - equivalent with all inputs free
-   * - 97 (control)
+   * - 95 (control)
      - ``tile_list_builder`` line 58, ``state == BOX`` inverted in the load of
        the tile bounds
      - masked while the pose holds still
      - equivalent under the tile sequencer's guarantees
-   * - 98 (control)
+   * - 96 (control)
      - ``phase_correlator`` line 178, the hold of ``write_address_q`` in
        groups 0 to 2 stuck off
      - reached, masked while forward range passes run whole
      - equivalent under whole passes
-   * - 101 (control)
+   * - 99 (control)
      - ``tile_list_builder`` line 35, the load condition of ``edge_half``,
        ``limit_outer`` and ``limit_inner`` inverted
      - masked while the settings hold still
      - equivalent under the tile sequencer's guarantees
-   * - 102 (control)
+   * - 100 (control)
      - ``fft_pass_control`` line 282, ``clear || frame_abort`` stuck at 0 in
        the logic of ``r1_half``
      - reached, masked
      - equivalent with all inputs free
+   * - 108 (control)
+     - ``config_ring`` line 206, the hold of ``status_request`` stuck at 0
+       while no new request is raised
+     - observable at ``ring_dout``, not checked by the testbench
+     - miss: a status capture within 50 cycles of a change can differ
 
 Causes
 ------
 
-Mutant 102 lets ``r1_half`` load in a clear or abort cycle. It reaches only
+Mutant 100 lets ``r1_half`` load in a clear or abort cycle. It reaches only
 ``r2_half`` and then ``feed_high``, which ``r2_valid`` masks, and the clear
 zeroes ``r1_valid`` in the same cycle. A frame that is aborted in a range
 pass reaches the changed logic, but nothing downstream reads the value.
@@ -87,7 +111,7 @@ cuts a pose rotation in flight. The stray pulse sets ``rotated_q`` and loads
 ``frame_start`` clears ``rotated_q``, and the first frame after a core reset
 has no reference and starts no translation.
 
-Mutants 97 and 101 make the list builder reload the tile bounds and the fan
+Mutants 95 and 99 make the list builder reload the tile bounds and the fan
 and range limits in every cycle of a list instead of once. The copies then
 agree as long as the pose and the settings hold still while the list is
 built, which the tile sequencer guarantees: the warp pose loads on the start
@@ -96,9 +120,9 @@ a set is loaded at a frame's first beat, which is admitted only after the
 previous warp has ended (specification, sections Settings and Frame
 admission). The proofs wrap both copies in the same model of those
 guarantees (``tests/mutants/list_builder_env.sv``). With the settings left
-free, mutant 101 changes the list, and the check says so (below).
+free, mutant 99 changes the list, and the check says so (below).
 
-Mutant 98 loads the reference write address at every phase instead of at
+Mutant 96 loads the reference write address at every phase instead of at
 the last phase of each group of four. A group's write waits one cycle when a
 reference read falls in the cycle after its last phase, and the read comes
 three cycles before the phase of its own index leaves the CORDIC, so the
@@ -137,6 +161,64 @@ the model on every row with a sum of 4 or less (814,385 rows) and on 20,000
 random rows, and reproduces the enumeration's 74 for sums of 7 or less. So
 no frame feeds the CORDIC a bin that the mutant changes.
 
+Mutant 27 inverts bit 1 of bank 7's address behind the select of
+``frame_store``, so writes and reads of that bank alike go to the word
+whose address differs in bit 1. The macro is single-ported and its test
+port is tied off, so nothing else reaches its words. Word k of the mutant's
+macro then always holds what word k XOR 2 of the original's holds, and each
+read returns the same data, as long as the contents started in that
+relation. A single-port memory addressed through a fixed permutation cannot
+be told apart from the plain one at its ports when its start contents are
+unconstrained, because the mutant with start contents C behaves exactly as
+the original with C permuted, and the SRAM's contents at power-up are not
+defined. Release 1.2's sign-off drew the same change as its mutant 26 and
+set it aside by its rule for a RAM's order of words, without proof. The
+partial sign-off of release 1.3 lists it as a survivor.
+
+Mutant 108 drops ``status_request`` in every core cycle that does not raise
+it, instead of holding it until the ring acknowledges. While the
+acknowledge is low, the request toggles at the core clock and
+``status_hold`` reloads every second cycle. The ring samples the request
+through its synchronizer, catches a high phase within a few ring cycles and
+copies ``status_hold`` into ``status_ring``, so the handshake runs on a
+shorter and differently timed loop. A status capture shortly after a change
+of the status then shifts out a different count than the original does,
+newer or older (see the trace below). The mutant also reloads
+``status_hold`` while the ring side may be copying it, so the 64-bit word
+crosses into ``ring_clk`` without being held still. In hardware a capture
+could mix bits of two counts, which RTL simulation cannot show.
+
+The testbench reads the status once per run, in ``check_results``, and
+nowhere else does the status reach a check: ``shift_bits`` compares
+``ring_dout`` only with the bits that it shifted in. ``check_results``
+starts after ``wait_done``, which ends 64 cycles after every stream is
+quiet, and waits 200 cycles more before ``read_status``. The frame, drop
+and write-back counts change only at frame ends, drops and the ends of
+write-backs, all before the streams go quiet, and the ready bit changes
+only on a set or a ring reset, which no run sends at that point. So the
+status has been still for at least 264 core cycles at every capture, long
+after both copies have passed the same word into ``status_ring``. A unit
+trace (``make status-trace``) runs the original and the mutant side by side
+with the testbench's 8 ns and 50 ns clocks at each of the 17 ring clock
+phases that the testbench's seeds give. Each capture follows one count
+change by 0 to 320 core cycles, with 400 still cycles between captures::
+
+   capture 9 cycles after the change: original 0, mutant 1, status 1
+   capture 31 cycles after the change: original 25, mutant 24, status 25
+   status trace, seed 1: 13 of 321 captures differ, 9 to 50 cycles after the change, 0 at 264 or more
+   status trace, seed 14: 19 of 321 captures differ, 18 to 43 cycles after the change, 0 at 264 or more
+
+Every phase shows 13 to 19 differing captures, all between 9 and 50 cycles
+after the change, and none later. The testbench is locked, so no run was
+added to read the status while frames are processed, and mutant 108 stays a
+miss.
+
+Mutants 27 and 108 were each rerun in all eleven testbench runs with the
+sign-off's build of the mutated netlist and the plusargs of each run.
+Both passed every run, and with mutant 108 every run read the status word
+that it expects. Mutant 0 failed all eleven runs in the same loop, so the
+loop does select the mutant.
+
 Proofs
 ------
 
@@ -147,7 +229,7 @@ Proofs
      - proof
      - engine
      - result
-   * - 102
+   * - 100
      - ``mutant-proof-pass_half``
      - ``miter``, ``dprove``
      - equivalent
@@ -156,15 +238,15 @@ Proofs
      - ``bmc3 -F 8``, then one-step induction over the outputs, the equal
        registers and two counter properties
      - equivalent
-   * - 97
+   * - 95
      - ``mutant-proof-tile_box``
      - as 11, with the bounds' properties
      - equivalent
-   * - 101
+   * - 99
      - ``mutant-proof-frame_parameters``
      - as 11, with the limits' properties
      - equivalent
-   * - 98
+   * - 96
      - ``collect-proof``
      - ``dprove`` on the macro pins and the bin counters, then ``scorr`` and
        ``&cec`` on every output
@@ -179,26 +261,62 @@ Proofs
      - ``dprove`` on the translation control, then ``scorr`` under that
        result and ``&cec`` on every output
      - equivalent
+   * - 27
+     - ``frame-store-proof``
+     - ``&cec`` on the macro pins, ``dprove`` on the read data, ``dprove``
+       on the macro model through the flip
+     - equivalent in all three steps, the start contents by argument
+   * - 108
+     - ``status-trace``
+     - unit simulation of both copies at 17 ring clock phases
+     - observable, only within 50 cycles of a status change
 
-``make -j 4 survivors`` ran all of them, the CORDIC run and the bad inputs
-in 7 minutes at commit ``184ac5a`` (the slowest are the three list builder
-proofs, about 400 s each); the closing lines are in
-``runs/excerpts/release11_survivors.txt``. ``cordic-reach`` joined the target
-afterwards and adds about 100 s on one core.
+``make -j 4 survivors`` ran the first seven proofs, the CORDIC run and the
+bad inputs in 7 minutes at commit ``184ac5a`` (the slowest are the three
+list builder proofs, about 400 s each), and the closing lines are in
+``runs/excerpts/release11_survivors.txt``. ``cordic-reach`` joined the
+target afterwards and adds about 100 s on one core. On release 1.3's RTL
+the proofs of 100, 11, 95, 99, 96 and 90, their bad inputs and
+``collect-trace`` were run again with ``make -j 2`` and took 10 minutes.
+Every proof passed, the list builder proofs in 288 s, 336 s and 320 s, and
+every bad input failed as it must. The CORDIC run and ``cordic-reach`` were
+not repeated, because release 1.3 changed none of the files that they read.
+``frame-store-proof`` takes 96 s, most of it in the macro model (30 s of
+latch correspondence), and ``status-trace`` takes about 16 s.
 
-For mutants 11, 97 and 101 the engines could not find unaided that a
+For mutants 11, 95 and 99 the engines could not find unaided that a
 register differs only while nothing reads it, so the proof netlist holds
 both copies and asserts, besides the outputs, that every register outside
 the mutated logic is equal and one to four properties of the mutated
 registers. The base case and the induction step cover all assertions
-together, so nothing is assumed. For mutants 90 and 98 the reference macro
+together, so nothing is assumed. For mutants 90 and 96 the reference macro
 is cut out of both copies and one free read word is shared. For mutant 90
 this is sound because the macro's inputs come from the bin phase logic
-alone, which the mutation does not reach. For mutant 98, whose mutation
+alone, which the mutation does not reach. For mutant 96, whose mutation
 drives the macro's address, a first step proves the macro's pins equal
 whenever they matter (``ram_en`` always, ``ram_we`` and ``ram_addr`` when
 enabled, the write word when written), so both macros see the same accesses
 and return the same words.
+
+The proof of mutant 27 has three steps. The macros of all eight banks are
+cut out of both copies of ``frame_store``, keeping the memory wrapper and
+its read register (``tests/mutants/frame_store_macro_cut.sv``), and each
+bank's read word is one free input shared by both copies. The first step
+proves that for every input every pin of the mutant's eight macros equals
+the original's, except bank 7's ``A_ADDR``, which equals the original's
+with bit 1 inverted. The pins depend on the ports alone, so this step is
+combinational. The second step proves ``rd_data`` equal in every cycle for
+any shared read words. The third step takes the kit's behavioural model of
+the macro (``SRAM_1P_behavioral_bm_bist``, 512 words of 64 bits), driven as
+the memory wrapper drives it with the test port off, and proves that the
+model addressed through the flip returns the same word as the plain model
+in every cycle, from equal start contents. The two memories and their
+output registers make 65,664 latches, and latch correspondence pairs every
+one of them with a latch of the other copy. These three results are
+machine-checked. That the start contents may be anything is the argument
+given under Causes: the pairing that the third step finds holds after every
+access whatever the contents were, so any start contents of the mutant's
+macro match the original's with the same words permuted.
 
 Bad inputs
 ----------
@@ -207,7 +325,7 @@ Each check was seen to fail:
 
 * ``mutant-negative-tile_scan`` (``state == BOX`` changed to ``state ==
   SCAN`` in the same place) ends in a counterexample in frame 3.
-* ``mutant-negative-settings_free`` (mutant 101 with the settings hold taken
+* ``mutant-negative-settings_free`` (mutant 99 with the settings hold taken
   out of the model) ends in a counterexample in frame 1.
 * ``pose-proof-negative`` (``rotate_out_valid`` held at 1 on the whole net,
   so that ``cph_valid`` sees it too) ends in "Networks are NOT EQUIVALENT"
@@ -222,17 +340,32 @@ Each check was seen to fail:
 * ``cordic_tree.py --target 16.0`` reports a reaching row and exits 1, and
   with the halving of sums changed from floor to rounding its cross-checks
   fail and it exits 2.
+* ``frame-store-proof-negative`` runs two bad inputs. Bit 1 of bank 7's
+  address inverted on reads alone ends in "Networks are NOT EQUIVALENT" at
+  the macro pins and a trace from ``bmc3`` in frame 0. The mutant itself,
+  with the macro model's address bit stuck at 1 instead of inverted, which
+  is no permutation, passes the first two steps and ends in a
+  counterexample in frame 2 of the third.
+* ``status-trace-negative`` runs two bad inputs. An unchanged copy of
+  ``config_ring`` shows no differing capture at any phase, and the check
+  exits 1. The mutant checked against a still time of 40 cycles instead of
+  264 shows 3 to 6 late differences at every phase, and the check exits 3.
+  On copies of the run folder the check also failed (exit 2) on a deleted
+  log, an exit status of 1 and a log without its summary line.
+* ``frame_store_proof.sh`` and ``status_mutant.sh`` stop when their RTL
+  line changes (seen on edited copies of ``frame_store.sv`` and
+  ``config_ring.sv``).
 
 Guarantees in the testbench runs
 --------------------------------
 
-The proofs of mutants 97, 101 and 98 hold only while the rest of the block
+The proofs of mutants 95, 99 and 96 hold only while the rest of the block
 behaves as their models say. ``make guarantees`` checks those models against
 the block itself. Two checkers (``scripts/guarantees.sv``) are bound into the
 tile sequencer and the phase correlator while the testbench runs unchanged,
 and each of the assertions below reports by name. The first four check the
-list builder's model of mutants 97 and 101, and ``bins_in_turn`` checks the
-bin count of mutant 98. Together the first four keep the settings still from
+list builder's model of mutants 95 and 99, and ``bins_in_turn`` checks the
+bin count of mutant 96. Together the first four keep the settings still from
 the cycle before a start and the pose from the cycle after it to the end of
 the warp, which holds the whole list, since a start is only taken while no
 warp is busy.
