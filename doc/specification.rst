@@ -1146,7 +1146,7 @@ The first ten runs passed at commit 46443cc, and all eleven pass on the RTL
 and on the synthesized and final netlists in the sign-offs of releases 1.1
 and 1.2.
 
-The proofs of the surviving mutants 97, 101 and 98 assume that the tile
+The proofs of the surviving mutants 95, 99 and 96 (numbers of release 1.3's draw) assume that the tile
 sequencer holds pose and settings still during a list and that forward range
 passes run whole. ``make guarantees`` binds five assertions of these into
 the tile sequencer and the phase correlator during all eleven runs, and runs
