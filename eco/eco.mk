@@ -30,6 +30,12 @@ $(ECO_BUILD)/base_parasitics/slow.spef: $(BLOCK_BUILD)/routed.def flow/extract.t
 	EXTRACT_DEF=$(abspath $<) EXTRACT_SPEF_DIR=$(abspath $(@D)) $(EXTRACT) \
 		> $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 
+# every clock net of the routed base within the change's transition limit before the change starts, since
+# the change keeps the tree and cannot mend a clock net
+$(ECO_BUILD)/clock_gates.log: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef scripts/clock_gates.tcl
+	$(MAKE) clock-gates GATES_ODB=$(ECO_START) GATES_SPEF_DIR=$(abspath $(ECO_BUILD)/base_parasitics) GATES_SLEW_LIMIT=0.8
+	cp $(GATES_DIR)/clock_gates.log $@
+
 # rounds of the change, each on the parasitics extracted from the one before
 # a round times its own nets on global routes and again once routed, and repairs what their detours left
 # before it ends, but the router also moves its neighbours, so each round's result is extracted and timed as
@@ -40,7 +46,7 @@ ECO_ROUNDS ?= 6
 ECO_CLEAN_SLACK ?= 0.02
 # the rounds repeat exactly only at a fixed thread count, and were judged at four
 $(ECO_RESULTS)/6_1_fill.odb: override THREADS = 4
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef eco/eco.tcl $(ECO_HOOKS) \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_BUILD)/base_parasitics/slow.spef $(ECO_BUILD)/clock_gates.log eco/eco.tcl $(ECO_HOOKS) \
   eco/constraints/func.sdc flow/constraints/func.sdc flow/fastroute.tcl flow/extract.tcl
 	rm -rf $(ECO_BUILD)/state $(ECO_BUILD)/round_* $(ECO_BUILD)/rounds.rpt $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
