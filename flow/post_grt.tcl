@@ -8,8 +8,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# setup is repaired here only when an end misses, because the repair keeps a slack of its own in hand on
+# global routes and, with every end met at +0.059 ns, took 1,760 buffers and 1,964 resized cells on run43;
+# the route repair mends what extraction finds
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 global_route -start_incremental
 detailed_placement
