@@ -179,3 +179,145 @@ are in ``tests/unit/``. All ten testbench runs pass at commit 46443cc.
      - fixed
      - The ready of the ``tile_in`` buffer is gated by the core reset.
      - ``test=core_reset``
+
+Register clock gating
+---------------------
+
+The clock gating of release 1.3 (:doc:`specification`, Register clock
+gating) was reviewed against the requirements and the changed specification
+by a reviewer who had no part in it. Rows G1 to G5 were found while the
+change was planned, and rows C1 to C10 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 7 28 22
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - G1
+     - sg13g2_slgcp_1 has one size and the late change freezes the tree. A
+       gate that drives about 40 clock pins (0.18 pF) directly is over 0.8 ns
+       at the slow corner.
+     - serious
+     - fixed
+     - The tree puts a buffer right after every gate (each gate drives one
+       buffer of 0.01 to 0.02 pF). ``make clock-gates`` fails where a gate
+       drives a register, or a clock pin of the base exceeds 0.8 ns at the
+       slow corner, and runs on the routed base before the late change.
+     - ``make clock-gates`` in ``make eco`` and ``make signoff``; the run
+       record of release 1.3
+   * - G2
+     - The area cut of 0.073 mm2 had no margin, and the gate side's costs
+       were left out.
+     - serious
+     - fixed
+     - Gates, enable terms, subtree buffers and hold cells are measured on a
+       trial and on the final layout, by class and stage.
+     - ``make area-table``, ``make utilization``, ``runs/clock_gating.rst``
+   * - G3
+     - The frame budget of 24,000 cycles at four lanes rests on the measured
+       22,597. A gate that loads one cycle late or early moves it.
+     - serious
+     - fixed
+     - Every enable is the group's old load condition, and the change is
+       proved equal to release 1.2's RTL with the gates modelled as
+       enables.
+     - the bench's frame period in sign-off's bench check (22,597 cycles,
+       the same as release 1.2)
+   * - G4
+     - An enable from a port, an SRAM output or a grant of the same cycle
+       reaches the gate after its clock pin, which sees the edge before the
+       registers do.
+     - serious
+     - fixed
+     - Enables come only from registers within five levels. The pair
+       writer's first halves (11 to 13 levels) stay on multiplexers.
+     - ``runs/enable_groups.rst`` (sources and depths); ``make
+       clock-gates`` (worst slack at the new gates' enable pins); sign-off
+       setup
+   * - G5
+     - Clock power falls only while the unit gate is open and the enable is
+       low, so counting every gated register overstates the saving.
+     - moderate
+     - open
+     - The saving is estimated from each group's measured activity, less
+       the gates' own clock pins, and compared with the sign-off power of
+       both releases.
+     - ``runs/clock_gating.rst``
+   * - C1
+     - A gate that drives 16 registers directly reaches about 0.25 ns at
+       the typical corner, over sign-off's clock-pin slew of 150 ps.
+     - serious
+     - fixed
+     - As G1, a buffer follows every gate.
+     - sign-off clocks check at the typical corner; ``make clock-gates``
+   * - C2
+     - The gate check read the tree stage's estimates, at the slow corner
+       only, and could skip a gate output that was not marked as a clock.
+     - serious
+     - fixed
+     - The check fails when a gate's output is no clock net, and runs on
+       the routed base with its extracted parasitics.
+     - ``make clock-gates`` before ``make eco``
+   * - C3
+     - About 2,880 ends capture behind an extra gate, with short paths from
+       their neighbours, and the late change freezes the tree.
+     - moderate
+     - fixed
+     - Hold is repaired at every stage with the 60 ps margin, measured again
+       on the new layout, and the late change's hold cells are counted.
+     - ``make hold-gap``; sign-off hold in both revisions
+   * - C4
+     - The late change's budgets in the specification were those of an
+       older base.
+     - moderate
+     - open
+     - Both budgets are taken from the new base.
+     - the late change's record
+   * - C5
+     - Nothing proved release 1.3 equal to release 1.2.
+     - serious
+     - open
+     - A sequential proof of the two RTLs with every gate as a load enable.
+     - ``make equiv-rtl``
+   * - C6
+     - The change edits the RTL after the freeze.
+     - moderate
+     - open
+     - The specification and the README give the reason, and both
+       revisions are rebuilt and signed off again.
+     - the release 1.3 sign-off runs
+   * - C7
+     - The Cell area section still gave release 1.2's figures.
+     - minor
+     - open
+     - Updated with the new base.
+     - :doc:`specification`, Cell area
+   * - C8
+     - No testbench run aims at the gates: a blend and a word return to one
+       buffer column in one cycle, inner gates while the lane gate is
+       closed, a short reset with the inner gates closed.
+     - moderate
+     - open
+     - The testbench is locked. The cases are reached only as far as the
+       eleven runs reach them, and the proof of C5 covers the function.
+     - coverage and mutant checks of sign-off, ``make equiv-rtl``
+   * - C9
+     - Scan shift between registers behind different numbers of gates has
+       no logic between them.
+     - moderate
+     - fixed
+     - Shift-mode hold is repaired in the layout (``scan_en`` left free) and
+       signed off at the fast corner.
+     - sign-off hold in ``shift``; ``make scan-sim``
+   * - C10
+     - The pipeline gate stops its clock in only 13.8% of cycles, and the
+       settings load three times a run.
+     - minor
+     - fixed
+     - These groups are gated for area, and the specification says so.
+     - ``runs/enable_groups.rst``
