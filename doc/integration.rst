@@ -46,9 +46,14 @@ Pins
 ----
 
 Every signal pin is a 0.2 x 0.72 um rectangle at the die edge, on Metal2 on
-the north and south edges and on Metal3 on the east and west edges. The pin
-placer orders the pins within each region by wire length and not by bit index,
-so the exact position of each pin is taken from the LEF abstract. The spans
+the north and south edges and on Metal3 on the east and west edges. From
+release 1.3 on, every pin is placed at a fixed position from the committed
+pin table (``flow/pin_table.csv``, written from release 1.2's final base
+DEF), and the floorplan check fails on a pin off its position. Release 1.3's
+layouts so far (run42 to run45) hold all 513 pins at release 1.2's
+positions, so no pin moved from 1.2. The pins within a region are not in
+bit order, so the exact position of each pin is taken from the table or the
+LEF abstract. The spans
 below are measured from the die's south-west corner along the edge.
 
 .. list-table::
