@@ -22,6 +22,7 @@ include eco/eco.mk
 include tests/mutants/proofs.mk
 include tests/mutants/pose.mk
 include tests/mutants/collect.mk
+include tests/equiv/equiv.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
