@@ -88,6 +88,24 @@ enable-activity:
 	python3 scripts/enable_groups.py activity $(ENABLE_ACTIVITY_DIR)/cut.log $(ENABLE_ACTIVITY_DIR)/workload.status \
 		2>&1 | grep "no count for u_config_ring.load"
 
+# how often each clock gate's input clock runs and its enable is high, from a checker bound into every clock_gate
+# during the workload run; the estimate of the gating's power saving reads it
+GATE_ACTIVITY_DIR ?= $(CHECKS_DIR)/gate_activity
+GATE_ACTIVITY_SIM = timeout $(CHECK_SECONDS) $(POPPY) sim --threads 2 --top pollino_tb --seed 1 \
+	$(RTL_FILES) $(LATENCY_BENCH) scripts/gate_activity.sv $(KIT_MODELS) +test=workload
+
+.PHONY: gate-activity
+
+gate-activity:
+	rm -rf $(GATE_ACTIVITY_DIR)
+	mkdir -p $(GATE_ACTIVITY_DIR)
+	$(GATE_ACTIVITY_SIM) < /dev/null > $(GATE_ACTIVITY_DIR)/workload.log 2>&1; echo $$? > $(GATE_ACTIVITY_DIR)/workload.status
+	python3 scripts/gate_power.py activity $(GATE_ACTIVITY_DIR)/workload.log $(GATE_ACTIVITY_DIR)/workload.status \
+		> $(GATE_ACTIVITY_DIR)/activity.txt
+	grep -v "^GATE .*u_held_gate" $(GATE_ACTIVITY_DIR)/workload.log > $(GATE_ACTIVITY_DIR)/cut.log
+	python3 scripts/gate_power.py activity $(GATE_ACTIVITY_DIR)/cut.log $(GATE_ACTIVITY_DIR)/workload.status \
+		2>&1 | grep "expected 104 gates, found 88"
+
 # core utilization of a laid-out design, with the cell area by group
 DEF ?= $(BUILD)/$(DESIGN)/placed.def
 UTILIZATION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
