@@ -194,6 +194,20 @@ enable-groups: enable-groups-test enable-activity
 		> $(ENABLE_DIR)/enable_groups.txt
 	head -3 $(ENABLE_DIR)/enable_groups.txt
 
+# the clock power that the register gates save on the workload, estimated from the previous release's sign-off power
+# of the same registers and their leaf clock cells, in the share of cycles that each gate's activity saves;
+# GATE_POWER_BEFORE names that release's sign-off folder and final netlist, GATE_POWER_AFTER this one's sign-off
+# folder for the measured power beside it
+GATE_POWER_BEFORE ?=
+GATE_POWER_BEFORE_NETLIST ?=
+GATE_POWER_AFTER ?=
+.PHONY: gate-power
+gate-power: gate-activity
+	test -n "$(GATE_POWER_BEFORE)" -a -n "$(GATE_POWER_BEFORE_NETLIST)" || { echo "gate-power: set GATE_POWER_BEFORE and GATE_POWER_BEFORE_NETLIST"; exit 1; }
+	python3 scripts/gate_power.py estimate --activity $(GATE_ACTIVITY_DIR)/activity.txt --netlist $(FINAL)/$(DESIGN).v \
+		--before-netlist $(GATE_POWER_BEFORE_NETLIST) --before-power $(GATE_POWER_BEFORE)/power/instances.tsv \
+		$(if $(GATE_POWER_AFTER),--after-power $(GATE_POWER_AFTER)/power/instances.tsv) | tee $(GATE_ACTIVITY_DIR)/estimate.txt
+
 # clock gates: enable slack at the gates, and every clock net's slew against the late change's limit
 GATES_DIR := $(BLOCK_BUILD)/clock_gates
 GATES_ODB ?= $(RESULTS)/4_1_cts.odb
