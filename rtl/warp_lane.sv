@@ -205,7 +205,10 @@ module warp_lane #(
   // fetch queue
   // the head entry is the fetch stage, and the second entry lets the upstream
   // enable come from a register instead of the bank grants.
-  cell_entry_t waiting [2];
+  // Arrays whose entries load on clocks of their own are packed, so that they
+  // read as registers and not as a memory with write ports on several clocks.
+  // Their ranges ascend, so that their bits lie as those of an unpacked array.
+  cell_entry_t [0:1] waiting;
   logic [1:0]  waiting_count;
   logic        waiting_write;
   logic        waiting_read;
@@ -265,7 +268,7 @@ module warp_lane #(
   logic [3:0]  held_valid;
   logic [6:0]  held_beam  [4];
   logic [4:0]  held_word  [4];
-  logic [63:0] held_data  [4];
+  logic [0:3][63:0] held_data;
   logic [1:0]  corner     [4];
   logic [6:0]  want_beam  [4];
   logic [4:0]  want_word  [4];
@@ -460,7 +463,7 @@ module warp_lane #(
     .sample        (sample)
   );
 
-  logic [63:0]      word_buffer [BUFFERS];
+  logic [0:BUFFERS-1][63:0] word_buffer;
   logic [63:0]      sample_word;
   logic [INDEX:0]   sample_buffer;
   logic [1:0]       sample_column;
