@@ -91,3 +91,30 @@ handoff-check-fails: $(pollino_mos_VIEWS)
 		HANDOFF_LEF=$(HANDOFF)/pollino_mos/work/truncated.lef HANDOFF_LIBS="$(pollino_mos_MODELS)" \
 		sta -exit -no_init $(HANDOFF_SCRIPTS)/check.tcl > $(HANDOFF)/pollino_mos/work/check_truncated.log 2>&1
 	grep -c "^FAIL" $(HANDOFF)/pollino_mos/work/check_truncated.log
+
+# clock arrival at each delivered SDC's reference register against the mean arrival at the registers, one
+# corner a session, for the base revision; the run on constraints with a renamed reference pin must fail
+REFERENCE_DIR := $(HANDOFF)/pollino_mos/work/reference
+REFERENCE_RUN = REF_NETLIST=$(HANDOFF)/pollino_mos/$(DESIGN).v REF_CELL=$(DESIGN) sta -exit -no_init scripts/reference_arrival.tcl
+.PHONY: reference-arrival
+reference-arrival: $(pollino_mos_VIEWS)
+	rm -rf $(REFERENCE_DIR)
+	mkdir -p $(REFERENCE_DIR)
+	for mode in func shift; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			libs="$(slow_1p08V_125C_LIBS)"; [ $$corner = fast_1p32V_m40C ] && libs="$(fast_1p32V_m40C_LIBS)"; \
+			REF_LIBS="$$libs" REF_SPEF=$(HANDOFF)/pollino_mos/$(DESIGN)_$$corner.spef \
+				REF_SDC=$(HANDOFF)/pollino_mos/$(DESIGN)_$$mode.sdc $(REFERENCE_RUN) \
+				> $(REFERENCE_DIR)/$${mode}_$$corner.log 2>&1 & \
+		done; \
+	done; wait
+	sed 's/-reference_pin \[get_pins {/&no_such_/' $(HANDOFF)/pollino_mos/$(DESIGN)_func.sdc > $(REFERENCE_DIR)/renamed.sdc
+	! REF_LIBS="$(slow_1p08V_125C_LIBS)" REF_SPEF=$(HANDOFF)/pollino_mos/$(DESIGN)_slow_1p08V_125C.spef \
+		REF_SDC=$(REFERENCE_DIR)/renamed.sdc $(REFERENCE_RUN) > $(REFERENCE_DIR)/renamed.log 2>&1
+	for mode in func shift; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			test $$(grep -c "^reference " $(REFERENCE_DIR)/$${mode}_$$corner.log) -eq 2 \
+				|| { echo "reference arrival: $$mode $$corner gave no figures"; tail -5 $(REFERENCE_DIR)/$${mode}_$$corner.log; exit 1; }; \
+			grep "^reference " $(REFERENCE_DIR)/$${mode}_$$corner.log | sed "s/^/$$mode $$corner: /"; \
+		done; \
+	done
