@@ -11,16 +11,22 @@ caught 27 of 30 (90%) and 14 of 20 (70%, at the bar), and nine survived.
 
 The mutant numbers in this document come from the draw of release 1.3's
 RTL. The seven old survivors are all in it, and their units are unchanged.
-Mutants 1, 11 and 90 kept their numbers, and 95, 96, 99 and 100 were 97,
-98, 101 and 102 in the draw of releases 1.0 to 1.2. Mutants 27 and 108 are
-new survivors.
+Mutants 1, 11 and 90 kept their numbers, and 96, 97, 100 and 101 were 97,
+98, 101 and 102 in the draw of releases 1.0 to 1.2. Mutants 27 and 109 are
+new survivors. These numbers are those of the whole sign-off runs of run45
+and run46 (the last with the lane arrays packed, commit ``cfd0236``), which
+drew the same mutants. A partial run on release 1.3's first RTL had
+numbered them one lower (95, 96, 99, 100 and 108). The sign-off set mutant
+27 aside as an address bit inverted at every access of a RAM in the partial
+run on commit ``cfd0236``, and kept it as a survivor in run45's, where its
+analysis is not always finished; its proof below stands in either case.
 
 Eight of the nine change nothing that a port can show. Six are proved
 equivalent to the original in their unit, three of them under the
 guarantees that the rest of the block gives the unit. Mutant 1 is proved to
 need spectrum values that the block never produces. Mutant 27 is proved to
 reach its SRAM macro through a fixed permutation of the addresses, which
-the macro's unknown start contents hide. Mutant 108 changes the status word
+the macro's unknown start contents hide. Mutant 109 changes the status word
 that the configuration ring shifts out, and it is listed as a miss because
 no testbench run reads the status while it changes.
 
@@ -65,27 +71,27 @@ the bad-input runs below, and CI runs it.
        pose unit's ``rotate_valid``
      - reached only after a core reset, masked
      - equivalent with all inputs free
-   * - 95 (control)
+   * - 96 (control)
      - ``tile_list_builder`` line 58, ``state == BOX`` inverted in the load of
        the tile bounds
      - masked while the pose holds still
      - equivalent under the tile sequencer's guarantees
-   * - 96 (control)
+   * - 97 (control)
      - ``phase_correlator`` line 178, the hold of ``write_address_q`` in
        groups 0 to 2 stuck off
      - reached, masked while forward range passes run whole
      - equivalent under whole passes
-   * - 99 (control)
+   * - 100 (control)
      - ``tile_list_builder`` line 35, the load condition of ``edge_half``,
        ``limit_outer`` and ``limit_inner`` inverted
      - masked while the settings hold still
      - equivalent under the tile sequencer's guarantees
-   * - 100 (control)
+   * - 101 (control)
      - ``fft_pass_control`` line 282, ``clear || frame_abort`` stuck at 0 in
        the logic of ``r1_half``
      - reached, masked
      - equivalent with all inputs free
-   * - 108 (control)
+   * - 109 (control)
      - ``config_ring`` line 206, the hold of ``status_request`` stuck at 0
        while no new request is raised
      - observable at ``ring_dout``, not checked by the testbench
@@ -94,7 +100,7 @@ the bad-input runs below, and CI runs it.
 Causes
 ------
 
-Mutant 100 lets ``r1_half`` load in a clear or abort cycle. It reaches only
+Mutant 101 lets ``r1_half`` load in a clear or abort cycle. It reaches only
 ``r2_half`` and then ``feed_high``, which ``r2_valid`` masks, and the clear
 zeroes ``r1_valid`` in the same cycle. A frame that is aborted in a range
 pass reaches the changed logic, but nothing downstream reads the value.
@@ -111,7 +117,7 @@ cuts a pose rotation in flight. The stray pulse sets ``rotated_q`` and loads
 ``frame_start`` clears ``rotated_q``, and the first frame after a core reset
 has no reference and starts no translation.
 
-Mutants 95 and 99 make the list builder reload the tile bounds and the fan
+Mutants 96 and 100 make the list builder reload the tile bounds and the fan
 and range limits in every cycle of a list instead of once. The copies then
 agree as long as the pose and the settings hold still while the list is
 built, which the tile sequencer guarantees: the warp pose loads on the start
@@ -120,9 +126,9 @@ a set is loaded at a frame's first beat, which is admitted only after the
 previous warp has ended (specification, sections Settings and Frame
 admission). The proofs wrap both copies in the same model of those
 guarantees (``tests/mutants/list_builder_env.sv``). With the settings left
-free, mutant 99 changes the list, and the check says so (below).
+free, mutant 100 changes the list, and the check says so (below).
 
-Mutant 96 loads the reference write address at every phase instead of at
+Mutant 97 loads the reference write address at every phase instead of at
 the last phase of each group of four. A group's write waits one cycle when a
 reference read falls in the cycle after its last phase, and the read comes
 three cycles before the phase of its own index leaves the CORDIC, so the
@@ -175,7 +181,7 @@ defined. Release 1.2's sign-off drew the same change as its mutant 26 and
 set it aside by its rule for a RAM's order of words, without proof. The
 partial sign-off of release 1.3 lists it as a survivor.
 
-Mutant 108 drops ``status_request`` in every core cycle that does not raise
+Mutant 109 drops ``status_request`` in every core cycle that does not raise
 it, instead of holding it until the ring acknowledges. While the
 acknowledge is low, the request toggles at the core clock and
 ``status_hold`` reloads every second cycle. The ring samples the request
@@ -210,12 +216,12 @@ change by 0 to 320 core cycles, with 400 still cycles between captures::
 
 Every phase shows 13 to 19 differing captures, all between 9 and 50 cycles
 after the change, and none later. The testbench is locked, so no run was
-added to read the status while frames are processed, and mutant 108 stays a
+added to read the status while frames are processed, and mutant 109 stays a
 miss.
 
-Mutants 27 and 108 were each rerun in all eleven testbench runs with the
+Mutants 27 and 109 were each rerun in all eleven testbench runs with the
 sign-off's build of the mutated netlist and the plusargs of each run.
-Both passed every run, and with mutant 108 every run read the status word
+Both passed every run, and with mutant 109 every run read the status word
 that it expects. Mutant 0 failed all eleven runs in the same loop, so the
 loop does select the mutant.
 
@@ -229,7 +235,7 @@ Proofs
      - proof
      - engine
      - result
-   * - 100
+   * - 101
      - ``mutant-proof-pass_half``
      - ``miter``, ``dprove``
      - equivalent
@@ -238,15 +244,15 @@ Proofs
      - ``bmc3 -F 8``, then one-step induction over the outputs, the equal
        registers and two counter properties
      - equivalent
-   * - 95
+   * - 96
      - ``mutant-proof-tile_box``
      - as 11, with the bounds' properties
      - equivalent
-   * - 99
+   * - 100
      - ``mutant-proof-frame_parameters``
      - as 11, with the limits' properties
      - equivalent
-   * - 96
+   * - 97
      - ``collect-proof``
      - ``dprove`` on the macro pins and the bin counters, then ``scorr`` and
        ``&cec`` on every output
@@ -266,7 +272,7 @@ Proofs
      - ``&cec`` on the macro pins, ``dprove`` on the read data, ``dprove``
        on the macro model through the flip
      - equivalent in all three steps, the start contents by argument
-   * - 108
+   * - 109
      - ``status-trace``
      - unit simulation of both copies at 17 ring clock phases
      - observable, only within 50 cycles of a status change
@@ -276,7 +282,7 @@ bad inputs in 7 minutes at commit ``184ac5a`` (the slowest are the three
 list builder proofs, about 400 s each), and the closing lines are in
 ``runs/excerpts/release11_survivors.txt``. ``cordic-reach`` joined the
 target afterwards and adds about 100 s on one core. On release 1.3's RTL
-the proofs of 100, 11, 95, 99, 96 and 90, their bad inputs and
+the proofs of 101, 11, 96, 100, 97 and 90, their bad inputs and
 ``collect-trace`` were run again with ``make -j 2`` and took 10 minutes.
 Every proof passed, the list builder proofs in 288 s, 336 s and 320 s, and
 every bad input failed as it must. The CORDIC run and ``cordic-reach`` were
@@ -284,15 +290,15 @@ not repeated, because release 1.3 changed none of the files that they read.
 ``frame-store-proof`` takes 96 s, most of it in the macro model (30 s of
 latch correspondence), and ``status-trace`` takes about 16 s.
 
-For mutants 11, 95 and 99 the engines could not find unaided that a
+For mutants 11, 96 and 100 the engines could not find unaided that a
 register differs only while nothing reads it, so the proof netlist holds
 both copies and asserts, besides the outputs, that every register outside
 the mutated logic is equal and one to four properties of the mutated
 registers. The base case and the induction step cover all assertions
-together, so nothing is assumed. For mutants 90 and 96 the reference macro
+together, so nothing is assumed. For mutants 90 and 97 the reference macro
 is cut out of both copies and one free read word is shared. For mutant 90
 this is sound because the macro's inputs come from the bin phase logic
-alone, which the mutation does not reach. For mutant 96, whose mutation
+alone, which the mutation does not reach. For mutant 97, whose mutation
 drives the macro's address, a first step proves the macro's pins equal
 whenever they matter (``ram_en`` always, ``ram_we`` and ``ram_addr`` when
 enabled, the write word when written), so both macros see the same accesses
@@ -325,7 +331,7 @@ Each check was seen to fail:
 
 * ``mutant-negative-tile_scan`` (``state == BOX`` changed to ``state ==
   SCAN`` in the same place) ends in a counterexample in frame 3.
-* ``mutant-negative-settings_free`` (mutant 99 with the settings hold taken
+* ``mutant-negative-settings_free`` (mutant 100 with the settings hold taken
   out of the model) ends in a counterexample in frame 1.
 * ``pose-proof-negative`` (``rotate_out_valid`` held at 1 on the whole net,
   so that ``cph_valid`` sees it too) ends in "Networks are NOT EQUIVALENT"
@@ -359,13 +365,13 @@ Each check was seen to fail:
 Guarantees in the testbench runs
 --------------------------------
 
-The proofs of mutants 95, 99 and 96 hold only while the rest of the block
+The proofs of mutants 96, 100 and 97 hold only while the rest of the block
 behaves as their models say. ``make guarantees`` checks those models against
 the block itself. Two checkers (``scripts/guarantees.sv``) are bound into the
 tile sequencer and the phase correlator while the testbench runs unchanged,
 and each of the assertions below reports by name. The first four check the
-list builder's model of mutants 95 and 99, and ``bins_in_turn`` checks the
-bin count of mutant 96. Together the first four keep the settings still from
+list builder's model of mutants 96 and 100, and ``bins_in_turn`` checks the
+bin count of mutant 97. Together the first four keep the settings still from
 the cycle before a start and the pose from the cycle after it to the end of
 the warp, which holds the whole list, since a start is only taken while no
 warp is busy.
