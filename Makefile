@@ -206,7 +206,8 @@ gate-power: gate-activity
 	test -n "$(GATE_POWER_BEFORE)" -a -n "$(GATE_POWER_BEFORE_NETLIST)" || { echo "gate-power: set GATE_POWER_BEFORE and GATE_POWER_BEFORE_NETLIST"; exit 1; }
 	python3 scripts/gate_power.py estimate --activity $(GATE_ACTIVITY_DIR)/activity.txt --netlist $(FINAL)/$(DESIGN).v \
 		--before-netlist $(GATE_POWER_BEFORE_NETLIST) --before-power $(GATE_POWER_BEFORE)/power/instances.tsv \
-		$(if $(GATE_POWER_AFTER),--after-power $(GATE_POWER_AFTER)/power/instances.tsv) | tee $(GATE_ACTIVITY_DIR)/estimate.txt
+		$(if $(GATE_POWER_AFTER),--after-power $(GATE_POWER_AFTER)/power/instances.tsv) \
+		--packed held_data:4:64 --packed word_buffer:4:64 --packed waiting:2:35 | tee $(GATE_ACTIVITY_DIR)/estimate.txt
 
 # clock gates: enable slack at the gates, and every clock net's slew against the late change's limit
 GATES_DIR := $(BLOCK_BUILD)/clock_gates

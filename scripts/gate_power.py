@@ -12,7 +12,8 @@ estimate --activity TXT --netlist NEW.v --before-netlist OLD.v --before-power OL
     previous release's layout: every register below the gate (traced through clock buffers and inverters of
     the new netlist) saves its previous power in the share saved/running of its cycles, and so does its share
     of the leaf clock cell that drove it in the previous layout. The gate costs the internal power of the
-    previous release's unit gates for each edge at its input. With --after-power, the new layout's measured
+    previous release's unit gates for each edge at its input. --packed names arrays that the previous
+    release kept unpacked, whose register bits it named by entry and bit. With --after-power, the new layout's measured
     power of the same registers, their leaf cells and the gates is printed beside it.
 """
 import argparse
@@ -137,6 +138,17 @@ def base_name(register):
     return register.split("$_", 1)[0]
 
 
+def unpacked_name(name, packed):
+    """the previous release's name of a bit of an array that this release packs (ascending range): bit k of
+    NAME with ENTRIES entries of WIDTH bits is bit k % WIDTH of entry ENTRIES - 1 - k // WIDTH"""
+    for array, (entries, width) in packed.items():
+        match = re.match(r"^(.*\.%s)\[(\d+)\]$" % re.escape(array), name)
+        if match:
+            bit = int(match.group(2))
+            return f"{match.group(1)}[{entries - 1 - bit // width}][{bit % width}]"
+    return name
+
+
 def read_power(path):
     power = {}
     with open(path) as handle:
@@ -161,6 +173,10 @@ def estimate_main(args):
     old_cells = read_netlist(args.before_netlist)
     old_loads = loads_by_net(old_cells)
     old_power = read_power(args.before_power)
+    packed = {}
+    for rule in args.packed:
+        array, entries, width = rule.split(":")
+        packed[array] = (int(entries), int(width))
     new_power = read_power(args.after_power) if args.after_power else None
 
     old_by_base = {}
@@ -203,7 +219,7 @@ def estimate_main(args):
         share = saved / running if running else 0.0
         register_w = leaf_w = 0.0
         for register in registers:
-            old = old_by_base.get(base_name(register))
+            old = old_by_base.get(unpacked_name(base_name(register), packed))
             if old is None or old not in old_power:
                 unmatched += 1
                 continue
@@ -268,6 +284,8 @@ def main():
     estimate.add_argument("--before-netlist", required=True)
     estimate.add_argument("--before-power", required=True)
     estimate.add_argument("--after-power")
+    estimate.add_argument("--packed", action="append", default=[], metavar="ARRAY:ENTRIES:WIDTH",
+                          help="an array that the previous release kept unpacked")
     args = parser.parse_args()
     if args.command == "activity":
         activity_main(args)
