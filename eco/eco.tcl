@@ -121,6 +121,42 @@ proc pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# nets still over the limit after repair_design get a strong buffer at their driver
+# repair_design buffers near the loads and, with the base cells locked and sized only within their
+# footprint, leaves a weak base driver on a wire that the router took round an SRAM (run45's late change:
+# an sg13g2_inv_2 380 um from its load on 1,604 um of wire, 0.97 ns at the load in every pass); the new
+# buffer stands at the driver and takes the whole wire
+proc drive_slow_nets {report listing} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    set name [lindex [split [string trim $line]] 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+      if {[llength $pin] != 1} { error "slew report line not resolved to a pin: $line" }
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} { error "no net at [get_full_name $pin]" }
+    dict set nets [get_full_name $net] $net
+  }
+  close $file
+  set out [open $listing w]
+  dict for {name net} $nets {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength $drivers] != 1 || [$db_net getSigType] eq "CLOCK" || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      puts $out "$name: left as it is (a port, a clock or no single driving pin)"
+      continue
+    }
+    set location [pin_location $drivers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location -buffer_name slew_drive -net_name slew_drive
+    puts $out "$name: sg13g2_buf_8 at [get_full_name $drivers] ($location)"
+  }
+  close $out
+}
+
 proc repair_pass {suffix} {
   global block base reports locked hold_added
 
@@ -134,6 +170,7 @@ proc repair_pass {suffix} {
   repair_design -match_cell_footprint -slew_margin 20
   report_check_types -max_slew -violators -no_line_splits -digits 4 > $reports/slew_after_repair$suffix.rpt
   unset_case_analysis $test_inputs
+  drive_slow_nets $reports/slew_after_repair$suffix.rpt $reports/slew_drivers$suffix.txt
 
   # setup
   # routing a round moved the closest path by 37 ps through rerouted and newly coupled neighbours, so the
