@@ -14,7 +14,8 @@ estimate --activity TXT --netlist NEW.v --before-netlist OLD.v --before-power OL
     of the leaf clock cell that drove it in the previous layout. The gate costs the internal power of the
     previous release's unit gates for each edge at its input. --packed names arrays that the previous
     release kept unpacked, whose register bits it named by entry and bit. With --after-power, the new layout's measured
-    power of the same registers, their leaf cells and the gates is printed beside it.
+    power of the same registers, the clock cells below each gate and the gate is printed beside the previous
+    layout's power of those registers and their shares of its leaf cells.
 """
 import argparse
 import collections
@@ -217,17 +218,19 @@ def estimate_main(args):
         if not registers:
             fail(f"gate {gate} clocks no register")
         share = saved / running if running else 0.0
-        register_w = leaf_w = 0.0
+        register_w = leaf_w = before_w = 0.0
         for register in registers:
             old = old_by_base.get(unpacked_name(base_name(register), packed))
             if old is None or old not in old_power:
                 unmatched += 1
                 continue
             register_w += old_power[old][2] * share
+            before_w += old_power[old][2]
             net = old_leaf[old]
             leaf = driver_of.get(net)
             if leaf and leaf in old_power:
                 leaf_w += old_power[leaf][2] / leaf_sinks[net] * share
+                before_w += old_power[leaf][2] / leaf_sinks[net]
         cost_w = gate_cost_w * running
         measured = None
         if new_power:
@@ -235,7 +238,7 @@ def estimate_main(args):
                 + sum(new_power[c][2] for c in passed if c in new_power) + new_power.get(gate, (0, 0, 0))[2]
         group = group_of(gate)
         row = rows.setdefault(group, dict(gates=0, registers=0, running=0.0, saved=0.0, register_w=0.0,
-                                          leaf_w=0.0, cost_w=0.0, measured_w=0.0))
+                                          leaf_w=0.0, cost_w=0.0, measured_w=0.0, before_w=0.0))
         row["gates"] += 1
         row["registers"] += len(registers)
         row["running"] += running
@@ -244,13 +247,14 @@ def estimate_main(args):
         row["leaf_w"] += leaf_w
         row["cost_w"] += cost_w
         row["measured_w"] += measured or 0.0
+        row["before_w"] += before_w
     if unmatched:
         fail(f"{unmatched} registers below the new gates have no register of the same name in the previous layout")
 
     print(f"unit gate internal power for each running cycle: {gate_cost_w * 1e6:.3f} uW")
     header = "group gates registers running saved registers_mW leaf_mW gates_mW net_mW"
     if new_power:
-        header += " after_mW"
+        header += " before_mW after_mW"
     print(header)
     total = collections.Counter()
     for group, row in rows.items():
@@ -259,14 +263,16 @@ def estimate_main(args):
                   f"{row['saved'] / row['gates']:.3f}", f"{row['register_w'] * 1e3:.3f}", f"{row['leaf_w'] * 1e3:.3f}",
                   f"{row['cost_w'] * 1e3:.3f}", f"{net * 1e3:.3f}"]
         if new_power:
+            fields.append(f"{row['before_w'] * 1e3:.3f}")
             fields.append(f"{row['measured_w'] * 1e3:.3f}")
         print(" ".join(str(f) for f in fields))
-        for key in ("gates", "registers", "register_w", "leaf_w", "cost_w", "measured_w"):
+        for key in ("gates", "registers", "register_w", "leaf_w", "cost_w", "measured_w", "before_w"):
             total[key] += row[key]
     net = total["register_w"] + total["leaf_w"] - total["cost_w"]
     fields = ["total", total["gates"], total["registers"], "-", "-", f"{total['register_w'] * 1e3:.3f}",
               f"{total['leaf_w'] * 1e3:.3f}", f"{total['cost_w'] * 1e3:.3f}", f"{net * 1e3:.3f}"]
     if new_power:
+        fields.append(f"{total['before_w'] * 1e3:.3f}")
         fields.append(f"{total['measured_w'] * 1e3:.3f}")
     print(" ".join(str(f) for f in fields))
 
