@@ -83,8 +83,3 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_remap
 ECO_HOLD_ARGS = $(HOLD_REPAIR_ARGS)
 ECO_HOOKS = $(abspath tools/eco_hooks.tcl)
-
-# global routing stays on the design's tracks: when the first routes overflow, the router otherwise moves the
-# upper layers to closer tracks of its own (run41, run46), and their overflow is then counted against another
-# capacity than that of the runs that kept their tracks (run35, run45; tools/route_capacity.tcl)
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
