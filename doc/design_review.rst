@@ -185,8 +185,10 @@ Register clock gating
 
 The clock gating of release 1.3 (:doc:`specification`, Register clock
 gating) was reviewed against the requirements and the changed specification
-by a reviewer who had no part in it. Rows G1 to G5 were found while the
-change was planned, and rows C1 to C10 come from that review.
+in a review that was given only those two documents and had no part in the
+change. Rows G1 to G5 were found while the change was planned, rows C1 to
+C10 come from that review, and rows R1 and R2 from the sign-off runs of the
+new layouts.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +245,12 @@ change was planned, and rows C1 to C10 come from that review.
      - Clock power falls only while the unit gate is open and the enable is
        low, so counting every gated register overstates the saving.
      - moderate
-     - open
-     - The saving is estimated from each group's measured activity, less
-       the gates' own clock pins, and compared with the sign-off power of
-       both releases.
-     - ``runs/clock_gating.rst``
+     - fixed
+     - The saving is estimated from each gate's measured activity, less
+       the gates' own clock pins: 11.9 mW. Sign-off measured 9.6 mW less
+       in the gated groups and 10.2 mW less clock and sequential power
+       over the block (136.9 to 125.3 mW in all, run41 to run46).
+     - ``make gate-power``, ``runs/power_and_area.rst``
    * - C1
      - A gate that drives 16 registers directly reaches about 0.25 ns at
        the typical corner, over sign-off's clock-pin slew of 150 ps.
@@ -275,36 +278,44 @@ change was planned, and rows C1 to C10 come from that review.
      - The late change's budgets in the specification were those of an
        older base.
      - moderate
-     - open
-     - Both budgets are taken from the new base.
+     - fixed
+     - Both budgets are taken from run46's base (specification, Late
+       change).
      - the late change's record
    * - C5
      - Nothing proved release 1.3 equal to release 1.2.
      - serious
-     - open
-     - A sequential proof of the two RTLs with every gate as a load enable.
-     - ``make equiv-rtl``
+     - fixed
+     - A sequential proof of the two RTLs with every gate as a load enable,
+       in Yosys and ABC, since the equivalence checker rejected the inputs
+       or reported a false difference (``tools/README.rst``). It passes on
+       18,729 register bits, and its negative run, a gate opened a cycle
+       early, fails as it must.
+     - ``make equiv-rtl``, ``make equiv-rtl-negative``
    * - C6
      - The change edits the RTL after the freeze.
      - moderate
-     - open
+     - fixed
      - The specification and the README give the reason, and both
-       revisions are rebuilt and signed off again.
+       revisions are rebuilt and signed off again (run46).
      - the release 1.3 sign-off runs
    * - C7
      - The Cell area section still gave release 1.2's figures.
      - minor
-     - open
-     - Updated with the new base.
+     - fixed
+     - Updated with run46's base.
      - :doc:`specification`, Cell area
    * - C8
      - No testbench run aims at the gates: a blend and a word return to one
        buffer column in one cycle, inner gates while the lane gate is
        closed, a short reset with the inner gates closed.
      - moderate
-     - open
-     - The testbench is locked. The cases are reached only as far as the
-       eleven runs reach them, and the proof of C5 covers the function.
+     - accepted, a listed weakness
+     - The testbench is locked, so no run was added. The cases are reached
+       only as far as the eleven runs reach them. The proof of C5 shows the
+       gated RTL equal to release 1.2's in every cycle with the gates as
+       load enables; the gate cell itself is simulated only in the
+       sign-off's gate-level runs of the same eleven tests.
      - coverage and mutant checks of sign-off, ``make equiv-rtl``
    * - C9
      - Scan shift between registers behind different numbers of gates has
@@ -321,3 +332,24 @@ change was planned, and rows C1 to C10 come from that review.
      - fixed
      - These groups are gated for area, and the specification says so.
      - ``runs/enable_groups.rst``
+   * - R1
+     - Three lane arrays whose entries load on gates of their own were
+       unpacked arrays; the sign-off's rtl check read them as a memory
+       with write ports on several clocks and stopped (run45).
+     - serious
+     - fixed
+     - The arrays are packed with ascending ranges, so that their bits
+       keep the order of the unpacked arrays; ``make equiv-rtl`` proves the
+       changed RTL equal to release 1.2's.
+     - sign-off rtl check (run46: every register's clock and reset, 246
+       outputs)
+   * - R2
+     - The late change on the new base left a locked weak base driver on a
+       wire that the router took round an SRAM (0.97 ns against 0.8 ns),
+       and did not converge.
+     - serious
+     - fixed
+     - A net still over the limit after repair gets an sg13g2_buf_8 at its
+       driver.
+     - the late change's rounds in ``make eco``; sign-off of
+       ``pollino_mos_eco``

@@ -635,7 +635,10 @@ routed layout. On run35, for the 8,162 ends with 0.1 to 0.2 ns of hold slack
 at the tree, it moved by -0.024 ns or less at 95% of them, -0.056 ns or less
 at 99% and -0.141 ns at the worst (``make hold-gap``). A margin of 60 ps
 therefore covers 99% of the ends, and route repair mends the rest on
-extracted parasitics. Its 30 ps cover the routing of the nets that it
+extracted parasitics. Release 1.3's clock gates put about 2,880 ends behind
+a second gate, so the gap was measured again on its layouts: -0.0545 ns at
+99% on run43 and -0.0587 ns at 99% of 10,207 such ends on run46 (-0.200 ns
+at the worst), so the margin of 60 ps stands. Its 30 ps cover the routing of the nets that it
 changes: on run35 its second round started at +0.040 ns after the first had
 aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
 margin. The late change's 60 ps uncertainty is left to the late change, so
@@ -893,6 +896,12 @@ estimated.
    * - placed cells of the final layout (run34)
      - 151,612
      - 1.38 times
+   * - synthesized netlist of release 1.3's RTL
+     - 119,728
+     - 1.09 times
+   * - placed cells of release 1.3's final layout (run46)
+     - 136,966
+     - 1.25 times
 
 The sign-off's size check takes its reference from the locked ``cells``
 figure of 220,000 and allows a synthesized netlist of up to 1.5 times that.
@@ -941,6 +950,40 @@ the ends that miss its margin brought run39 to 147,244 cells and 2.362 mm2,
 logic alone take 2.125 mm2 of the 2.289 mm2 that the target leaves, and the
 cells' fanout limit of 8 asks for at least 10,368 buffers, so the rest does
 not fit under the target.
+
+Release 1.3 moves 4,544 registers from hold multiplexers to clock gates
+(Register clock gating). Synthesis of its RTL gives 119,728 cells with the
+same 18,233 registers. On the final layout of run46 the project's
+utilization script measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (mm2)
+   * - logic, tie cells included
+     - 94,873
+     - 0.911
+   * - scan flip-flops
+     - 18,233
+     - 1.159
+   * - clock tree, the 104 gates included
+     - 3,581
+     - 0.059
+   * - buffers and repair
+     - 20,279
+     - 0.150
+   * - placed cells
+     - 136,966
+     - 2.279
+
+That is 66.0% of the frozen core (2.2793 mm2), within the limit of 66.13%.
+Against run41 (release 1.2, 2.3624 mm2, 67.2%) the logic fell by 0.075
+mm2, the clock tree grew by 0.009 mm2 with the gates and their subtrees,
+and buffers and repair fell by 0.018 mm2, 0.083 mm2 in all, against the
+0.073 mm2 that the limit asked and the 0.085 mm2 aimed at. The area table by
+class and stage of run41 and run46 is in ``runs/power_and_area.rst``.
 
 Floorplan
 ---------
@@ -1069,11 +1112,13 @@ buffers and resizes cells, with the clock tree and placement frozen. Existing
 cells move only to legalize. Setup must still be met, and the result must be
 proved equivalent to the frozen netlist.
 
-At most 3% of instances may be added or resized, about 4,800 of the 160,620
-cells of the trial synthesis. Hold buffers stay under 2% of cell area, about
-49,000 um2 at 2.47 mm2, which is about 3,000 sg13g2_dlygate4sd3_1 (16.3 um2)
-or 6,700 sg13g2_buf_1 (7.3 um2). The instance limit is reached first, so the
-repair must prefer resizing and few, strong delay cells. The free sites for
+At most 3% of the base's instances may be added or resized, about 4,100 of
+the 136,966 placed cells of release 1.3's base (run46; the plan counted
+4,800 of the 160,620 cells of the trial synthesis). Hold buffers stay under
+2% of cell area, about 45,600 um2 at run46's 2.279 mm2, which is about
+2,800 sg13g2_dlygate4sd3_1 (16.3 um2) or 6,200 sg13g2_buf_1 (7.3 um2). The
+instance limit is reached first, so the repair must prefer resizing and
+few, strong delay cells. The free sites for
 them are kept in the pin channels and beside the crossbar band.
 
 The base is repaired for its own 40 ps (Clocks), so the change repairs
@@ -1146,7 +1191,7 @@ The first ten runs passed at commit 46443cc, and all eleven pass on the RTL
 and on the synthesized and final netlists in the sign-offs of releases 1.1
 and 1.2.
 
-The proofs of the surviving mutants 95, 99 and 96 (numbers of release 1.3's draw) assume that the tile
+The proofs of the surviving mutants 96, 100 and 97 (numbers of release 1.3's draw) assume that the tile
 sequencer holds pose and settings still during a list and that forward range
 passes run whole. ``make guarantees`` binds five assertions of these into
 the tile sequencer and the phase correlator during all eleven runs, and runs

@@ -1,0 +1,364 @@
+Power and area of release 1.3
+=============================
+
+Release 1.3 moves 4,544 registers from hold multiplexers to 98 clock gates
+(specification, Register clock gating). This record compares its layouts
+with release 1.2's: the sign-off power on the workload, the static IR drop,
+the cell area by class and stage, an estimate of the gating's clock-power
+saving made before the measurement, and the runs that were rejected on the
+way, each with the lines that decided it.
+
+Release 1.2 is run41 (clean clone of ``52d6b64``). Run45 is release 1.3's
+first layout that reached the whole ``signoff`` command (clean clone of
+``e7a8027``, the same DEF as the checkout's run45); it failed only the rtl
+check, whose reader took three lane arrays written on several gated clocks
+for a memory. Run46 is the release layout: ``make signoff`` in a clone
+beside the checkout, fast-forwarded with the checkout while it ran
+(``58d865d`` to ``9cdc8c2``); its layout's inputs are those of ``cfd0236``
+(the lane arrays packed) and its late change's script that of ``c1cc188``.
+Power and IR figures are those of the ``signoff`` command's power and ir
+checks (the workload run ``test=workload``, mode ``func``, typical corner,
+activity from a run without cell delays, so glitch power is left out).
+
+Sign-off power on the workload
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - run41 (1.2)
+     - run45
+     - run46 (1.3)
+     - run41 to run46
+   * - total
+     - 136.9
+     - 123.4
+     - 125.3
+     - -11.5 (-8.4%)
+   * - clock
+     - 29.0
+     - 24.9
+     - 26.7
+     - -2.3 (-8.0%)
+   * - sequential
+     - 77.2
+     - 69.3
+     - 69.3
+     - -7.9 (-10.2%)
+   * - combinational
+     - 16.7
+     - 15.2
+     - 15.3
+     - -1.3 (-8.0%)
+   * - macros
+     - 14.0
+     - 14.0
+     - 14.0
+     - 0.0
+   * - leakage, in the total
+     - 0.035
+     - 0.034
+     - 0.034
+     - -0.001
+   * - energy of the workload run (nJ)
+     - 71,385
+     - 64,356
+     - 65,369
+     - -6,016 (-8.4%)
+
+The total falls below release 1.2's 136.9 mW in both of release 1.3's
+layouts. Sequential power falls most, since 4,544 registers stop their
+clock pins in the cycles that their gates save. Combinational power falls
+by 1.3 mW with the hold multiplexers. Run46's clock network draws 1.8 mW
+more than run45's on the same RTL: its tree has fewer cells but larger ones
+(3,581 cells and 0.0592 mm2 against 3,709 and 0.0569 mm2, ``make
+utilization``). The cause was not analysed further.
+
+Static IR drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - run41 (1.2)
+     - run45
+     - run46 (1.3)
+   * - VDD
+     - 0.206% (2.47 mV)
+     - 0.212% (2.54 mV)
+     - 0.180% (2.16 mV)
+   * - VSS
+     - 0.107% (1.29 mV)
+     - 0.100% (1.20 mV)
+     - 0.099% (1.19 mV)
+
+The limit is 3% per rail. The sign-off feeds the grid at every TopMetal2
+pin shape with ideal supplies.
+
+Estimate of the gating's saving
+-------------------------------
+
+The estimate was made before the sign-off power of the new layouts was read,
+by ``make gate-power`` (``scripts/gate_power.py``) on run46's netlist with
+release 1.2's sign-off power of run41. ``make gate-activity`` runs the
+workload (``test=workload``, seed 1) with a counter bound into every
+``clock_gate``: for each gate, the share of the block clock's 65,178 edges
+that reach its input (running) and the share that reach it with the enable
+low (saved). A register below a gate saves its run41 power, and its share of
+the run41 leaf clock cell that drove it, in the proportion saved / running
+of the cycles in which it was clocked. The gate costs the mean internal
+power of release 1.2's six unit gates for each edge at its input, 2.859 uW
+at a running share of 1. The registers below each gate are traced through
+the clock buffers and inverters of run46's netlist; the bit names of the
+three packed lane arrays are mapped to release 1.2's entry and bit names.
+
+The last two columns are measured: release 1.2's sign-off power of the same
+registers and their leaf shares (before), and run46's sign-off power of the
+registers, the clock cells below each gate and the gate (after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - registers
+     - running
+     - saved
+     - estimate, registers (mW)
+     - estimate, leaf cells (mW)
+     - gates' cost (mW)
+     - estimate, net (mW)
+     - before (mW)
+     - after (mW)
+   * - 16 ``g_held[*].u_held_gate``
+     - 1,024
+     - 0.516
+     - 0.456
+     - 2.288
+     - 0.676
+     - 0.024
+     - 2.940
+     - 3.348
+     - 0.961
+   * - 8 ``g_waiting[*].u_entry_gate``
+     - 280
+     - 0.516
+     - 0.327
+     - 0.522
+     - 0.137
+     - 0.012
+     - 0.647
+     - 1.038
+     - 0.681
+   * - 64 ``g_word[*].g_column[*].u_column_gate``
+     - 1,024
+     - 0.516
+     - 0.474
+     - 2.497
+     - 0.705
+     - 0.094
+     - 3.108
+     - 3.485
+     - 0.636
+   * - 4 ``u_pipeline_gate``
+     - 1,664
+     - 0.516
+     - 0.138
+     - 1.470
+     - 0.361
+     - 0.006
+     - 1.824
+     - 6.863
+     - 5.949
+   * - 1 ``u_settings_gate``
+     - 168
+     - 1.000
+     - 1.000
+     - 0.902
+     - 0.266
+     - 0.003
+     - 1.165
+     - 1.168
+     - 0.004
+   * - 4 ``g_response[*].u_response_gate``
+     - 256
+     - 1.000
+     - 0.906
+     - 1.194
+     - 0.338
+     - 0.011
+     - 1.520
+     - 1.691
+     - 0.313
+   * - 1 ``u_stream_gate``
+     - 128
+     - 1.000
+     - 0.811
+     - 0.554
+     - 0.146
+     - 0.003
+     - 0.697
+     - 0.862
+     - 0.296
+   * - 98 gates
+     - 4,544
+     -
+     -
+     - 9.426
+     - 2.628
+     - 0.153
+     - 11.901
+     - 18.455
+     - 8.839
+
+The estimate is 11.9 mW. The gated groups measured 18.5 mW before and 8.8
+mW after, 9.6 mW less, and the block's clock and sequential power together
+fell by 10.2 mW (106.2 to 96.0 mW). The estimate is about 2 mW high, mostly
+in the coordinate pipeline (1.8 mW estimated, 0.9 mW measured) and the held
+words (2.9 against 2.4 mW): it takes a register's whole run41 power as clock
+power, and it counts no cost for the buffers that follow each gate, which
+switch whenever the gate is open. The settings gate saves all of its
+group's clock, since ``frame_start`` loads the active settings three times
+in the run.
+
+Cell area by class and stage
+----------------------------
+
+``make area-table`` on run41 (release 1.2) and on run46 (release 1.3): the
+cells of the last database, by the stage that added them (count / um2).
+Both tables are the script's output.
+
+Run41::
+
+   cells of the last stage by the stage that added them (count / um2)
+   | stage | logic | tie cells | scan flops | clock tree | setup and slew buffers | hold cells | antenna diodes | total |
+   | synthesis | 99,195 / 949,036 |  | 18,233 / 1,158,894 |  |  |  |  | 117,428 / 2,107,930 |
+   | scan swap and floorplan repair |  | 2,803 / 20,343 |  |  | 1,146 / 6,334 |  |  | 3,949 / 26,677 |
+   | global placement |  |  |  |  | 14,431 / 105,763 | 30 / 468 |  | 14,461 / 106,231 |
+   | placement repair_design |  |  |  |  | 1,049 / 8,702 |  |  | 1,049 / 8,702 |
+   | placement repair_timing | 894 / 8,343 |  |  |  | 1,988 / 15,083 | 254 / 3,456 |  | 3,136 / 26,882 |
+   | clock tree, post-tree setup and hold | 680 / 7,087 |  |  | 2,912 / 50,126 | 1,738 / 11,868 | 65 / 751 |  | 5,395 / 69,833 |
+   | global route repair | 83 / 836 |  |  |  | 1,142 / 8,490 | 499 / 5,942 | 39 / 212 | 1,763 / 15,480 |
+   | detailed route |  |  |  |  |  |  | 20 / 109 | 20 / 109 |
+   | route repair, round 1 |  |  |  |  | 38 / 508 | 4 / 29 | 1 / 5 | 43 / 543 |
+   | route repair, round 2 |  |  |  |  |  |  |  | 0 / 0 |
+   | all | 100,852 / 965,303 | 2,803 / 20,343 | 18,233 / 1,158,894 | 2,912 / 50,126 | 21,532 / 156,748 | 852 / 10,647 | 60 / 327 | 147,244 / 2,362,387 |
+
+Run46::
+
+   cells of the last stage by the stage that added them (count / um2)
+   | stage | logic | tie cells | scan flops | clock tree | setup and slew buffers | hold cells | antenna diodes | total |
+   | synthesis | 90,011 / 872,391 |  | 18,233 / 1,158,988 |  |  |  |  | 108,244 / 2,031,379 |
+   | scan swap and floorplan repair |  | 2,799 / 20,314 |  |  | 748 / 4,102 |  |  | 3,547 / 24,416 |
+   | global placement |  |  |  |  | 13,397 / 97,274 | 13 / 201 |  | 13,410 / 97,475 |
+   | placement repair_design |  |  |  |  | 844 / 7,116 | 3 / 47 |  | 847 / 7,163 |
+   | placement repair_timing | 664 / 6,623 |  |  |  | 2,916 / 21,301 | 248 / 3,146 |  | 3,828 / 31,070 |
+   | clock tree, post-tree setup and hold | 1,472 / 14,731 |  |  | 3,477 / 55,980 | 666 / 5,162 | 70 / 720 |  | 5,685 / 76,593 |
+   | global route repair |  |  |  |  | 832 / 6,292 | 344 / 3,338 | 127 / 691 | 1,303 / 10,322 |
+   | detailed route |  |  |  |  |  |  | 50 / 272 | 50 / 272 |
+   | route repair, round 1 |  |  |  |  | 43 / 537 | 9 / 87 |  | 52 / 624 |
+   | route repair, round 2 |  |  |  |  |  |  |  | 0 / 0 |
+   | all | 92,147 / 893,744 | 2,799 / 20,314 | 18,233 / 1,158,988 | 3,477 / 55,980 | 19,446 / 141,784 | 687 / 7,541 | 177 / 963 | 136,966 / 2,279,315 |
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run41 (um2)
+     - run46 (um2)
+     - change (um2)
+   * - logic
+     - 965,303
+     - 893,744
+     - -71,559
+   * - tie cells
+     - 20,343
+     - 20,314
+     - -29
+   * - scan flip-flops
+     - 1,158,894
+     - 1,158,988
+     - +94
+   * - clock tree, gates included
+     - 50,126
+     - 55,980
+     - +5,854
+   * - setup and slew buffers
+     - 156,748
+     - 141,784
+     - -14,964
+   * - hold cells
+     - 10,647
+     - 7,541
+     - -3,106
+   * - antenna diodes
+     - 327
+     - 963
+     - +636
+   * - placed cells
+     - 2,362,387
+     - 2,279,315
+     - -83,072
+
+The logic falls by 0.072 mm2 with the hold multiplexers and enable terms,
+and the setup and slew buffers by 0.015 mm2, about half of it on the
+high-fanout control nets that carried the enables (28,334 to 21,167 um2 in
+the script's buffer table, 166 to 113 trees). The clock tree grows by 0.006 mm2 with
+the 98 gates (3,018 um2) and the buffer that follows each. Hold cells fall
+by 0.003 mm2. The 0.083 mm2 in all bring the placed cells to 66.0% of the
+frozen core (``make utilization`` on run46's DEF: 2.2793 mm2).
+
+Rejected and failing runs
+-------------------------
+
+Each row gives the figure that decided the run. The lines of the tree
+stage and the flow's final timing are in ``tools/excerpts/release13_runs.txt``;
+utilization figures are those of the project's utilization script at the
+time (``runs/clock_gating.rst``), whose output was not kept beyond them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - change
+     - decided by
+   * - trial 1
+     - lanes, cache, settings and the pair writer gated
+     - detailed placement at 66.3%, over 66.13%; the pair writer's enable
+       11 to 13 levels deep
+   * - trial 2
+     - trial 1 and the word buffer columns
+     - tree skew 610.3 ps against 308.7 ps in trial 1, setup -0.05 ns
+       after the tree's repair
+   * - trial 3
+     - trial 2 without the pair writer
+     - taken: tree skew 273.8 ps, 2.2824 mm2 at the tree, setup +0.03 ns
+   * - run42
+     - the gated RTL, release 1.2's flow
+     - utilization 66.3% (2.2982 mm2); tree skew 255.1 ps; final timing
+       ``func slow: setup 0.136 ns``
+   * - run43
+     - tie rows opened in the bank bands, inverters in the tree
+     - utilization 66.2% (2.2935 mm2), the route repair's setup repair on
+       global routes adding buffers with every end met; tree skew 100.4 ps
+   * - run44
+     - setup repair on global routes with a negative margin
+     - utilization 66.2% (2.2936 mm2), no change in area
+   * - run45
+     - setup repair on global routes only when an end misses
+     - 66.0% (2.2821 mm2); the whole sign-off failed only the rtl check:
+       ``ERROR rtl 0 of 1 items passed`` with ``read_slang: these cells are
+       in no Liberty file and no [[macro]]: $mem_v2`` (the lane arrays
+       written on several gated clocks); SIGNOFF FAIL
+   * - run45, late change
+     - the late change on run45's base with release 1.2's script
+     - ``eco round start: 3 slew violations, setup 0.1157 ns, hold 0.0330
+       ns`` in rounds 3 and later; a locked sg13g2_inv_2 380 um from its
+       load on 1,604 um of wire (round 2's database) stayed at 0.97 ns,
+       and the run was stopped before its round limit. With a strong
+       buffer at such a driver, its second round started clean.
+   * - run46
+     - the lane arrays packed
+     - the release layout: SIGNOFF PASS
