@@ -103,3 +103,20 @@ channels and 153 at the west mouth of the tile cache's first channel (x 2,330
 to 2,440 um, y 270 to 420 um), where the cache's read and write multiplexers
 meet (``final_congestion.png``). The overflow is still not zero and stays
 listed.
+
+Release 1.3
+-----------
+
+Run45 kept the design's tracks and ended at 98 tracks. Run46, the release
+layout of the same gated RTL with three lane arrays packed (which renamed
+their registers and so moved the placement), ended at 234: the first routes
+overflowed, and the router moved the upper layers to closer tracks of its
+own, as in run41 (``tools/route_capacity.tcl``). Of the 234 tracks, 225 lie
+between x = 800 and 1,200 um, at and just east of the east mouths of the
+frame-bank channels (138 inside x = 800 to 960 um), and 5 at the tile
+cache's west mouth; the cause is the frame ingest's traffic across the bank
+column, as above. Run47 routed the same placement with the router held to
+the design's tracks and ended at 344, so holding the tracks does not help
+here, and the flow was left as in run46. The release layout's overflow is
+above release 1.2's 204 and stays listed; detailed routing of run46 ends
+with no violation, and sign-off's routing, DRC and LVS checks pass.

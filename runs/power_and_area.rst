@@ -361,4 +361,9 @@ time (``runs/clock_gating.rst``), whose output was not kept beyond them.
        buffer at such a driver, its second round started clean.
    * - run46
      - the lane arrays packed
-     - the release layout: SIGNOFF PASS
+     - the release layout: SIGNOFF PASS; global-route overflow 234 tracks,
+       above release 1.2's 204 (``runs/global_route_overflow.rst``)
+   * - run47
+     - run46's placement with global routing held to the design's tracks
+     - 344 tracks of overflow; stopped after global routing, and the flow
+       left as in run46
