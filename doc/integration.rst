@@ -3,14 +3,17 @@ Pollino-MOS integration notes
 
 ``pollino_mos`` is delivered as one hard block in IHP SG13G2 with two clocks,
 two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
-and changed after the freeze only for the sign-off rtl check's register
-pairing (``00021b4``). Two revisions of the layout are delivered, both
-signed off by the ``signoff`` command from one clean ``make signoff``: of
-commit ``92f84c9`` (run34) for releases 1.0 and 1.1, and of commit
-``52d6b64`` (run41) for release 1.2. The base revision is the layout of that
+and changed after the freeze for the sign-off rtl check's register pairing
+(``00021b4``) and, in release 1.3, for register clock gating (``d016bc7``
+and ``cfd0236``; :doc:`specification`, Register clock gating), which is
+cycle for cycle the same at the ports. Two revisions of the layout are
+delivered, both signed off by the ``signoff`` command from one ``make
+signoff``: of commit ``92f84c9`` (run34) for releases 1.0 and 1.1, of commit
+``52d6b64`` (run41) for release 1.2, and of run46 (layout inputs of
+``cfd0236``) for release 1.3. The base revision is the layout of that
 RTL. The late change, revision ``pollino_mos_eco``, is made on the routed
 base database with placement and clock tree frozen, and adds buffers,
-resized cells and hold buffers (38 on run41) for a hold uncertainty of 60 ps
+resized cells and hold buffers (18 on run46) for a hold uncertainty of 60 ps
 and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both
 revisions of a release have the same outline, pins and cell name. Release
 1.2 is a new layout of the same RTL and outline: its pins stay on the sides,
@@ -49,9 +52,9 @@ Every signal pin is a 0.2 x 0.72 um rectangle at the die edge, on Metal2 on
 the north and south edges and on Metal3 on the east and west edges. From
 release 1.3 on, every pin is placed at a fixed position from the committed
 pin table (``flow/pin_table.csv``, written from release 1.2's final base
-DEF), and the floorplan check fails on a pin off its position. Release 1.3's
-layouts so far (run42 to run45) hold all 513 pins at release 1.2's
-positions, so no pin moved from 1.2. The pins within a region are not in
+DEF), and the floorplan check fails on a pin off its position. Release
+1.3's layouts (run42 to run46) hold all 513 pins at release 1.2's positions
+(run46: 513 of 513, ``make check-floorplan``), so no pin moved from 1.2. The pins within a region are not in
 bit order, so the exact position of each pin is taken from the table or the
 LEF abstract. The spans
 below are measured from the die's south-west corner along the edge.
@@ -114,6 +117,10 @@ TopMetal2. The macro VDDARRAY pins are joined to VDD inside the block.
 The static IR drop budget is 3% per rail, 36 mV at the nominal 1.2 V, and the
 block is analysed as flat with its grid fed at every TopMetal2 strap. The
 chip grid's own drop must fit in the chip budget on top of the block's.
+Release 1.3 draws 125.3 mW on the workload at the typical corner (release
+1.2: 136.9 mW): 26.7 mW in the clock network, 69.3 mW in sequential cells,
+15.3 mW in combinational cells and 14.0 mW in the SRAMs. Its static drop is
+0.180% (2.16 mV) on VDD and 0.099% on VSS (``runs/power_and_area.rst``).
 
 Clocks and resets
 -----------------
@@ -143,7 +150,13 @@ Clocks and resets
      - asynchronous, active low
 
 No port is on a derived clock, and both clocks are used at the block pin as
-they arrive. Each clock drives its own tree inside the block. The mean
+they arrive. Each clock drives its own tree inside the block. From release
+1.3 on, the ``clk`` tree runs through 104 clock gates (sg13g2_slgcp_1): six
+unit gates (frame ingest, spectrum path, four warp lanes) and 98 register
+gates below them or on the free clock, each followed by a clock buffer. Every
+gate's test enable is ``scan_en``, so every register shifts in scan. The
+``ring_clk`` tree has no gate. The tree's skew at the registers is 0.245 ns (release 1.2:
+0.468 ns), and no clock pin's slew exceeds 0.2 ns at the slow corner. The mean
 insertion delay from the pin to the registers is given with the results
 below, and the chip's clock tree must balance against it. The resets can be
 asserted and released at any time, in any order and independently. They have
@@ -235,13 +248,15 @@ identical to sign-off's below the date line.
 The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
-example ``-reference_pin [get_pins {u_fft_engine.u_pipeline.u_pair3.u_second.line[0][9]$_DFF_P_/CLK}]``
-for ``clk`` on the base revision of run41. The late
+example ``-reference_pin [get_pins {g_lane[2].u_warp_lane.word_buffer[108]$_DFF_P_/CLK}]``
+for ``clk`` on the base revision of run46. The late
 change's constraints source the base's and then set its own hold uncertainty
 and transition limit; its written file holds the base's lines followed by
-those two. Sign-off picks a register for each corner alone; on
-an earlier layout the register so chosen lay within 1 ps of the mean at each
-corner, which has not been measured again on run34 or run41. The files keep
+those two. Sign-off picks a register for each corner alone. ``make
+reference-arrival`` measures the written register against the mean arrival
+at the registers, one corner a session: on run46 it lies within 0.2 ps of
+the mean for both clocks, in both modes and at both corners (on run41,
+within 0.4 ps at the slow corner). The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -336,12 +351,12 @@ registers within 0.37 ns of the mean against its 0.5 ns.
 Known limits
 ------------
 
-* Utilization is 67.2% (base) and 67.4% (late change) against the 66%
-  target, since the outline was frozen as the largest 3:2 rectangle under the
-  7 mm2 die limit.
-* Global routing of the base overflows 204 tracks, mostly at the tile
-  cache's first west mouth and the frame-bank channels' east mouths; detailed
-  routing is clean. A further change in those regions should expect its wires
+* Utilization of release 1.3 is 66.0% (base) against the 66% target, with
+  the outline frozen as the largest 3:2 rectangle under the 7 mm2 die limit;
+  release 1.2 was at 67.2%.
+* Global routing of release 1.3's base overflows 234 tracks, at and just
+  east of the frame-bank channels' east mouths (release 1.2: 204, mostly at
+  the tile cache's first west mouth); detailed routing is clean. A further change in those regions should expect its wires
   to route round the mouths.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside
