@@ -155,12 +155,18 @@ slack at the tree, 99% moved by -0.0545 ns or less to the routed extraction
 (run35: -0.056 ns), and the worst moved by -0.155 ns. The 60 ps margin of
 the specification still covers 99% of them.
 
-Not done
---------
+After run45
+-----------
 
-The whole ``signoff`` command has not been run on any of these layouts, so
-setup, hold, transitions, power, IR drop, DRC and LVS of release 1.3 are not
-signed off. The late change was not rebuilt on run45. The power estimate of
-the gating (activity less the gates' own clock pins) and the sign-off power
-before and after were not made. The equivalence of the new RTL with release
-1.2's, with every gate as a load enable, was not finished.
+This record was written before the whole ``signoff`` command had run on
+these layouts. Run45's whole sign-off then failed only the rtl check, whose
+reader took three lane arrays written on several gated clocks for a memory,
+and its late change did not converge on a weak driver left by repair. Both
+were fixed (commits ``cfd0236`` and ``c1cc188``), and run46 is the release
+layout, signed off in both revisions. The power before and after, the
+estimate of the gating's saving, the area by class and stage and the
+rejected runs are in ``runs/power_and_area.rst``. The new RTL is proved
+equal to release 1.2's with every gate as a load enable (``make
+equiv-rtl``). On run46 the sign-off's clock skew at the registers is 0.245
+ns, and ``make hold-gap`` gives -0.0587 ns at 99% of the ends with 0.1 to
+0.2 ns of hold slack at the tree, so the 60 ps margin stands.

@@ -374,3 +374,63 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.362 (final); late change 2.375
      - :doc:`closing_signoff`, :doc:`eco_recovered_base`
+   * - run42
+     - ``d016bc7`` (gated RTL), in the checkout
+     - GDS, final timing
+     - final timing +0.136
+     - 0
+     - final timing +0.033
+     - 101 tracks
+     - 0 (router)
+     - 2.298 (final)
+     - :doc:`clock_gating`
+   * - run43
+     - ``cf21fe2``, tie rows opened, inverters in the tree
+     - GDS, final timing
+     - final timing +0.059
+     - 0
+     - final timing +0.032
+     - 98 tracks
+     - 0 (router)
+     - 2.294 (final)
+     - :doc:`clock_gating`
+   * - run44
+     - setup repair on global routes with a negative margin
+     - GDS, final timing
+     - final timing +0.076
+     - 0
+     - final timing +0.034
+     - 98 tracks
+     - 0 (router)
+     - 2.294 (final)
+     - :doc:`clock_gating`
+   * - run45
+     - ``7fbf63b``; whole sign-off in a clean clone of ``e7a8027``
+     - GDS, whole sign-off of the base (SIGNOFF FAIL: rtl check only); late change did not converge
+     - sign-off +0.0410
+     - 0
+     - sign-off +0.0379
+     - 98 tracks
+     - 0 (router and DRC deck)
+     - 2.282 (final)
+     - :doc:`clock_gating`, :doc:`power_and_area`
+   * - run46
+     - layout inputs of ``cfd0236``, late change of ``c1cc188``; ``make signoff`` in a clone beside the checkout
+     - GDS of both revisions, whole sign-off of each with the lock check (SIGNOFF PASS both)
+     - sign-off +0.1967; late change +0.1908
+     - 0
+     - sign-off +0.0315; late change +0.0316 at 60 ps
+     - 234 tracks (a miss)
+     - 0 (router and DRC deck)
+     - 2.279 (final); late change 2.293
+     - :doc:`power_and_area`, :doc:`global_route_overflow`
+   * - run47
+     - run46's placement, global routing held to the design's tracks
+     - global route, stopped
+     -
+     -
+     -
+     - 344 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
