@@ -31,6 +31,11 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+# the placer swells cells where routes are short of room until demand is this share of capacity; at the
+# default of 1.0 it left the crossbar's read-return multiplexer packed at the frame-bank channels' east
+# mouths, where run46's global route overflowed by 234 tracks, and at 0.9 the same netlist overflowed by
+# 44 (run51) with more setup slack at global route (runs/global_route_overflow.rst)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # the pins are fixed from the pin table just before pin placement, not in the floorplan, because with
 # every pin placed the flow skips the first global placement, and the scan stitching needs its locations
