@@ -74,6 +74,8 @@ handoff-check-$(1):
 		HANDOFF_LEF=$(HANDOFF)/$(1)/$(DESIGN).lef HANDOFF_LIBS="$$($(1)_MODELS)" \
 		sta -exit -no_init $(HANDOFF_SCRIPTS)/check.tcl > $(HANDOFF)/$(1)/work/check.log 2>&1; \
 		status=$$$$?; grep -E "^FAIL|passed" $(HANDOFF)/$(1)/work/check.log | tail -20; exit $$$$status
+	python3 $(HANDOFF_SCRIPTS)/corners.py $$(foreach mode,$$($(1)_MODES),\
+		$(HANDOFF)/$(1)/$(DESIGN)_$$(mode)_slow_1p08V_125C.lib $(HANDOFF)/$(1)/$(DESIGN)_$$(mode)_fast_1p32V_m40C.lib)
 endef
 
 $(eval $(call handoff_revision,pollino_mos,$(BUILD)/pollino_mos/final,$(RESULTS)/6_final.odb,\
@@ -84,13 +86,16 @@ $(eval $(call handoff_revision,pollino_mos_eco,$(BUILD)/pollino_mos_eco/final,$(
 .PHONY: handoff handoff-check-fails
 handoff: handoff-pollino_mos handoff-pollino_mos_eco
 
-# the view check must reject an abstract cut short
+# the view check must reject an abstract cut short, and the corner check a slow view given as the fast one
 handoff-check-fails: $(pollino_mos_VIEWS)
 	head -c 100000 $(HANDOFF)/pollino_mos/$(DESIGN).lef > $(HANDOFF)/pollino_mos/work/truncated.lef
 	! HANDOFF_VIEWS="$(pollino_mos_VIEWS)" HANDOFF_CELL=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF)/pollino_mos/$(DESIGN).v \
 		HANDOFF_LEF=$(HANDOFF)/pollino_mos/work/truncated.lef HANDOFF_LIBS="$(pollino_mos_MODELS)" \
 		sta -exit -no_init $(HANDOFF_SCRIPTS)/check.tcl > $(HANDOFF)/pollino_mos/work/check_truncated.log 2>&1
 	grep -c "^FAIL" $(HANDOFF)/pollino_mos/work/check_truncated.log
+	! python3 $(HANDOFF_SCRIPTS)/corners.py $(HANDOFF)/pollino_mos/$(DESIGN)_func_slow_1p08V_125C.lib \
+		$(HANDOFF)/pollino_mos/$(DESIGN)_func_slow_1p08V_125C.lib > $(HANDOFF)/pollino_mos/work/corners_slow_as_fast.log
+	grep -c "^FAIL" $(HANDOFF)/pollino_mos/work/corners_slow_as_fast.log
 
 # clock arrival at each delivered SDC's reference register against the mean arrival at the registers, one
 # corner a session, for the base revision; the run on constraints with a renamed reference pin must fail

@@ -284,9 +284,14 @@ that the abstract has every port of the netlist with its direction and a
 layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
 ``ring_clk``. On both revisions of run41 (built in the project's checkout,
-with the same DEFs) it passed 3,131 items each. ``make
-handoff-check-fails`` runs the same check on a truncated abstract, which must
-fail.
+with the same DEFs) it passed 3,131 items each. A second check then reads
+each output's clock-to-output delays from the slow and fast models of each
+mode, and fails where the fast one is not the shorter, or where no arc is
+read: this is what a model written with both corners loaded would show. On
+both revisions of run46 it read 261 outputs a model, the fast delays at most
+0.43 of the slow ones. ``make handoff-check-fails`` runs the first check on
+a truncated abstract and the second on the slow model given as the fast
+one; both must fail (721 and 261 failed items on run46).
 
 Results
 -------
