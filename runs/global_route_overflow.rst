@@ -120,3 +120,74 @@ the design's tracks and ended at 344, so holding the tracks does not help
 here, and the flow was left as in run46. The release layout's overflow is
 above release 1.2's 204 and stays listed; detailed routing of run46 ends
 with no violation, and sign-off's routing, DRC and LVS checks pass.
+
+Release 1.3.1: the placer's routability aim
+-------------------------------------------
+
+Run46's overflow is not the bank nets alone. The cells in the gcells of its
+tightest area (x 880 to 1,100 um, y 1,250 to 1,420 um, at channel 2's east
+mouth) are 1,097 ``a22oi``, 234 ``nand4`` and 558 buffers among 2,385; traced
+through their fan-out and fan-in, the ``a22oi`` cells lie between the banks'
+capture registers (``rdata_q``) and the crossbar's return registers
+(``lane_ret_data``), under the select registers ``bank_d2``: they are the
+crossbar's read-return multiplexer, eight banks into every lane's return
+word. In run45 the return registers were spread over y 100 to 1,300 um and
+the same box held 1,434 cells, 264 of them ``a22oi``; in run46 the placer
+put them north, at y 900 to 1,500 um, and packed the multiplexer at one
+mouth. Global placement reported its own routing
+estimate at the end at 1.079 of its target in the top 1% of the die, and
+the router found 125% of what detailed routing can fill at the tightest
+gcell.
+
+Four layouts of run46's netlist were judged at global route (``make cts``
+and the global-route step, in clones beside the checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow at the first route (tracks)
+     - after the repairs on global routes
+     - setup at global route (flow estimate)
+     - verdict
+   * - run46
+     - none
+     - 234 (tightest 979, 1,339 um)
+     - 267
+     - +0.08 ns
+     - the release 1.3 layout
+   * - run48
+     - rows 80 um east of each channel's mouth held at 20% density
+     - 236 (tightest 1,008, 1,339 um)
+     - 498 after the first repair (stopped there)
+     -
+     - rejected: the multiplexer moved 30 um east with its overflow
+   * - run49
+     - a strip 100 um wide east of the bank column held at 45% density
+     - 364 (tightest 1,051, 1,181 um)
+     - 365 after the first repair
+     - (after the tree +0.30 ns)
+     - rejected: the cells pushed out of the strip packed beyond it
+   * - run50
+     - placement aims route demand at 0.9 of capacity, and run48's keep-outs
+     - 30
+     - 127
+     - +0.31 ns
+     - rejected: the keep-outs add no gain that holds after repair
+   * - run51
+     - placement aims route demand at 0.9 of capacity
+     - 44
+     - 82
+     - +0.26 ns
+     - taken
+
+The placer swells the cells in gcells whose estimated route demand is above
+its aim, and spreads them; at the default aim of 1.0 it stopped with its top
+1% at 1.08 of the aim. At 0.9 the multiplexer stays at the same mouth, but
+less packed: the box above holds 2,157 cells after the tree, 1,006 of them
+``a22oi``, against run46's 2,385 and 1,097, and run46's gcells were over by
+only one to four tracks each. The keep-outs only moved the cluster, so the
+cause was the cluster's density and not the cells at the mouths. Run51 is
+the release layout of 1.3.1; its figures after detailed routing are in the
+run index.

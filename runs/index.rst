@@ -434,3 +434,33 @@ the flow's own timer.
      -
      -
      - :doc:`global_route_overflow`
+   * - run48
+     - run46's netlist; rows 80 um east of each frame-bank channel's mouth at 20% density
+     - global route, stopped
+     - after the tree +0.49 (flow estimate)
+     -
+     -
+     - 236 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run49
+     - run46's netlist; a strip 100 um east of the bank column at 45% density
+     - global route, stopped
+     - after the tree +0.30 (flow estimate)
+     -
+     -
+     - 364 tracks
+     -
+     -
+     - :doc:`global_route_overflow`
+   * - run50
+     - run46's netlist; placement aims route demand at 0.9 of capacity, with run48's keep-outs
+     - global route, stopped
+     - global route +0.31 (flow estimate)
+     -
+     -
+     - 30 tracks (127 after the repairs)
+     -
+     -
+     - :doc:`global_route_overflow`
