@@ -638,7 +638,13 @@ therefore covers 99% of the ends, and route repair mends the rest on
 extracted parasitics. Release 1.3's clock gates put about 2,880 ends behind
 a second gate, so the gap was measured again on its layouts: -0.0545 ns at
 99% on run43 and -0.0587 ns at 99% of 10,207 such ends on run46 (-0.200 ns
-at the worst), so the margin of 60 ps stands. Its 30 ps cover the routing of the nets that it
+at the worst), so the margin of 60 ps stands. On run51, the layout of
+release 1.3.1, the same ends (9,044) moved by -0.0643 ns or less at 99% and
+-0.129 ns at the worst, so the margin of 60 ps covers 98.4% of them; the
+route repair mended the rest (29 cells in its first round, none in its
+second), and sign-off's hold slack is +0.0349 ns. The margin was not raised
+to 65 ps for release 1.3.1, since that needs a new layout; it is listed as
+open in the README. The route repair's 30 ps cover the routing of the nets that it
 changes: on run35 its second round started at +0.040 ns after the first had
 aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
 margin. The late change's 60 ps uncertainty is left to the late change, so
