@@ -140,12 +140,16 @@ check-floorplan:
 	CHECK_DEF=$(BLOCK_BUILD)/placed.def CHECK_CONFIG=flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init scripts/check_floorplan.tcl
 
-# the routed layout: no unrouted net, and no router violation or negative slack that signoff/pending doesn't list
+# the routed layout: no unrouted net, and no router violation, negative slack or global-route overflow over 204
+# tracks that signoff/pending doesn't list; overflow is judged at the first global route and after each repair
+CONGESTION_REPORTS := congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt \
+	congestion_post_recover_power.rpt
 route-checks:
 	CHECK_DEF=$(FINAL)/$(DESIGN).def FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init scripts/check_routed.tcl \
 		> $(FINAL)/routed_nets.txt 2>&1
 	python3 scripts/route_checks.py --timing $(FINAL_TIMING)/summary.txt --routed $(FINAL)/routed_nets.txt \
 		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/round2/route_repair_drc.rpt \
+		--congestion $(addprefix $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/,$(CONGESTION_REPORTS)) \
 		--pending signoff/pending
 
 # cell area of the last layout by class and by the stage that added each cell, and its repair buffers by the

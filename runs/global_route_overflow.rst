@@ -191,3 +191,19 @@ only one to four tracks each. The keep-outs only moved the cluster, so the
 cause was the cluster's density and not the cells at the mouths. Run51 is
 the release layout of 1.3.1; its figures after detailed routing are in the
 run index.
+
+The overflow judged by the route checks
+---------------------------------------
+
+From release 1.3.1 on, ``make route-checks`` (run by ``make ci`` and ``make
+signoff``) reads the global router's congestion reports of the first route
+and of each repair that follows it (design, timing, power), sums the excess
+tracks of every overflowing gcell edge, and fails when the largest sum is
+over the specification's 204 tracks and ``signoff/pending`` has no
+``global_route_overflow`` row. A missing report, or an entry that it cannot
+parse, fails the check. On run52 (run51's layout inputs, built again) it
+read 44 tracks at the first route, 93 after the design repair, 82 after the
+timing repair and 44 after power recovery, and passed with the row removed.
+Given the design repair's report five times over (465 tracks) it failed,
+and with the row present it passed the same input; a missing report and a
+report whose excess figures were garbled each failed with an error.
