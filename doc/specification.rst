@@ -908,6 +908,9 @@ estimated.
    * - placed cells of release 1.3's final layout (run46)
      - 136,966
      - 1.25 times
+   * - placed cells of release 1.3.1's final layout (run52)
+     - 137,362
+     - 1.25 times
 
 The sign-off's size check takes its reference from the locked ``cells``
 figure of 220,000 and allows a synthesized netlist of up to 1.5 times that.
@@ -990,6 +993,35 @@ mm2, the clock tree grew by 0.009 mm2 with the gates and their subtrees,
 and buffers and repair fell by 0.018 mm2, 0.083 mm2 in all, against the
 0.073 mm2 that the limit asked and the 0.085 mm2 aimed at. The area table by
 class and stage of run41 and run46 is in ``runs/power_and_area.rst``.
+
+Release 1.3.1 lays the same RTL out again, with placement aiming the
+estimated route demand at 0.9 of capacity (Floorplan; the reason is the
+global-route overflow of release 1.3). On the final layout of run52 the
+project's utilization script measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (mm2)
+   * - logic, tie cells included
+     - 95,237
+     - 0.914
+   * - scan flip-flops
+     - 18,233
+     - 1.159
+   * - clock tree, the 104 gates included
+     - 3,382
+     - 0.051
+   * - buffers and repair
+     - 20,510
+     - 0.148
+   * - placed cells
+     - 137,362
+     - 2.273
+
+That is 65.9% of the frozen core (2.2728 mm2), 0.0065 mm2 less than run46.
 
 Floorplan
 ---------
@@ -1081,6 +1113,13 @@ density. The crossbar band carries the bank buses north and south. Its worst
 cut, at the return selects at mid-height, carries about 340 wires, against
 about 750 north-south tracks in 300 um (2.5 usable tracks per um). Each lane's
 return bus runs east from there, so no bank bus spans the full column.
+
+From release 1.3.1 on, the placer swells cells wherever the estimated route
+demand is above 0.9 of the capacity, and spreads them. On release 1.3's
+layout the crossbar's read-return multiplexer (about 1,100 ``a22oi`` cells)
+packed at the east mouth of a frame-bank channel, and global routing
+overflowed 234 tracks there; at 0.9 the same cells stay at that mouth, less
+packed, and the overflow is 44 tracks (run52, ``runs/global_route_overflow.rst``).
 
 The FFT engine and the correlator have more cells than their east column
 regions hold. Both are kept next to their macros and extend west into the

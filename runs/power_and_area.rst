@@ -367,3 +367,108 @@ time (``runs/clock_gating.rst``), whose output was not kept beyond them.
      - run46's placement with global routing held to the design's tracks
      - 344 tracks of overflow; stopped after global routing, and the flow
        left as in run46
+   * - run48 to run50
+     - keep-outs at the bank channels' mouths, or a low-density strip east
+       of the bank column, on run46's netlist
+     - stopped after global routing (``runs/global_route_overflow.rst``)
+   * - run51
+     - placement aims route demand at 0.9 of capacity
+     - 44 tracks of overflow at the first route; the whole sign-off of both
+       revisions passed, and the machine was replaced before the release
+       runs; built again as run52
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps release 1.3's RTL and changes the placement only: the
+placer swells cells where the estimated route demand is above 0.9 of the
+capacity (``runs/global_route_overflow.rst``). Run52 is its layout: ``make
+signoff`` in a clean clone of ``980707a``, whose layout inputs are those of
+``fc50fa3`` (run51). Run52's recorded figures are those of run51 to the
+last digit of ``runs/signoff.csv``. The figures below are the ``signoff``
+command's power and ir checks on the base revision, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run46 (1.3)
+     - run52 (1.3.1)
+     - change
+   * - total (mW)
+     - 125.3
+     - 122.4
+     - -2.9 (-2.3%)
+   * - clock (mW)
+     - 26.7
+     - 24.0
+     - -2.7
+   * - sequential (mW)
+     - 69.3
+     - 69.2
+     - -0.1
+   * - combinational (mW)
+     - 15.3
+     - 15.2
+     - -0.1
+   * - macros (mW)
+     - 14.0
+     - 14.0
+     - 0.0
+   * - leakage, in the total (mW)
+     - 0.034
+     - 0.034
+     - 0.000
+   * - energy of the workload run (nJ)
+     - 65,369
+     - 63,839
+     - -1,530
+   * - static IR drop, VDD
+     - 0.180% (2.16 mV)
+     - 0.191% (2.29 mV)
+     - +0.011 points
+   * - static IR drop, VSS
+     - 0.099% (1.19 mV)
+     - 0.145% (1.74 mV)
+     - +0.046 points
+   * - placed cells, cell area
+     - 136,966, 2.2793 mm2
+     - 137,362, 2.2728 mm2
+     - +396, -0.0065 mm2
+   * - wire length
+     - 9.105 m
+     - 8.868 m
+     - -0.237 m
+
+Almost all of the power that run52 saves is in the clock network, 24.0 mW
+against run46's 26.7 mW and run45's 24.9 mW, on the same RTL and gates.
+Run46's extra clock power against run45 (larger tree cells, above) was
+not analysed, and run52 does not explain it either; its tree is the tree
+builder's result on the new placement.
+Both rails' drop stays far below the 3% limit; its worst points lie at
+clock buffers near the north-east corner (VDD at ``clkbuf_leaf_526``,
+3117, 1912 um).
+
+``make area-table`` on run52, the script's output::
+
+   cells of the last stage by the stage that added them (count / um2)
+   | stage | logic | tie cells | scan flops | clock tree | setup and slew buffers | hold cells | antenna diodes | total |
+   | synthesis | 90,884 / 880,637 |  | 18,233 / 1,159,080 |  |  |  |  | 109,117 / 2,039,718 |
+   | scan swap and floorplan repair |  | 2,809 / 20,387 |  |  | 756 / 4,144 |  |  | 3,565 / 24,531 |
+   | global placement |  |  |  |  | 13,305 / 94,860 | 10 / 156 |  | 13,315 / 95,016 |
+   | placement repair_design |  |  |  |  | 891 / 7,441 |  |  | 891 / 7,441 |
+   | placement repair_timing | 1,153 / 11,302 |  |  |  | 2,185 / 15,428 | 245 / 3,012 |  | 3,583 / 29,742 |
+   | clock tree, post-tree setup and hold | 471 / 4,634 |  |  | 3,278 / 48,125 | 1,828 / 12,833 | 180 / 2,177 |  | 5,757 / 67,770 |
+   | global route repair |  |  |  |  | 869 / 6,530 | 71 / 818 | 147 / 800 | 1,087 / 8,148 |
+   | detailed route |  |  |  |  |  |  | 20 / 109 | 20 / 109 |
+   | route repair, round 1 |  |  |  |  | 25 / 357 | 2 / 15 |  | 27 / 372 |
+   | route repair, round 2 |  |  |  |  |  |  |  | 0 / 0 |
+   | all | 92,508 / 896,573 | 2,809 / 20,387 | 18,233 / 1,159,080 | 3,278 / 48,125 | 19,859 / 141,594 | 508 / 6,178 | 167 / 909 | 137,362 / 2,272,846 |
+
+Against run46 the clock tree is 0.0079 mm2 smaller (3,278 cells, 48,125 um2
+against 3,477 and 55,980), the logic 0.0028 mm2 larger in sum (its rows
+moved between synthesis, placement's timing repair and the post-tree
+repair, which add and resize logic cells: +8,246, +4,679 and -10,097 um2),
+and hold cells 0.0014 mm2 smaller (508 against 687). The placed cells take 65.9% of the frozen
+core (``make utilization`` on run52's DEF).
+
