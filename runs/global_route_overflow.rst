@@ -101,8 +101,8 @@ routing's overflow fell from 1,123 tracks (run37) to 254; run39 ended at 204
 Of run39's 204 tracks, 49 are left at the east mouths of the frame-bank
 channels and 153 at the west mouth of the tile cache's first channel (x 2,330
 to 2,440 um, y 270 to 420 um), where the cache's read and write multiplexers
-meet (``final_congestion.png``). The overflow is still not zero and stays
-listed.
+meet (shown then in ``final_congestion.png``, which now shows run52). The
+overflow is still not zero and stays listed.
 
 Release 1.3
 -----------
@@ -189,8 +189,11 @@ less packed: the box above holds 2,157 cells after the tree, 1,006 of them
 ``a22oi``, against run46's 2,385 and 1,097, and run46's gcells were over by
 only one to four tracks each. The keep-outs only moved the cluster, so the
 cause was the cluster's density and not the cells at the mouths. Run51 is
-the release layout of 1.3.1; its figures after detailed routing are in the
-run index.
+the release layout of 1.3.1, built again as run52 with the same figures;
+its figures after detailed routing are in the run index. The picture
+``final_congestion.png`` marks run52's 39 overflowing gcells of the first
+route (44 tracks): three small groups, two at the east mouths of frame-bank
+channels and one at a west mouth of the tile cache.
 
 The overflow judged by the route checks
 ---------------------------------------
