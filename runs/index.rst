@@ -464,3 +464,23 @@ the flow's own timer.
      -
      -
      - :doc:`global_route_overflow`
+   * - run51
+     - ``fc50fa3``; ``make signoff`` in a clean clone; placement aims route demand at 0.9 of capacity
+     - GDS of both revisions, whole sign-off of each (SIGNOFF PASS both); the machine was replaced before the release runs
+     - sign-off +0.1691; late change +0.1691
+     - 0
+     - sign-off +0.0349; late change +0.0310 at 60 ps
+     - 44 tracks at the first route, at most 93 after the repairs
+     - 0 (router and DRC deck)
+     - 2.273 (final); late change 2.279
+     - :doc:`global_route_overflow`
+   * - run52
+     - ``980707a`` (run51's layout inputs); ``make signoff`` in a clean clone, then ``--release`` of both revisions
+     - GDS of both revisions, whole sign-off of each with the lock check; the figures of ``runs/signoff.csv`` equal run51's
+     - sign-off +0.1691; late change +0.1691
+     - 0
+     - sign-off +0.0349; late change +0.0310 at 60 ps
+     - 44 tracks at the first route, at most 93 after the repairs (``make route-checks``)
+     - 0 (router and DRC deck)
+     - 2.273 (final); late change 2.279
+     - :doc:`power_and_area`, :doc:`global_route_overflow`
