@@ -638,8 +638,8 @@ therefore covers 99% of the ends, and route repair mends the rest on
 extracted parasitics. Release 1.3's clock gates put about 2,880 ends behind
 a second gate, so the gap was measured again on its layouts: -0.0545 ns at
 99% on run43 and -0.0587 ns at 99% of 10,207 such ends on run46 (-0.200 ns
-at the worst), so the margin of 60 ps stands. On run51, the layout of
-release 1.3.1, the same ends (9,044) moved by -0.0643 ns or less at 99% and
+at the worst), so the margin of 60 ps stands. On run51 and run52, the same
+layout of release 1.3.1 built twice, the same ends (9,044) moved by -0.0643 ns or less at 99% and
 -0.129 ns at the worst, so the margin of 60 ps covers 98.4% of them; the
 route repair mended the rest (29 cells in its first round, none in its
 second), and sign-off's hold slack is +0.0349 ns. The margin was not raised
