@@ -644,7 +644,7 @@ layout of release 1.3.1 built twice, the same ends (9,044) moved by -0.0643 ns o
 route repair mended the rest (29 cells in its first round, none in its
 second), and sign-off's hold slack is +0.0349 ns. The margin was not raised
 to 65 ps for release 1.3.1, since that needs a new layout; it is listed as
-open in the README. The route repair's 30 ps cover the routing of the nets that it
+open in the README, with a trial layout at 65 ps (``runs/hold_margin.rst``). The route repair's 30 ps cover the routing of the nets that it
 changes: on run35 its second round started at +0.040 ns after the first had
 aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
 margin. The late change's 60 ps uncertainty is left to the late change, so

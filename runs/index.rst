@@ -484,3 +484,13 @@ the flow's own timer.
      - 0 (router and DRC deck)
      - 2.273 (final); late change 2.279
      - :doc:`power_and_area`, :doc:`global_route_overflow`
+   * - run53
+     - ``f2f1143`` with ``HOLD_SLACK_MARGIN`` 0.065 (not committed); ``make signoff`` in a clone beside the checkout
+     - GDS of the base; whole sign-off SIGNOFF FAIL on one Metal2 spacing error; late change not built
+     - sign-off +0.2367
+     - 0
+     - sign-off +0.0340
+     - 42 tracks at the first route
+     - 0 (router); 1 (sign-off's routing check)
+     - 2.273 (final)
+     - :doc:`hold_margin`
