@@ -28,6 +28,7 @@ module config_ring (
     logic         want_ring;
     logic         idle;
     logic         load;
+    logic         core_live_ring;
     logic [63:0]  status_ring;
     logic         status_request_ring;
     logic         status_acknowledge;
@@ -41,6 +42,7 @@ module config_ring (
     logic [63:0]  status_hold;
     logic         status_request;
     logic         status_acknowledge_core;
+    logic         status_reset_n;
 
     reset_sync ring_reset (
         .clk      (ring_clk),
@@ -65,6 +67,14 @@ module config_ring (
         .q    (want_ring)
     );
 
+    // the ring drops a settings transfer while it sees the core in reset, so that an update then loads at once
+    sync_cell core_reset_sync (
+        .clk  (ring_clk),
+        .rst_n(ring_reset_n),
+        .d    (rst_n),
+        .q    (core_live_ring)
+    );
+
     sync_cell status_request_sync (
         .clk  (ring_clk),
         .rst_n(ring_reset_n),
@@ -87,9 +97,19 @@ module config_ring (
         .q    (ring_live)
     );
 
+    // the core's side of the status handshake is reset with the ring's side, by ring_rst_n, so that a core
+    // reset alone neither changes status_hold nor starts a new copy while the ring may still be taking one
+    reset_sync status_reset (
+        .clk      (clk),
+        .rst_n    (ring_rst_n),
+        .scan_mode(scan_mode),
+        .rst_n_out(status_reset_n),
+        .rst_n_port()
+    );
+
     sync_cell status_acknowledge_sync (
         .clk  (clk),
-        .rst_n(rst_n),
+        .rst_n(status_reset_n),
         .d    (status_acknowledge),
         .q    (status_acknowledge_core)
     );
@@ -108,7 +128,9 @@ module config_ring (
     assign ring_dout = shift_register[0];
 
     // holding register and settings request
-    assign idle = !request && !acknowledge_ring;
+    // while the core is seen in reset no transfer runs, so an update loads the holding register at once and
+    // the set goes to the core once its reset has ended
+    assign idle = !request && (!acknowledge_ring || !core_live_ring);
     assign load = (ring_update || update_pending) && idle;
 
     // the holding register has no reset because a ring reset must not change it
@@ -134,8 +156,12 @@ module config_ring (
                 update_pending <= 1'b1;
             end
 
-            // request rises one cycle after a load to let the holding register settle
-            if (request && acknowledge_ring) begin
+            // request rises one cycle after a load to let the holding register settle. It falls while the
+            // core is in reset, and the holding register loads only in a later cycle, after the core has
+            // stopped reading it
+            if (!core_live_ring) begin
+                request <= 1'b0;
+            end else if (request && acknowledge_ring) begin
                 request <= 1'b0;
             end else if (idle && !load && (send_pending || (want_ring && holding_loaded))) begin
                 request <= 1'b1;
@@ -199,15 +225,21 @@ module config_ring (
     assign settings_ready = settings_pending[175];
 
     // core side status
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            status_hold <= '0;
+    // status_hold loads only while neither side of the handshake is busy, and has no reset, so that it stays
+    // still from before its request rises until the ring's acknowledge has fallen again
+    always_ff @(posedge clk or negedge status_reset_n) begin
+        if (!status_reset_n) begin
             status_request <= 1'b0;
         end else if (!status_request && !status_acknowledge_core) begin
-            status_hold <= status;
             status_request <= 1'b1;
         end else if (status_request && status_acknowledge_core) begin
             status_request <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!status_request && !status_acknowledge_core) begin
+            status_hold <= status;
         end
     end
 
