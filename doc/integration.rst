@@ -6,7 +6,12 @@ two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
 and changed after the freeze for the sign-off rtl check's register pairing
 (``00021b4``) and, in release 1.3, for register clock gating (``d016bc7``
 and ``cfd0236``; :doc:`specification`, Register clock gating), which is
-cycle for cycle the same at the ports. Two revisions of the layout are
+cycle for cycle the same at the ports. Commit ``7d87a85`` changed it again to
+mend three faults at the ports: a ring update deferred by a core reset could
+deliver a set that the host never sent, ``frame_tready`` stayed 1 after a
+frame without tlast while the core did not admit frames, and a core reset
+could change the status word while the ring captured it. The layouts below
+are of the RTL before that change. Two revisions of the layout are
 delivered, both signed off by the ``signoff`` command from one ``make
 signoff``: of commit ``92f84c9`` (run34) for releases 1.0 and 1.1, of commit
 ``52d6b64`` (run41) for release 1.2, of run46 (layout inputs of
@@ -167,7 +172,8 @@ asserted and released at any time, in any order and independently. They have
 no input delay. Each is bounded by set_max_delay 8 ns to the registers it
 resets, with -ignore_clock_latency and set_false_path -hold, and is
 synchronized inside the block. With ``scan_mode`` at 1 the reset pins act on
-the registers directly.
+the registers directly, and ``tile_in_tready`` still rises in the first cycle
+after the synchronized release, as in ``func``.
 
 Budgets
 -------
@@ -384,11 +390,12 @@ Known limits
 Beamformer and host
 -------------------
 
-``frame_tready`` is 0 from the cycle after a frame's last beat is accepted
-until the next frame is admitted, which is when that frame's warp has ended.
-In the workload run this is about 17,300 cycles of a 21,352-cycle period,
-and it can reach about 19,900 cycles in a period of 24,000. The beamformer
-must buffer or hold frames over that time. The host must:
+``frame_tready`` is 0 from the cycle after a good frame's last beat is
+accepted until the next frame is admitted, which is when that frame's warp
+has ended. In the workload run this is the frame period (:doc:`specification`,
+Frame cycle budget) less the roughly 4,100 cycles in which a frame's beats
+arrive, and it can reach about 19,900 cycles in a period of 24,000. The
+beamformer must buffer or hold frames over that time. The host must:
 
 * hold each reset for at least its minimum length,
 * shift in and update a set with the valid bit set after every ring reset,
@@ -420,5 +427,6 @@ The map DMA is not reset with the block and must keep these rules:
 The core matches a ``tile_in`` packet by the index on its first beat. It
 accepts and discards packets that it did not request, including answers to
 requests made before a core reset, and beats that follow no first beat.
-``tile_in_tready`` is 0 while the core is in reset and 1 from the first
-cycle after the core's synchronized reset ends.
+``tile_in_tready`` is 0 while the core is in reset, 1 in the first cycle
+after the core's synchronized reset ends, and afterwards 0 only while the
+two-beat input buffer is full.

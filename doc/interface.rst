@@ -31,7 +31,8 @@ Ports
      - in
      - 1
      -
-     - ring clock, 50 ns, asynchronous to ``clk``
+     - ring clock, 50 ns, asynchronous to ``clk``, may stop between ring
+       operations
    * - ``ring_rst_n``
      - in
      - 1
@@ -199,9 +200,12 @@ beat 4095. Beat k holds range bin k >> 4.
 The core admits frames while it holds a pending set with the valid bit set,
 the previous frame's warp has ended and the pose stream has room. A tile
 writeback may still be in flight. ``frame_tready`` is 0 from the cycle after
-a frame's last beat is accepted until the next frame is admitted, and also
-while no frame is in progress and the core does not admit frames. After a
-good frame it therefore stays 0 until that frame's warp has ended.
+a beat with ``frame_tlast`` is accepted until the next frame is admitted, and
+also while no frame is in progress and the core does not admit frames. After
+a good frame it therefore stays 0 until that frame's warp has ended. A frame
+that ends at beat 4095 without tlast has no such pause. ``frame_tready``
+stays 1 in the next cycle and then follows admission, unless the next
+frame's first beat has been accepted by then.
 
 Tile streams
 ~~~~~~~~~~~~
@@ -241,9 +245,10 @@ index on every beat, the first flag on beat 0 and tlast on beat 127. On
 ``tile_in`` the map DMA must send packets of the same form. The core reads
 the index of a packet on its first beat. It writes the packet into a slot
 only when a slot is waiting for that tile, and otherwise accepts and discards
-the whole packet. A beat outside a packet, which has no first beat before
-it, is discarded as well. The DMA may answer outstanding requests in any
-order.
+the whole packet. A slot waits from the moment its request is queued, so a
+packet for a tile whose request still waits on ``tile_req`` may be taken as
+its answer. A beat outside a packet, which has no first beat before it, is
+discarded as well. The DMA may answer outstanding requests in any order.
 
 Request stream
 ~~~~~~~~~~~~~~
@@ -294,10 +299,10 @@ Settings ring
      - cells at range bin 0
    * - 135:120
      - window_angle
-     - binary angle per window column (two beams)
+     - binary angle per window column (two beams), unsigned
    * - 151:136
      - window_range
-     - cells per window row (eight range bins), Q8.8
+     - cells per window row (eight range bins), unsigned Q8.8
    * - 167:152
      - range_max
      - outer range of the fan in cells, for the tile list
@@ -326,6 +331,11 @@ range of bin 255 in cells, or the tile list can miss cells of the fan.
      - the core holds a pending set with the valid bit set
    * - 63:49
      - 0
+
+A core reset is asserted asynchronously, so a copy that the core loads at the
+``clk`` edge where the reset clears the counters can hold old bits of some
+fields and cleared bits of others. That copy is still one word, and it does
+not change while the ring takes it.
 
 Ring protocol
 ~~~~~~~~~~~~~
@@ -357,24 +367,40 @@ synchronized acknowledge from the core are both low. An update that arrives
 during a transfer is deferred until the handshake is idle, and the holding
 register then takes the shift register as it is at that time. The host must
 therefore keep ``ring_shift`` and ``ring_capture`` low for 8 ``ring_clk``
-cycles after ``ring_update``. Unless the core is in reset, a set reaches
+cycles after ``ring_update``. Outside a core reset, a set reaches
 ``settings_pending`` within those 8 cycles.
+
+The ring sees the core's reset through a synchronizer of its own and drops a
+settings transfer while it sees it. An update while the ring sees the core in
+reset therefore loads the holding register within one ``ring_clk`` cycle, and
+the set goes to the core when the reset ends (Resets). Provided the host
+keeps the 8 idle cycles, the holding register takes only a set that the host
+has shifted in whole and updated.
 
 Note that a capture replaces the set in sr, so a set must be shifted in again
 before the next update, or the core receives a set with the valid bit 0 and
 stops admitting frames.
 
 The core hands the status word to the ring continuously through a second
-handshake, and a captured status is at most about 11 ``ring_clk`` cycles
-(550 ns) old.
+handshake. Its core side (``status_request`` and the acknowledge
+synchronizer) is reset by ``ring_rst_n`` through a reset synchronizer on
+``clk``, and the core's copy (``status_hold``) has no reset. Each captured
+status word is one complete copy that the core has held still since before
+the ring saw its request. A captured status is at most 11 ``ring_clk``
+cycles (550 ns) old, and each counter counts its transfer within 2 ``clk``
+cycles. While ``ring_clk`` is stopped no set or status copy crosses, and
+these limits count only the cycles in which it runs.
 
 Settings updates
 ~~~~~~~~~~~~~~~~
 
-``settings_active`` is loaded from ``settings_pending`` at each accepted first
-beat. An update during a frame does not change that frame, its pose update
-or its warp. It applies from the next accepted first beat. A set with the
-valid bit 0 stops the admission of new frames after the frame in progress.
+``settings_active`` is loaded when an accepted first beat leaves the frame
+stream's two-entry input buffer and starts its frame. A first beat taken as
+admission ends waits there, with at most one more beat, until the core admits
+frames again, and its frame then uses the set pending at that time. An update
+during a frame does not change that frame, its pose update or its warp. It
+applies from the next frame that starts. A set with the valid bit 0 stops the
+admission of new frames after the frame in progress.
 
 Where requests meet
 -------------------
@@ -425,7 +451,7 @@ Where requests meet
    * - frame stream, first beats
      - A first beat aborts a frame in progress, which is dropped and counted.
    * - settings and frames
-     - A set applies from the next accepted first beat.
+     - A set applies from the next frame that starts.
    * - ring update and settings transfer
      - An update during a transfer is deferred until the handshake is idle,
        and the host keeps the shift register still for 8 ``ring_clk`` cycles.
@@ -461,8 +487,10 @@ cycles (100 ns) for ``ring_rst_n``, derived in :doc:`specification`.
      - 0 until the core holds a pending set with the valid bit set
    * - ``tile_in_tready``
      - 0
-     - 1 from the first cycle after the core's synchronized reset ends. Beats
-       are accepted and discarded until a slot waits for their tile.
+     - 1 in the first cycle after the core's synchronized reset ends, and
+       afterwards 0 only while the two-beat ``tile_in`` input buffer is
+       full. Beats are accepted and discarded until a slot waits for their
+       tile.
    * - ``tile_out_tvalid``
      - 0, a packet in progress stops at the beat it had reached
      - 0 until the first writeback
@@ -479,7 +507,14 @@ cycles (100 ns) for ``ring_rst_n``, derived in :doc:`specification`.
 From the second rising ``clk`` edge after ``rst_n`` falls, every output above
 is 0, and a transfer at the first edge after the fall may be taken or not.
 After the reset the core asks the ring for a resend, and the ring resends its
-holding register if the host has updated the ring since the last ring reset.
+holding register if the host has updated the ring since the last ring reset,
+and the set reaches ``settings_pending`` within 8 ``ring_clk`` cycles after
+the core's reset ends. This holds also for a set that the host updated during
+the reset.
+
+A core reset alone does not reset the status handshake or ``status_hold``,
+which belong to the ring reset. The next copy after a core reset carries the
+counters' reset values.
 
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~

@@ -307,10 +307,11 @@ forward range pass.
      - 256 to 296
 
 The peak is the largest re of the inverse bearing pass, and the first in
-stream order wins a tie. Its lags are lu = u, or u - 64 when u >= 32, and
-lv = v, or v - 32 when v >= 16. On each axis the peak value c0 and its two
-neighbors cm and cp (u - 1 and u + 1 mod 64 in row v, rows v - 1 and v + 1
-mod 32 in column u) give
+stream order wins a tie. The inverse bearing pass streams rows v = 0 to 31
+in order, each in output position order (u = bitrev6(p)). The peak's lags
+are lu = u, or u - 64 when u >= 32, and lv = v, or v - 32 when v >= 16. On
+each axis the peak value c0 and its two neighbors cm and cp (u - 1 and u + 1
+mod 64 in row v, rows v - 1 and v + 1 mod 32 in column u) give
 
   delta_q8 = trunc((cm - cp) * 128 / (cm - 2 c0 + cp))
 
@@ -359,7 +360,7 @@ For cell (cx, cy) of tile (tile_x, tile_y):
 #. (rho, phi) = vectoring(dx, dy) with a 22-bit input, and
    rho_q8 = (rho * 39797) >> 16.
 #. range_q8 = ((rho_q8 - (range_min << 8)) * range_scale) >> 8. The cell is
-   outside if range_q8 < 0.
+   outside if rho_q8 < range_min << 8.
 #. a = signed16(phi - heading) + fan_half as a signed 17-bit value, so the
    difference wraps at 2^16 before fan_half is added. The cell is outside if
    a < 0 or a > 2 fan_half.
@@ -429,15 +430,18 @@ arc enters between two corners. An edge rejects a tile only when all four
 corner cell centers lie on its outer side.
 
 The list must be conservative: a tile that holds a cell which the lane
-mapping places inside the frame is always listed. This holds when range_max
-is at least the range of bin 255, range_min + ceil(255 * 256 / range_scale)
-cells.
+mapping places inside the frame is listed. This holds when range_max is at
+least the range of bin 255, range_min + ceil(255 * 256 / range_scale) cells.
+Tiles across a map edge are the exception. The map does not wrap, so they are
+never listed, although the lane mapping, which wraps dx and dy at 2^24, would
+reach them.
 
 The list builder evaluates one candidate at a time through one squarer. A
 candidate takes 1 cycle when an edge rejects it, 3 when the outer range
 rejects it and 4 otherwise, with 1 more when it is listed, and a new row of
-candidates takes at least 5 cycles. Requests therefore leave at least 5
-cycles apart, and the first leaves about 100 cycles after ``pose_valid``.
+candidates takes at least 5 cycles. While ``tile_req_tready`` is high,
+requests therefore leave at least 5 cycles apart, and the first leaves about
+100 cycles after ``pose_valid``.
 
 Requests, slots and rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,8 +548,9 @@ the least count with margin. Six lanes do not meet the clock and take
 
 The workload run of the testbench measures the period from one frame's first
 beat to the next with a map DMA model that answers each request after 32
-cycles and never stalls, and prints it as ``FIGURE frame_cycles N``. At
-commit 46443cc it measured 21,352 cycles.
+cycles and never stalls, and prints it as ``FIGURE frame_cycles N``. On the
+RTL of commit 7d87a85 the sign-off's bench check reads 22,597 cycles
+(``bench_frame_cycles``).
 
 Settings
 --------
@@ -553,7 +558,8 @@ Settings
 The settings are a 176-bit set whose fields are listed in :doc:`interface`.
 The host shifts a set into the ring and updates it, and the ring transfers it
 into ``settings_pending`` in the core. ``settings_active`` is loaded from
-``settings_pending`` at every accepted first beat, and every unit reads
+``settings_pending`` when an accepted first beat leaves the input buffer and
+starts its frame (:doc:`interface`, Settings updates), and every unit reads
 ``settings_active``. A frame therefore uses one set from its first beat to
 the end of its warp. The host writes the valid bit (bit 175) as 1 in every
 set it means to use.
@@ -583,7 +589,10 @@ next frame is admitted when the warp has ended, while writebacks may still
 run. A last beat (``frame_tlast``) closes the frame input from the cycle
 after it is accepted until it has left the input buffer. By then
 ``frame_done`` has lowered ``frame_allow``, so no beat of the next frame is
-taken early.
+taken early. A frame that reaches beat 4095 without ``frame_tlast`` has no
+such pause. From the cycle after that beat has left the buffer,
+``frame_tready`` follows ``frame_allow``, unless the next frame's first beat
+is in the buffer by then.
 
 The following rules apply to the beats:
 
@@ -756,11 +765,12 @@ Each gate is followed by a clock buffer in the tree, so no gate drives more
 than about 0.02 pF; every clock net of the base is checked against 0.8 ns at
 the slow corner before the late change starts (``make clock-gates``).
 
-Three things cross between the clocks: the settings (ring to core), the
-status word (core to ring) and the ring reset level (ring to core). Settings
-and status each use a four-phase request and acknowledge handshake of
-synchronized levels, and the data register on the sending side loads only
-while request and acknowledge are both low. Every crossing path is bounded by
+Four things cross between the clocks: the settings (ring to core), the
+status word (core to ring), the ring reset level (ring to core) and the
+core's synchronized reset level (core to ring). Settings and status each use
+a four-phase request and acknowledge handshake of synchronized levels, and
+the data register on the sending side loads only while request and
+acknowledge are both low. Every crossing path is bounded by
 set_max_delay 8 ns with -ignore_clock_latency and set_false_path -hold. The
 bound is one ``clk`` period, so the data has settled before the two-flop
 synchronizer on the request can show it.
@@ -770,7 +780,8 @@ Resets
 
 Each clock has its own active-low reset, asserted asynchronously and released
 through a ``reset_sync`` in its own domain. A reset clears only the logic of
-its own domain.
+its own domain, except that ``ring_rst_n`` also clears the core side of the
+status handshake through a ``reset_sync`` on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -783,23 +794,25 @@ its own domain.
      - every control register on ``clk``: ``settings_pending``,
        ``settings_active``, ingest and counters, pass control,
        ``has_reference``, pose, tile sequencer and slots, arbiters, lanes,
-       skid buffers, the core sides of both handshakes, after which the core
-       asks the ring for a resend
-     - SRAM contents, registers without reset, all of the ring side
+       skid buffers, the core side of the settings handshake, after which
+       the core asks the ring for a resend
+     - SRAM contents, registers without reset (``status_hold`` among them),
+       the status handshake, all of the ring side
    * - ``ring_rst_n``
-     - the ring shift register, a deferred update, the ring sides of both
-       handshakes, the ring's status copy, the record that the holding
-       register has been loaded
-     - the holding register, all of the core, including pose, reference and
-       map state
+     - the ring shift register, a deferred update, the ring side of the
+       settings handshake, both sides of the status handshake, the ring's
+       status copy, the record that the holding register has been loaded
+     - the holding register, the rest of the core, including pose, reference
+       and map state
 
 After ``rst_n`` alone the tile cache contents are abandoned, and a tile
 writeback in flight stops at the beat it had reached. The map DMA discards
 such a packet as described in :doc:`interface`. The core requests the
 ring's set again, and the next frame starts a new pose chain from the
 initial pose. After ``ring_rst_n`` alone the frame in progress and its warp
-finish with their own set, and the next admitted frame is registered
-against the last one, so the pose chain continues.
+finish with their own set, unless its first beat still waits in the input
+buffer, and the next admitted frame is registered against the last one, so
+the pose chain continues.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -816,8 +829,8 @@ is bounded at 8 ns.
    * - assertion reaches every ``clk`` register (8 ns bound)
      - 1
    * - reset held across two edges, so that both stages of ``reset_sync``
-       and of every ``clk`` synchronizer are at their reset value at a clock
-       edge
+       and of every ``clk`` synchronizer that ``rst_n`` clears are at their
+       reset value at a clock edge
      - 2
    * - unknown phase of the pin against ``clk``
      - 1
@@ -844,8 +857,10 @@ two synchronizer stages, the phase of ``clk`` and one register, 40 ns in all.
 
 Each internal reset is released at the second rising edge of its clock after
 the pin rises (the third if the pin changes within the setup and hold window
-of an edge). With ``scan_mode`` at 1 the reset synchronizers are bypassed and
-the pins reset the registers directly.
+of an edge). With ``scan_mode`` at 1 the pins reset the registers directly.
+``tile_in_tready`` alone still waits for the synchronized release and rises
+in the first cycle after it, as in ``func``, so that no combinational path
+runs from a reset pin to a port.
 
 Scan and test
 -------------
@@ -864,7 +879,8 @@ one on ``ring_clk``. With the 23,546 flip-flops of the trial synthesis the
      - ``shift``
    * - ``scan_mode``
      - 0 by case analysis
-     - 1, bypasses the reset synchronizers
+     - 1, the reset pins act on the registers directly, ``tile_in_tready``
+       still rises after the synchronized release (Resets)
    * - ``scan_en``
      - 0 by case analysis
      - timed input, drives SCE of every clock gate
@@ -920,11 +936,12 @@ four lanes gave 160,620 cells, ``runs/trial_synthesis.rst``), so the check
 bounds a netlist that has run away rather than the estimate. Nothing is
 unmet under that figure.
 
-The RTL is frozen at the commit that the README names. Synthesis of the
-frozen RTL gives 129,525 cells with 18,233 registers. After scan insertion,
-placement, the clock tree and the placement's repair, the project's
-utilization script (``make utilization``) measures, on the clock tree
-database of run20 (``runs/``):
+The RTL is frozen at the commit that the README names, and the changes made
+after the freeze are listed with their reasons in :doc:`integration`.
+Synthesis of the frozen RTL gives 129,525 cells with 18,233 registers. After
+scan insertion, placement, the clock tree and the placement's repair, the
+project's utilization script (``make utilization``) measures, on the clock
+tree database of run20 (``runs/``):
 
 .. list-table::
    :header-rows: 1
