@@ -54,7 +54,7 @@ module frame_ingest (
   logic        row_end_now;
   logic        length_error;
   logic        last_beat;
-  logic        missing_last;
+  logic [11:0] input_beat;
 
   logic [11:0] row_sum [16][4];
   logic [11:0] row_sum_new [4];
@@ -76,19 +76,23 @@ module frame_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_open <= 1'b0;
+      input_beat <= 12'd0;
       closing <= 1'b0;
       last_left <= 1'b0;
     end else begin
       last_left <= consume && head_last;
 
-      // a frame also ends at beat 4095 without tlast, and the input then closes unless the next frame's
-      // first beat is already in the buffer or taken now
+      // a frame also ends at beat 4095 without tlast, and is dropped there, so the input closes with it
       if (accept && frame_tlast) begin
         input_open <= 1'b0;
       end else if (accept && frame_tuser) begin
         input_open <= 1'b1;
-      end else if (missing_last && !(skid_valid && skid_user)) begin
+      end else if (accept && input_beat == 12'd4095) begin
         input_open <= 1'b0;
+      end
+
+      if (accept) begin
+        input_beat <= frame_tuser ? 12'd1 : input_beat + 12'd1;
       end
 
       if (accept && frame_tlast) begin
@@ -134,7 +138,6 @@ module frame_ingest (
   // the next frame as soon as frame_allow is high
   assign last_beat = beat_index == 12'd4095;
   assign length_error = head_last != last_beat;
-  assign missing_last = head_valid && in_frame && !head_user && last_beat && !head_last;
 
   always_comb begin
     consume = 1'b0;
