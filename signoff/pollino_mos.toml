@@ -47,7 +47,8 @@ reason = "request and acknowledge levels of the two four-phase handshakes betwee
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
-reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+to = ["u_core_reset.stage*", "u_config_ring.ring_reset.stage*", "u_config_ring.status_reset.stage*"]
+reason = "both resets are asserted asynchronously and released through two-stage reset synchronizers, rst_n in the clk domain and ring_rst_n in the ring_clk domain and, for the core's side of the status handshake, in the clk domain"
 
 [[crossing]]
 scheme = "reset"
@@ -55,9 +56,15 @@ from = ["u_config_ring.ring_reset.stage2"]
 reason = "the core watches the ring's synchronized reset through a synchronizer of its own, to drop its valid settings while the ring is in reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_config_ring.core_reset_sync.stage1"]
+reason = "the ring watches the core's synchronized reset through a synchronizer of its own, to drop a settings transfer while the core is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.holding", "u_config_ring.status_hold"]
-reason = "settings and status words held still from before their request rises until its acknowledge returns"
+reason = "neither word has a reset, and each is held still from before its request rises until the handshake ends: the status word until its acknowledge has returned and fallen, since a core reset alone leaves the status handshake running, and the settings word until its acknowledge returns or, while the ring sees the core in reset, until a ring_clk cycle after the ring has dropped its request"
 
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
