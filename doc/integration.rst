@@ -6,11 +6,11 @@ two resets and its own power grid. The RTL was frozen at commit ``8c1fca7``
 and changed after the freeze for the sign-off rtl check's register pairing
 (``00021b4``) and, in release 1.3, for register clock gating (``d016bc7``
 and ``cfd0236``; :doc:`specification`, Register clock gating), which is
-cycle for cycle the same at the ports. Commit ``7d87a85`` changed it again to
-mend three faults at the ports: a ring update deferred by a core reset could
-deliver a set that the host never sent, ``frame_tready`` stayed 1 after a
-frame without tlast while the core did not admit frames, and a core reset
-could change the status word while the ring captured it. The layouts below
+cycle for cycle the same at the ports. Commits ``7d87a85`` and ``c97abfe``
+changed it again to mend three faults at the ports: a ring update deferred by
+a core reset could deliver a set that the host never sent, ``frame_tready``
+stayed 1 after a frame without tlast while the core did not admit frames,
+and a core reset could change the status word while the ring captured it. The layouts below
 are of the RTL before that change. Two revisions of the layout are
 delivered, both signed off by the ``signoff`` command from one ``make
 signoff``: of commit ``92f84c9`` (run34) for releases 1.0 and 1.1, of commit

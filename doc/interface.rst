@@ -203,9 +203,8 @@ writeback may still be in flight. ``frame_tready`` is 0 from the cycle after
 a beat with ``frame_tlast`` is accepted until the next frame is admitted, and
 also while no frame is in progress and the core does not admit frames. After
 a good frame it therefore stays 0 until that frame's warp has ended. A frame
-that ends at beat 4095 without tlast has no such pause. ``frame_tready``
-stays 1 in the next cycle and then follows admission, unless the next
-frame's first beat has been accepted by then.
+that ends at beat 4095 without tlast has no such pause. From the cycle
+after that beat is accepted, ``frame_tready`` follows admission.
 
 Tile streams
 ~~~~~~~~~~~~

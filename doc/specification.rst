@@ -549,7 +549,7 @@ the least count with margin. Six lanes do not meet the clock and take
 The workload run of the testbench measures the period from one frame's first
 beat to the next with a map DMA model that answers each request after 32
 cycles and never stalls, and prints it as ``FIGURE frame_cycles N``. On the
-RTL of commit 7d87a85 the sign-off's bench check reads 22,597 cycles
+RTL of commit c97abfe the sign-off's bench check reads 22,597 cycles
 (``bench_frame_cycles``).
 
 Settings
@@ -590,9 +590,8 @@ run. A last beat (``frame_tlast``) closes the frame input from the cycle
 after it is accepted until it has left the input buffer. By then
 ``frame_done`` has lowered ``frame_allow``, so no beat of the next frame is
 taken early. A frame that reaches beat 4095 without ``frame_tlast`` has no
-such pause. From the cycle after that beat has left the buffer,
-``frame_tready`` follows ``frame_allow``, unless the next frame's first beat
-is in the buffer by then.
+such pause. The input counts the beats that it accepts, so from the cycle
+after it takes beat 4095, ``frame_tready`` follows ``frame_allow``.
 
 The following rules apply to the beats:
 
