@@ -119,7 +119,7 @@ module map_dma_port_tb;
     int out_beats = 0;
     int ready_percent = 50;
     bit held_valid = 1'b0;
-    logic [150:0] held_beat;
+    logic [151:0] held_beat;
     logic [21:0] out_index;
 
     always @(posedge clk) begin
