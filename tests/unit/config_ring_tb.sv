@@ -20,6 +20,7 @@ module config_ring_tb;
     logic         ring_update = 1'b0;
     logic         ring_capture = 1'b0;
     logic         scan_mode = 1'b0;
+    logic         scan_en = 1'b0;
     logic         frame_start = 1'b0;
     logic [175:0] settings_active;
     logic         settings_ready;

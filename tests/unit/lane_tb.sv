@@ -56,6 +56,7 @@ module lane_tb #(
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (1'b0),
       .heading       (heading),
       .pos_x         (pos_x),
       .pos_y         (pos_y),

@@ -62,6 +62,7 @@ module map_dma_port_tb;
     tile_cache #(.LANES(1)) cache (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .creq_valid    (creq_valid),
         .creq_we       (1'b0),
         .creq_addr     (11'h7FC),

@@ -5,6 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
 work=${CORR_BUILD:-$root/build/unit/corr}
+verilate=${VERILATE:-verilator}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 if [ ! -d "$sram" ]; then
@@ -16,7 +17,7 @@ mkdir -p "$work"
 python3 "$root/tests/unit/corr_vectors.py" "$work/vectors" "${CORR_SEED:-1}"
 frames=$(cat "$work/vectors/frames.txt")
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+$verilate --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --assert --top-module corr_tb -GFRAMES="$frames" \
     --Mdir "$work/obj" -o corr_tb \
     "$root/tests/unit/corr_tb.sv" \

@@ -2,14 +2,15 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-work=${FFT_BENCH_DIR:-${TMPDIR:-/tmp}/pollino_fft_bench}
+work=${FFT_BENCH_DIR:-$root/build/unit/fft}
+verilate=${VERILATE:-verilator}
 rtl=${FFT_RTL_DIR:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
 python3 "$here/fft_vectors.py" "$work/vectors.hex"
 
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+$verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   -j 2 --top-module tb_fft --Mdir "$work/obj" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

@@ -5,28 +5,33 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl_dir=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/unit_tile}
 jobs=${JOBS:-2}
-sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+verilate=${VERILATE:-verilator}
+bench_seconds=${BENCH_SECONDS:-900}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
-sram_models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+cell_models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 
 sources() {
     local rtl=$1
     case $2 in
         tile_sequencer) echo "$rtl/tile_rotation.sv $rtl/tile_list_builder.sv $rtl/tile_sequencer.sv" ;;
-        tile_cache) echo "$rtl/tile_cache.sv $rtl/sram_512x64.sv $sram_models" ;;
-        map_dma_port) echo "$rtl/map_dma_port.sv $rtl/map_skid_buffer.sv $rtl/tile_cache.sv $rtl/sram_512x64.sv $sram_models" ;;
-        config_ring) echo "$rtl/config_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv" ;;
+        tile_cache) echo "$rtl/tile_cache.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $sram_models $cell_models" ;;
+        map_dma_port) echo "$rtl/map_dma_port.sv $rtl/map_skid_buffer.sv $rtl/tile_cache.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $sram_models $cell_models" ;;
+        config_ring) echo "$rtl/config_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $cell_models" ;;
     esac
 }
 
-# run_bench NAME RTL_DIR WORK_DIR: prints the bench's last line, returns 0 on PASS
+# run_bench NAME RTL_DIR WORK_DIR: prints the bench's verdict and returns 0 on PASS, 1 on FAIL,
+# 2 when the bench does not build and 3 when the run ends without a verdict
 run_bench() {
     local name=$1 rtl=$2 work=$3
     mkdir -p "$work"
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+    $verilate --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
         --top-module "${name}_tb" -Mdir "$work/obj" \
         $(sources "$rtl" "$name") "$root/tests/unit/${name}_tb.sv" > "$work/build.log" 2>&1 || {
         echo "FAIL $name: build failed, see $work/build.log"
@@ -37,9 +42,17 @@ run_bench() {
         PYTHONPATH=$root python3 "$root/tests/unit/tile_sequencer_cases.py" "$work/cases.txt"
         args=(+cases="$work/cases.txt")
     fi
-    "$work/obj/V${name}_tb" "${args[@]}" > "$work/sim.log" 2>&1 || true
-    grep -E "^(PASS|FAIL)" "$work/sim.log" | tail -1 || echo "FAIL $name: no verdict, see $work/sim.log"
-    grep -q "^PASS" "$work/sim.log"
+    local status=0
+    timeout "$bench_seconds" "$work/obj/V${name}_tb" "${args[@]}" ${BENCH_ARGS:-} > "$work/sim.log" 2>&1 || status=$?
+    grep "^test " "$work/sim.log" || true
+    local verdict
+    verdict=$(grep -E "^(PASS|FAIL)" "$work/sim.log" | tail -1) || true
+    if [ -z "$verdict" ] || { [ "$status" -ne 0 ] && [[ $verdict == PASS* ]]; }; then
+        echo "FAIL $name: no verdict (exit $status), see $work/sim.log"
+        return 3
+    fi
+    echo "$verdict"
+    [[ $verdict == PASS* ]]
 }
 
 benches="tile_sequencer tile_cache map_dma_port config_ring"
@@ -49,49 +62,46 @@ failed=0
 PYTHONPATH=$root python3 -m model.pollino.sequencer
 
 for name in $benches; do
-    if run_bench "$name" "$root/rtl" "$build/$name"; then
+    if run_bench "$name" "$rtl_dir" "$build/$name"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
     fi
 done
 
-# planted faults: bench, file, original text, faulty text
+# planted faults: bench, file, original text, faulty text, and the tests that must fail, if any are named
 faults=(
-    "tile_sequencer@tile_list_builder.sv@near_cells = near_side[17] ? 16'd0 : near_side[15:0];@near_cells = (near_side[17] ? 16'd0 : near_side[15:0]) + 16'd1;"
-    "tile_sequencer@tile_sequencer.sv@slot_conflict[s] = !slot_free[s] && (slot_index[s] == list_tile);@slot_conflict[s] = 1'b0;"
-    "tile_cache@tile_cache.sv@macro_rdata[lane_macro[1][l]]@macro_rdata[lane_macro[0][l]]"
-    "tile_cache@tile_cache.sv@lanes_first_next[p] = (pair_write[p] || pair_read[p]) && pair_lanes[p];@lanes_first_next[p] = 1'b0;"
-    "map_dma_port@map_dma_port.sv@assign write_beat = beat_first ? |slot_match : in_packet;@assign write_beat = |slot_match || in_packet;"
-    "map_dma_port@map_dma_port.sv@assign write_beat = beat_first ? |slot_match : in_packet;@assign write_beat = beat_first || in_packet;"
-    "config_ring@config_ring.sv@settings_pending[175] <= 1'b0;@settings_pending[175] <= settings_pending[175];"
-    "config_ring@config_ring.sv@want <= 1'b1;@want <= 1'b0;"
+    "tile_sequencer%tile_list_builder.sv%near_cells = near_side[17] ? 16'd0 : near_side[15:0];%near_cells = (near_side[17] ? 16'd0 : near_side[15:0]) + 16'd1;"
+    "tile_sequencer%tile_sequencer.sv%slot_conflict[s] = !slot_free[s] && (slot_index[s] == list_tile);%slot_conflict[s] = 1'b0;"
+    "tile_cache%tile_cache.sv%macro_rdata[lane_macro[1][l]]%macro_rdata[lane_macro[0][l]]"
+    "tile_cache%tile_cache.sv%lanes_first_next[p] = (pair_write[p] || pair_read[p]) && pair_lanes[p];%lanes_first_next[p] = 1'b0;"
+    "map_dma_port%map_dma_port.sv%assign write_beat = beat_first ? |slot_match : in_packet;%assign write_beat = |slot_match || in_packet;"
+    "map_dma_port%map_dma_port.sv%assign write_beat = beat_first ? |slot_match : in_packet;%assign write_beat = beat_first || in_packet;"
+    "config_ring%config_ring.sv%settings_pending[175] <= 1'b0;%settings_pending[175] <= settings_pending[175];"
+    "config_ring%config_ring.sv%want <= 1'b1;%want <= 1'b0;"
 )
 
 if [ "${1:-}" = --faults ]; then
     index=0
     for fault in "${faults[@]}"; do
-        IFS='@' read -r name file original faulty <<< "$fault"
+        IFS='%' read -r name file original faulty tests <<< "$fault"
         index=$((index + 1))
         work=$build/fault$index
         rm -rf "$work"
         mkdir -p "$work/rtl"
-        cp "$root"/rtl/*.sv "$work/rtl/"
-        python3 - "$work/rtl/$file" "$original" "$faulty" <<'PY'
-import sys
-path, original, faulty = sys.argv[1:]
-text = open(path).read()
-if original not in text:
-    sys.exit("planted fault does not apply: " + original)
-open(path, "w").write(text.replace(original, faulty, 1))
-PY
+        cp "$rtl_dir"/*.sv "$work/rtl/"
+        python3 "$root/tests/unit/plant_fault.py" "$work/rtl/$file" "$original" "$faulty"
         status=0
         run_bench "$name" "$work/rtl" "$work" > "$work/verdict.txt" || status=$?
-        if [ "$status" -eq 1 ]; then
-            echo "fault $index in $file detected: $(cat "$work/verdict.txt")"
+        missed=""
+        for test in $tests; do
+            grep -q "^test $test: FAIL" "$work/sim.log" || missed="$missed $test"
+        done
+        if [ "$status" -eq 1 ] && [ -z "$missed" ]; then
+            echo "fault $index in $file detected${tests:+ by $tests}: $(tail -1 "$work/verdict.txt")"
             passed=$((passed + 1))
         else
-            echo "fault $index in $file not detected by $name: $(cat "$work/verdict.txt")"
+            echo "fault $index in $file not detected by${missed:- $name}: $(tail -1 "$work/verdict.txt")"
             failed=$((failed + 1))
         fi
     done

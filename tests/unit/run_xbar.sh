@@ -7,6 +7,7 @@ out=${1:-$root/build/unit/xbar}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="+define+FUNCTIONAL $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+verilate=${VERILATE:-verilator}
 mkdir -p "$out"
 
 # the kit's models are not lint clean
@@ -15,7 +16,7 @@ printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -file "%s/*"\n' "$sra
 python3 "$root/tests/unit/gen_ingest_vectors.py" "$out/vectors" --seed 1
 
 build() {
-  verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wall -Wno-fatal -Wno-SPECIFYIGN \
+  $verilate --binary --timing --assert --timescale 1ns/1ps -j 2 -Wall -Wno-fatal -Wno-SPECIFYIGN \
     --top-module "$1" --Mdir "$out/$1" -o "$1" "$out/waivers.vlt" "$root/tests/unit/$1.sv" \
     $2 $models >"$out/$1.build.log" 2>&1 || { tail -30 "$out/$1.build.log"; exit 1; }
 }

@@ -28,6 +28,7 @@ module tile_cache_tb;
     logic [6:0]          sout_beat;
     logic                sout_rsp_valid;
     logic [127:0]        sout_rsp_data;
+    logic                scan_en = 1'b0;
 
     tile_cache #(.LANES(LANES)) dut (.*);
 
