@@ -15,7 +15,7 @@ runs=(
   "lane|run_lane.sh $out/lane|^[0-9]+ passed, 0 failed$|4"
   "fft|run_fft.sh|^PASS [0-9]+ frames$|1"
   "corr|run_corr.sh|^PASS corr: [0-9]+ checks$|1"
-  "xbar|run_xbar.sh $out/xbar|^[0-9]+ passed, 0 failed$|1"
+  "xbar|run_xbar.sh $out/xbar --faults|^[0-9]+ passed, 0 failed$|1"
 )
 
 passed=0
