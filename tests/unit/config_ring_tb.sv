@@ -46,6 +46,62 @@ module config_ring_tb;
         end
     end
 
+    // settings_pending only takes the reset value, a set that was shifted whole and updated, or the set
+    // before it with the valid bit dropped by a ring reset
+    logic [175:0] pending_before = '0;
+    logic [175:0] taken [$];
+
+    always @(dut.settings_pending) begin
+        logic [175:0] value;
+        bit found;
+        value = dut.settings_pending;
+        found = value == '0 || value == {1'b0, pending_before[174:0]};
+        foreach (sent[i]) if (sent[i] == value) found = 1'b1;
+        if (!found) fail($sformatf("settings_pending took a set never sent whole: %h", value));
+        taken.push_back(value);
+        pending_before = value;
+    end
+
+    // status words carry their complement, so that a cleared or mixed word shows
+    bit          status_counting = 1'b0;
+    bit          whole_words = 1'b0;
+    logic [31:0] status_count = '0;
+    int          status_moves = 0;
+    int          bad_words = 0;
+    int          other_words = 0;
+    logic [63:0] requested_word;
+
+    function automatic bit whole(input logic [63:0] word);
+        return word[63:32] == ~word[31:0];
+    endfunction
+
+    always @(posedge clk) begin
+        if (status_counting) begin
+            status_count <= status_count + 32'd1;
+            status <= {status_count + 32'd1, ~(status_count + 32'd1)};
+        end
+    end
+
+    // status_hold stays still while the ring's synchronized request is high, and the ring takes that word
+    always @(dut.status_hold) begin
+        if (dut.status_request_ring === 1'b1) begin
+            fail($sformatf("status_hold changed to %h under the ring's request", dut.status_hold));
+            status_moves++;
+        end
+    end
+
+    always @(posedge dut.status_request_ring) requested_word = dut.status_hold;
+
+    always @(posedge dut.status_acknowledge) begin
+        if (whole_words && !whole(dut.status_ring)) begin
+            fail($sformatf("ring took status %h, not a whole word", dut.status_ring));
+            bad_words++;
+        end else if (dut.status_ring !== requested_word) begin
+            fail($sformatf("ring took status %h, requested %h", dut.status_ring, requested_word));
+            other_words++;
+        end
+    end
+
     function automatic logic [175:0] random_set(input bit valid);
         logic [175:0] value;
         for (int i = 0; i < 6; i++) value[32*i +: 32] = $urandom;
@@ -103,10 +159,141 @@ module config_ring_tb;
         end
     endtask
 
+    function automatic string set_name(input logic [175:0] value, input logic [175:0] set_a,
+                                       input logic [175:0] set_b, input logic [175:0] set_c);
+        if (value == set_a) return "A";
+        if (value == set_b) return "B";
+        if (value == set_c) return "C";
+        if (value == '0) return "0";
+        return $sformatf("%h", value);
+    endfunction
+
+    // set A is updated as the core reset falls, set B is updated while the reset holds A's transfer, and
+    // the host pauses after the first bits of set C until the reset has ended
+    task automatic deferred_update(input int bits, input real onset, output bit passed);
+        logic [175:0] set_a;
+        logic [175:0] set_b;
+        logic [175:0] set_c;
+        int           errors_before;
+        string        seen;
+
+        errors_before = errors;
+        set_a = random_set(1'b1);
+        set_b = random_set(1'b1);
+        set_c = random_set(1'b1);
+        taken.delete();
+
+        for (int cycle = 0; cycle < 370 + bits; cycle++) begin
+            @(negedge ring_clk);
+            ring_shift = cycle < 176 || (cycle >= 185 && cycle < 361) || cycle >= 370;
+            ring_update = cycle == 176 || cycle == 361;
+            if (cycle < 176) ring_din = set_a[cycle];
+            else if (cycle >= 185 && cycle < 361) ring_din = set_b[cycle - 185];
+            else if (cycle >= 370) ring_din = set_c[cycle - 370];
+            if (cycle == 176) sent.push_back(set_a);
+            if (cycle == 361) sent.push_back(set_b);
+
+            // the ring takes the update 425 ns after this falling edge
+            if (cycle == 168) begin
+                fork
+                    begin
+                        #(425.0 + onset);
+                        rst_n = 1'b0;
+                        #60000;
+                        rst_n = 1'b1;
+                    end
+                join_none
+            end
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        ring_update = 1'b0;
+        wait (rst_n);
+
+        expect_set(set_b, "set B after the core reset");
+        repeat (100) @(negedge clk);
+        for (int i = bits; i < 176; i++) begin
+            @(negedge ring_clk);
+            ring_shift = 1'b1;
+            ring_din = set_c[i];
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        if (dut.settings_pending != set_b) fail("set B not held until set C was updated");
+        update(set_c);
+        expect_set(set_c, "set C");
+        repeat (10) @(negedge ring_clk);
+
+        // A only if the core took it before its reset
+        foreach (taken[i]) seen = {seen, i ? " " : "", set_name(taken[i], set_a, set_b, set_c)};
+        if (seen != "A 0 B C" && seen != "0 B C") fail({"settings_pending took ", seen});
+
+        passed = errors == errors_before;
+        if (!passed) begin
+            $display("deferred update, %0d bits of C, core reset %0.0f ns from the update: settings_pending took %s",
+                     bits, onset, seen);
+        end
+    endtask
+
+    // a core reset of the minimum length, starting a given time before the ring edge that loads status_ring
+    // from status_hold; that edge comes 100 ns after the first stage of the request synchronizer rises
+    task automatic status_capture(input real lead, output bit moved, output bit bad_word, output bit other_word);
+        int          moves_before;
+        int          bad_before;
+        int          other_before;
+        logic [63:0] word;
+
+        moves_before = status_moves;
+        bad_before = bad_words;
+        other_before = other_words;
+        @(posedge dut.status_request_sync.stage1);
+        #(100.0 - lead);
+        rst_n = 1'b0;
+        #32;
+        rst_n = 1'b1;
+
+        fork
+            @(posedge dut.status_acknowledge);
+            #1000 fail("no status capture");
+        join_any
+        disable fork;
+
+        @(negedge ring_clk);
+        ring_capture = 1'b1;
+        @(negedge ring_clk);
+        ring_capture = 1'b0;
+        for (int i = 0; i < 64; i++) begin
+            word[i] = ring_dout;
+            ring_shift = 1'b1;
+            ring_din = 1'b0;
+            @(negedge ring_clk);
+        end
+        ring_shift = 1'b0;
+        if (!whole(word)) begin
+            fail($sformatf("host read status %h", word));
+            bad_words++;
+        end
+
+        moved = status_moves != moves_before;
+        bad_word = bad_words != bad_before;
+        other_word = other_words != other_before;
+    endtask
+
+    function automatic string ranges(input real values [$]);
+        string text;
+        for (int i = 0; i < values.size(); i++) begin
+            if (i == 0 || values[i] != values[i-1] + 0.5) text = {text, i ? ", " : "", $sformatf("%0.1f", values[i])};
+            else if (i == values.size() - 1 || values[i+1] != values[i] + 0.5) text = {text, $sformatf(" to %0.1f", values[i])};
+        end
+        return values.size() ? text : "none";
+    endfunction
+
     initial begin
         logic [175:0] value;
         logic [175:0] other;
         logic [63:0]  status_read;
+
+        $timeformat(-9, 1, "", 0);
 
         // both resets at power-up: nothing is admitted before the host writes
         repeat (3) @(negedge ring_clk);
@@ -200,6 +387,60 @@ module config_ring_tb;
         expect_set(other, "deferred update");
         repeat (200) @(negedge clk);
         if (dut.settings_pending != other) fail("deferred update overwritten");
+
+        // core reset at every offset before a status capture
+        begin
+            real moved_at [$];
+            real bad_at [$];
+            real other_at [$];
+            bit  moved;
+            bit  bad_word;
+            bit  other_word;
+            int  errors_before;
+
+            // the word that the ring is taking now may predate the counting
+            errors_before = errors;
+            status_counting = 1'b1;
+            repeat (2) @(posedge dut.status_acknowledge);
+            whole_words = 1'b1;
+            for (int step = 1; step <= 164; step++) begin
+                status_capture(0.5 * step, moved, bad_word, other_word);
+                if (moved) moved_at.push_back(0.5 * step);
+                if (bad_word) bad_at.push_back(0.5 * step);
+                if (other_word) other_at.push_back(0.5 * step);
+            end
+            status_counting = 1'b0;
+            whole_words = 1'b0;
+            $display("test status_capture: %s, 164 resets 0.5 to 82.0 ns before the capture", errors == errors_before ? "pass" : "FAIL");
+            $display("status_hold moved under the request with the reset at (ns): %s", ranges(moved_at));
+            $display("a word that was not whole was taken with the reset at (ns): %s", ranges(bad_at));
+            $display("a whole word other than the requested one was taken with the reset at (ns): %s", ranges(other_at));
+        end
+
+        // deferred update across a core reset, at every pause length of set C and reset onsets around the update
+        begin
+            int  runs;
+            int  failed;
+            bit  passed;
+            bit  sweep_all;
+
+            // the sweep takes most of the run time, so a failing bench skips it unless +sweep_all is given
+            sweep_all = $test$plusargs("sweep_all");
+            runs = 0;
+            failed = 0;
+            if (errors != 0 && !sweep_all) begin
+                $display("test deferred_update: skipped after earlier errors");
+            end else begin
+                for (int bits = 20; bits < 120 && (sweep_all || failed == 0); bits++) begin
+                    for (int onset = -100; onset <= 300 && (sweep_all || failed == 0); onset += 25) begin
+                        deferred_update(bits, onset, passed);
+                        runs++;
+                        failed += !passed;
+                    end
+                end
+                $display("test deferred_update: %s, %0d of %0d runs failed", failed ? "FAIL" : "pass", failed, runs);
+            end
+        end
 
         if (errors == 0) $display("PASS config_ring");
         else $display("FAIL config_ring %0d errors", errors);

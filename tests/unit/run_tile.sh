@@ -79,6 +79,11 @@ faults=(
     "map_dma_port%map_dma_port.sv%assign write_beat = beat_first ? |slot_match : in_packet;%assign write_beat = beat_first || in_packet;"
     "config_ring%config_ring.sv%settings_pending[175] <= 1'b0;%settings_pending[175] <= settings_pending[175];"
     "config_ring%config_ring.sv%want <= 1'b1;%want <= 1'b0;"
+    # the ring's mends undone: a transfer kept through a core reset, and the core's side of the status
+    # handshake and status_hold reset by the core reset
+    "config_ring%config_ring.sv%if (!core_live_ring) begin%if (1'b0) begin%deferred_update"
+    "config_ring%config_ring.sv%always_ff @(posedge clk or negedge status_reset_n) begin\n        if (!status_reset_n) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin%status_capture"
+    "config_ring%config_ring.sv%always_ff @(posedge clk) begin\n        if (!status_request && !status_acknowledge_core) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            status_hold <= '0;\n        end else if (!status_request && !status_acknowledge_core) begin%status_capture"
 )
 
 if [ "${1:-}" = --faults ]; then
