@@ -234,14 +234,16 @@ foreach name [concat $banks $cache] {
   }
 }
 
-# register bands of the frame banks
+# register bands of the frame banks and the tile cache
 # the placer and the repair filled the gaps between the capture registers and ties with lane logic, laid
 # out along the band as one row of gates (a lane's interpolation stretched over 800 um and lost 3.7 ns),
 # whose nets also overflowed the channels' east mouths in global routing (runs/), so each band keeps only
 # its own cells, with a margin of a few sites for a resized register; a band without its clock buffer
 # took the bank's clock 1.1 ns after its capture registers' and lost the read by 0.42 ns (runs/), so a
 # window at the macro's clock pin opens for the tree; left open to the placer, that window took lane and
-# crossbar registers, which the tree's buffers then pushed 400 to 550 um out of the channel (runs/)
+# crossbar registers, which the tree's buffers then pushed 400 to 550 um out of the channel (runs/); the tile
+# cache's bands held 1,900 cells of read multiplexers and repair buffers in one channel, whose nets overflowed
+# its west mouth by 120 tracks in global routing (runs/), so they keep only their own cells too
 set band_rows 4
 set band_margin [expr {4 * $site_width}]
 set band_cells {}
@@ -250,7 +252,7 @@ foreach inst [$block getInsts] {
     lappend band_cells $inst
   }
 }
-foreach name $banks {
+foreach name [concat $banks $cache] {
   set macro [$block findInst $name]
   set box [$macro getBBox]
   set rows {}
