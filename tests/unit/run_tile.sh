@@ -84,6 +84,8 @@ faults=(
     "config_ring%config_ring.sv%if (!core_live_ring) begin%if (1'b0) begin%deferred_update"
     "config_ring%config_ring.sv%always_ff @(posedge clk or negedge status_reset_n) begin\n        if (!status_reset_n) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin%status_capture"
     "config_ring%config_ring.sv%always_ff @(posedge clk) begin\n        if (!status_request && !status_acknowledge_core) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            status_hold <= '0;\n        end else if (!status_request && !status_acknowledge_core) begin%status_capture"
+    # the sign-off's surviving mutant 109, status_request dropped in every cycle that does not raise it
+    "config_ring%config_ring.sv%        end else if (status_request && status_acknowledge_core) begin\n            status_request <= 1'b0;%        end else begin\n            status_request <= 1'b0;%status_capture"
 )
 
 if [ "${1:-}" = --faults ]; then
