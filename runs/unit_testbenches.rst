@@ -1,0 +1,245 @@
+Unit testbenches
+================
+
+The unit testbenches in ``tests/unit/`` drive single units with the kit's
+SRAM and cell models and compare them with the Python model or with
+directed checks. Five scripts build and run them, and ``make unit`` runs
+all five, with their planted faults, through the simulator's Verilator
+front end. CI runs ``make unit`` right after the sign-off's bench checks.
+A script passes only when it exits with 0 and prints the closing lines that
+its benches give on success, so a bench that does not build, ends without
+a verdict or runs past its time limit fails the target.
+
+Builds on the gated RTL
+-----------------------
+
+Release 1.3 gave ``config_ring``, ``tile_cache`` and ``warp_lane`` a
+``scan_en`` port and a clock gate (``clock_gate`` instantiates the kit cell
+``sg13g2_slgcp_1``), and the benches were not changed with them. The ring
+and tile cache benches stopped at elaboration ("Can't find definition of
+variable: 'scan_en'"), and the map DMA and lane benches could not find
+``clock_gate``. The benches now tie ``scan_en`` low, and the scripts read
+``rtl/clock_gate.sv`` with the kit's cell models and the kit's SRAM models
+with ``FUNCTIONAL`` defined, as sign-off simulates them. The tile script had
+left the SRAM models without ``FUNCTIONAL``, which leaves their timing-check
+branch undriven.
+
+The map DMA bench then failed with other seeds than the first. Its copy of
+a held output beat was 151 bits wide for 152 bits of tlast, tuser and data,
+so every stall on a packet's last beat was reported as a change under
+back-pressure (seeds 2, 3 and 5 of 1 to 6). The copy now has 152 bits, and
+tlast is checked while a beat is held.
+
+Run of ``make unit``
+--------------------
+
+``make unit`` at ``9cc1e16`` passed in 101 s, with at most two build
+threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 26 12
+
+   * - script
+     - benches
+     - closing lines
+     - time
+   * - ``run_tile.sh --faults``
+     - tile sequencer, tile cache, map DMA port, ring, and 12 planted faults
+     - ``16 passed, 0 failed``
+     - 73 s
+   * - ``run_lane.sh``
+     - lane bench in four runs
+     - ``11 passed``, ``11 passed``, ``2 passed``, ``2 passed``
+     - 6 s
+   * - ``run_fft.sh``
+     - FFT engine
+     - ``PASS 7 frames``
+     - 2 s
+   * - ``run_corr.sh``
+     - phase correlator
+     - ``PASS corr: 16492 checks``
+     - 1 s
+   * - ``run_xbar.sh --faults``
+     - frame ingest, crossbar, frame admission, and 2 planted faults
+     - ``5 passed, 0 failed``
+     - 18 s
+
+Every planted fault was detected in that run. A fault counts only when its
+bench gives the verdict FAIL and every test named with the fault reports
+FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 50 24
+
+   * - fault
+     - file
+     - change
+     - result
+   * - 1, 2
+     - tile list builder, sequencer
+     - near cell count plus one, slot conflicts never seen
+     - FAIL, 1 and 7 errors
+   * - 3, 4
+     - ``tile_cache.sv``
+     - lane read from the other macro, first-lane flag never set
+     - FAIL, 24,991 and 1 errors
+   * - 5, 6
+     - ``map_dma_port.sv``
+     - beats written without a slot match, or on every first beat
+     - FAIL, 3 and 3 errors
+   * - 7, 8
+     - ``config_ring.sv``
+     - valid bit kept through a ring reset, no resend after a core reset
+     - FAIL, 32 and 48 errors
+   * - 9
+     - ``config_ring.sv``
+     - settings transfer kept through a core reset
+     - ``deferred_update`` FAIL
+   * - 10, 11
+     - ``config_ring.sv``
+     - status handshake, or ``status_hold``, reset by the core reset
+     - ``status_capture`` FAIL
+   * - 12
+     - ``config_ring.sv``
+     - surviving mutant 109 (Surviving mutants, Causes)
+     - ``status_capture`` FAIL
+   * - 1 (xbar)
+     - ``frame_ingest.sv``
+     - input left open after a frame without tlast
+     - all three ``tready_after_*`` FAIL
+   * - 2 (xbar)
+     - ``frame_ingest.sv``
+     - input closed when beat 4095 reaches the head of the buffer
+     - all three ``tready_after_*`` FAIL
+
+The target was seen to fail on bad inputs. Its runner, ``run_all.sh``,
+was run with the same simulator command and a 3 s limit on each bench run.
+The ring and frame admission benches ended without a verdict, and the
+runner closed on ``unit: 3 passed, 2 failed``. With a simulator command
+that does not exist every script failed to build, and it closed on
+``unit: 0 passed, 5 failed``. Every script also passed once with Verilator
+in place of the simulator, with the faults of ``3bbb87e`` (400 s, most of
+it in the builds).
+
+Tests of the three faults
+-------------------------
+
+Commit ``7d87a85`` mended three faults at the settings ring and the frame
+input, and ``c97abfe`` then closed the frame input one cycle earlier. Five
+tests cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - sequence and check
+   * - ``deferred_update`` (ring bench)
+     - Set A is shifted and updated while the core reset falls, 100 ns
+       before to 300 ns after the update in 25 ns steps. Set B is updated
+       during the 60 us reset, and the host pauses after 20 to 119 bits of
+       set C until the reset ends (1,700 runs). ``settings_pending`` may only
+       take the reset value, a set shifted whole and updated, or the set
+       before it without its valid bit after a ring reset, and in each run
+       it must take A (if the core took it before its reset), 0, B and C in
+       that order.
+   * - ``status_capture`` (ring bench)
+     - The status input carries whole words (each half the complement of
+       the other) and changes every core cycle. A 32 ns core reset starts
+       0.5 to 82 ns before the ring edge that loads ``status_ring``, in
+       0.5 ns steps. ``status_hold`` must not change while the ring's
+       synchronized request is high, the ring must take the word held when
+       that request rose, and the word read through the ring must be whole.
+   * - ``tready_after_ring_reset``, ``tready_after_invalid_set``,
+       ``tready_after_pose_full`` (frame admission bench)
+     - A frame of 4,096 beats without tlast is sent, and ``frame_allow`` falls by
+       a 100 ns ring reset, a set with the valid bit 0 or a full pose
+       buffer, acting from 8 cycles before that frame's last beat to 200
+       cycles after it, with the next frame offered back to back or later
+       (36 runs each). ``frame_tready`` must be 0 whenever no frame is in
+       progress and ``frame_allow`` is 0, and the next frame must complete
+       once frames are admitted again.
+
+The tag ``release-1.3.1`` is not in this checkout. Release 1.3.1 kept the
+RTL of release 1.3, and ``7d87a85`` is the first change to it, so its parent
+``856bfe8`` gives release 1.3.1's RTL. Copies of ``rtl/`` from ``856bfe8``
+and ``7d87a85`` were run with the benches of ``9cc1e16`` (``RTL_DIR``, and
+``BENCH_ARGS=+sweep_all`` so that the ring sweep ran to its end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 22 24
+
+   * - test
+     - release 1.3.1 (``856bfe8``)
+     - ``7d87a85``
+     - ``c97abfe`` (run at ``9cc1e16``)
+   * - ``deferred_update``
+     - FAIL, 1,700 of 1,700 runs
+     - pass
+     - pass
+   * - ``status_capture``
+     - FAIL at every offset
+     - pass
+     - pass
+   * - ``tready_after_ring_reset``
+     - FAIL, ``frame_tready`` high in 162 cycles
+     - FAIL, 11 cycles
+     - pass, 0 cycles
+   * - ``tready_after_invalid_set``
+     - FAIL, 588 cycles
+     - FAIL, 16 cycles
+     - pass, 0 cycles
+   * - ``tready_after_pose_full``
+     - FAIL, 34 cycles
+     - FAIL, 16 cycles
+     - pass, 0 cycles
+
+On release 1.3.1 the core took A after its reset, and then a word that the
+host never sent, at every reset onset and pause length. Any core
+reset longer than a few ring cycles left the ring's resend request
+waiting, so B's update was deferred until the reset ended and then loaded
+the shift register as it stood::
+
+   deferred update, 100 bits of C, core reset -100 ns from the update: settings_pending took 0 A bdab24e3348f24ae4fa89b2e7b217d0578998da29fe1 C
+   test deferred_update: FAIL, 1700 of 1700 runs failed
+
+On the same RTL ``status_hold`` moved under the ring's request at every
+offset, because the core reset cleared it and the core reloaded it once the
+reset ended. A cleared word was captured where the capture came before the
+reload, and a reloaded word where it came after::
+
+   status_hold moved under the request with the reset at (ns): 0.5 to 82.0
+   a word that was not whole was taken with the reset at (ns): 0.5 to 33.0
+   a whole word other than the requested one was taken with the reset at (ns): 0.5 to 1.0, 2.0 to 2.5, 4.0 to 4.5, 33.5 to 82.0
+
+On release 1.3.1 ``frame_tready`` stayed 1 after every frame without
+tlast, and all 54 runs with the next frame offered later failed. On
+``7d87a85`` only runs whose cause acted before that frame's last beat
+failed (43 of 108), each with ``frame_tready`` high for the one cycle
+before the input closed at the head of the buffer::
+
+   pose_full -1 cycles from the last beat, next frame back to back: frame_tready high in 1 cycles
+   test tready_after_pose_full: FAIL, 36 runs, frame_tready high in 16 cycles
+
+On ``c97abfe``'s RTL all five tests pass, and none of the runs shows
+``frame_tready`` high::
+
+   test status_capture: pass, 164 resets 0.5 to 82.0 ns before the capture
+   test deferred_update: pass, 0 of 1700 runs failed
+   test tready_after_pose_full: pass, 36 runs, frame_tready high in 0 cycles
+
+Not checked
+-----------
+
+Two parts of the ring's mends were undone alone and no test failed. With
+the old ``idle`` term, the ring still waits up to two ring cycles for the
+acknowledge to fall after a core reset, which the host's eight idle cycles
+after an update cover. With ``status_acknowledge_sync`` reset by the core
+reset, ``status_hold`` can reload early, but only while the ring's request
+is low. Neither is a planted fault. The word that release 1.3.1 delivered
+was not compared bit by bit with B's bits k to 175 followed by C's bits 0
+to k - 1. The benches run in two states through the Verilator front end,
+so unknown values were not traced.
