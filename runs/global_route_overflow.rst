@@ -210,3 +210,51 @@ timing repair and 44 after power recovery, and passed with the row removed.
 Given the design repair's report five times over (465 tracks) it failed,
 and with the row present it passed the same input; a missing report and a
 report whose excess figures were garbled each failed with an error.
+
+The tile cache's bands
+----------------------
+
+The first layout of the RTL of commit ``c97abfe`` (run54, three port faults
+mended in the ring and the frame input, hold margin 65 ps) overflowed 208
+tracks at the first route, 232 after the design repair and 238 after the
+timing repair, so ``make route-checks`` failed. None of the changed units
+lies near the excess: 123 of the 208 tracks sit at the west mouth of the
+bottom tile-cache channel (x 2,318 to 2,332 um, y 200 to 500 um), the rest
+at the frame-bank channels' east mouths as before. The 636 nets in those
+gcells were traced to their pins in the final DEF. 504 of them run from a
+cell inside the channel to a cell west of the macro column, and only 25
+reach the ports beyond the column. The channel's two bands held 1,879
+cells: 211 of the tile cache's registers, 687 unnamed gates (312 of them
+``a22oi``, the read and write multiplexers) and 664 repair buffers. The
+frame banks' bands keep only their own cells since run23; the tile cache's
+bands did not, so the placer and the repair filled their gaps with logic
+whose nets all leave through the mouth. Run52 had the same bands, and its
+placement happened to put less there (44 tracks).
+
+The band rule of the frame banks was applied to the tile cache's four
+macros (``flow/macros.tcl``, commit ``b07ea0d``), with the same window at
+the clock pin, and judged on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow at the first route, after design, timing and power repair (tracks)
+     - cells in the bottom channel
+     - setup, hold after the route repair (flow, func)
+   * - run54
+     - none
+     - 208, 232, 238, 208
+     - 1,879
+     - +0.061 ns, +0.031 ns
+   * - run55
+     - tile cache bands keep only their own cells
+     - 22, 38, 32, 22
+     - 624
+     - +0.085 ns, +0.032 ns
+
+A partial blockage at 50% over the cache bands was tried beside it and
+stopped in detailed placement, since the fixed capture registers lie under
+it. Run55's detailed routing had no violation, and its utilization is
+66.1%.
