@@ -353,3 +353,55 @@ new layouts.
        driver.
      - the late change's rounds in ``make eco``; sign-off of
        ``pollino_mos_eco``
+
+Port faults
+-----------
+
+Three faults were found at the ports of release 1.3.1, each on input that
+the interface allows. They were mended in the RTL of commits ``7d87a85``
+and ``c97abfe``, and each test below fails on release 1.3.1's RTL and
+passes on the mended one (``runs/unit_testbenches.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 7 28 22
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - fix
+     - covered by
+   * - P1
+     - A ring update deferred by a core reset loaded the holding register
+       when the reset ended, with the shift register as it stood by then:
+       the end of one set and the start of the next, which the host never
+       sent, reached ``settings_pending``.
+     - serious
+     - fixed
+     - The ring watches the core's reset through a synchronizer of its own
+       and drops the transfer while it sees it, so an update then loads at
+       once and the core asks for the set after its reset.
+     - ring unit testbench, ``deferred_update`` (``make unit``)
+   * - P2
+     - After a frame that ended at beat 4095 without tlast, ``frame_tready``
+       stayed 1 until the next tlast, also while the core did not admit
+       frames.
+     - moderate
+     - fixed
+     - The input counts the beats that it accepts and closes after beat
+       4095 as after a tlast.
+     - frame admission unit testbench, ``tready_after_ring_reset``,
+       ``tready_after_invalid_set`` and ``tready_after_pose_full``
+       (``make unit``)
+   * - P3
+     - A core reset cleared ``status_hold`` while the ring could be
+       capturing it, and the core reloaded it while the ring's side of the
+       handshake was still busy.
+     - serious
+     - fixed
+     - The core's side of the status handshake is reset with the ring's, by
+       ``ring_rst_n``, and ``status_hold`` has no reset, so a core reset
+       alone leaves the handshake and the word as they are.
+     - ring unit testbench, ``status_capture`` (``make unit``); sign-off
+       crossings, reset entries limited to the reset synchronizers

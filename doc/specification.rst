@@ -1193,7 +1193,8 @@ Verification runs
 -----------------
 
 The testbench runs below, the assertions named above, the unit testbenches
-in ``tests/unit/`` and the flow's own runs cover the design review
+in ``tests/unit/`` (``make unit``, which CI runs with each bench's planted
+faults) and the flow's own runs cover the design review
 (:doc:`design_review`). A run is selected with ``test=NAME``. Every run
 compares each pose with the model bit for bit, each tile request with the
 model's tile list in order, each tile written back with the model's map, and
