@@ -632,29 +632,25 @@ holds about 5.5 ns of logic, at most one 16 x 16 multiply or a 24-bit add and
 a mux. The SRAM clock-to-output is 6.4 to 6.6 ns at the slow corner, so
 A_DOUT goes straight into the wrapper register.
 
-The layout repairs hold to the 40 ps uncertainty plus a margin of 60 ps
+The layout repairs hold to the 40 ps uncertainty plus a margin of 65 ps
 (``HOLD_SLACK_MARGIN``) at the clock tree and on global routes, and then to
 the uncertainty plus 30 ps on sign-off's own parasitics after detailed
 routing (route repair). The margin covers two things. The first is the
 difference between the flow's timing and sign-off's on the same parasitics,
 which is 0 ps (``runs/timing_gap.rst``). The second is how far an end's hold
 slack moves from the tree stage's placement estimate to the extraction of the
-routed layout. On run35, for the 8,162 ends with 0.1 to 0.2 ns of hold slack
-at the tree, it moved by -0.024 ns or less at 95% of them, -0.056 ns or less
-at 99% and -0.141 ns at the worst (``make hold-gap``). A margin of 60 ps
-therefore covers 99% of the ends, and route repair mends the rest on
-extracted parasitics. Release 1.3's clock gates put about 2,880 ends behind
-a second gate, so the gap was measured again on its layouts: -0.0545 ns at
-99% on run43 and -0.0587 ns at 99% of 10,207 such ends on run46 (-0.200 ns
-at the worst), so the margin of 60 ps stands. On run51 and run52, the same
-layout of release 1.3.1 built twice, the same ends (9,044) moved by -0.0643 ns or less at 99% and
--0.129 ns at the worst, so the margin of 60 ps covers 98.4% of them; the
-route repair mended the rest (29 cells in its first round, none in its
-second), and sign-off's hold slack is +0.0349 ns. The margin was not raised
-to 65 ps for release 1.3.1, since that needs a new layout; it is listed as
-open in the README, with a trial layout at 65 ps (``runs/hold_margin.rst``). The route repair's 30 ps cover the routing of the nets that it
-changes: on run35 its second round started at +0.040 ns after the first had
-aimed at +0.030 ns. Each of these repairs pads only the ends that miss its
+routed layout (``make hold-gap``), for the ends with 0.1 to 0.2 ns of hold
+slack at the tree. The margin is set to cover 99% of those moves, and route
+repair mends the rest on extracted parasitics. Release 1.3's clock gates put
+about 2,880 ends behind a second gate, which widened the moves: from
+-0.056 ns at 99% on run35 to -0.0587 ns on run46 and -0.0643 ns on run52
+(release 1.3.1), where 60 ps covered only 98.4% of the ends. The margin is
+therefore 65 ps. On run55, the layout of the current RTL and floorplan, the
+9,642 such ends moved by -0.0562 ns or less at 99% and -0.168 ns at the
+worst, and 65 ps covers 99.3% of them (``runs/hold_margin.rst``). The
+route repair's 30 ps cover the routing of the nets that it changes: on
+run35 its second round started at +0.040 ns after the first had aimed at
++0.030 ns. Each of these repairs pads only the ends that miss its
 margin. The late change's 60 ps uncertainty is left to the late change, so
 its own hold repair mends the ends between the two.
 

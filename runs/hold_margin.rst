@@ -86,3 +86,31 @@ of those checks or lies outside what the router checks; its cause was not
 found, and the late change was not built on run53. A 65 ps margin therefore
 costs little in area and timing, but a release on it needs that one
 spacing error found and removed first.
+
+Margin of 65 ps
+---------------
+
+``HOLD_SLACK_MARGIN`` is 0.065 from commit ``c151d1b``. Run55, the layout of
+the RTL of ``c97abfe`` with the tile cache's bands kept to their own cells
+(commit ``b07ea0d``), was measured with ``make hold-gap``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margin
+     - ends
+     - 1% of the ends move by at least
+     - worst move
+     - ends covered by 60 ps, 65 ps
+   * - run55
+     - 65 ps
+     - 9,642
+     - 56.2 ps
+     - 168 ps
+     - 99.1%, 99.3%
+
+The route repair added, resized or moved 77 cells in its first round and
+none in its second, which started at +0.085 ns of setup and +0.032 ns of
+hold (flow, func). Run53's Metal2 spacing error is taken up with run55's
+sign-off below.
