@@ -2,7 +2,7 @@ EQUIV_RTL_BUILD ?= $(BUILD)/$(DESIGN)/checks/equiv_rtl
 
 .PHONY: equiv-rtl equiv-rtl-negative
 
-# the RTL against release 1.2, with every clock gate taken as a load enable
+# release 1.3's gated RTL against release 1.2's, with every clock gate taken as a load enable
 equiv-rtl:
 	tests/equiv/gating_proof.sh proof $(EQUIV_RTL_BUILD)
 

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 mode=${1:-proof}
 work=${2:?usage: gating_proof.sh proof|negative FOLDER}/$mode
 release=${GATING_RELEASE:-3d2f8f7}
+gated=${GATING_RTL:-eddab41}
 limit=${GATING_PROOF_LIMIT:-600}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 gate_cell=sg13g2_slgcp_1
@@ -23,16 +24,16 @@ field() {
     python3 -c "import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(' '.join(value) if isinstance(value, list) else value)" "$@"
 }
 
-# the release RTL, and a copy of the working tree's
-git -C "$root" show "$release:design.json" > "$work/release/design.json"
-for file in $(field "$work/release/design.json" files); do
-    mkdir -p "$work/release/$(dirname "$file")"
-    git -C "$root" show "$release:$file" > "$work/release/$file"
-done
-cp "$root/design.json" "$work/new/design.json"
-for file in $(field "$root/design.json" files); do
-    mkdir -p "$work/new/$(dirname "$file")"
-    cp "$root/$file" "$work/new/$file"
+# release 1.2's RTL, and the gated RTL of release 1.3
+# the RTL after release 1.3.1 changes the ring and the frame input on purpose, so the gated side is taken
+# from release 1.3's commit and not from the working tree
+for side in release new; do
+    if [ "$side" = release ]; then commit=$release; else commit=$gated; fi
+    git -C "$root" show "$commit:design.json" > "$work/$side/design.json"
+    for file in $(field "$work/$side/design.json" files); do
+        mkdir -p "$work/$side/$(dirname "$file")"
+        git -C "$root" show "$commit:$file" > "$work/$side/$file"
+    done
 done
 
 # the negative copy opens the gate of held_data one cycle before its data returns
@@ -45,7 +46,7 @@ if [ "$mode" = negative ]; then
     fi
     sed -i 's/^      \.enable      (return_pending\[RETURN_DELAY\]\[s\]),$/      .enable      (return_pending[RETURN_DELAY-1][s]),/' \
         "$work/new/rtl/warp_lane.sv"
-    diff "$root/rtl/warp_lane.sv" "$work/new/rtl/warp_lane.sv" > "$work/mutation.diff" || true
+    git -C "$root" show "$gated:rtl/warp_lane.sv" | diff - "$work/new/rtl/warp_lane.sv" > "$work/mutation.diff" || true
 fi
 
 # each design flattened, its clock gates turned into load enables and its registers cut into
@@ -116,7 +117,7 @@ timeout $(( limit + 120 )) yosys-abc -c "$command" > "$work/cec.log" 2>&1 || tru
 echo "cec: $(( $(date +%s) - start )) s"
 grep -E "^(Networks|Verification failed|Output |.*[Tt]ime ?out)" "$work/cec.log" | cut -c1-240 | head -4 || true
 if ! grep -q "^Networks are equivalent" "$work/cec.log"; then
-    echo "FAIL gating: the RTL is not proved equal to release $release"
+    echo "FAIL gating: the RTL of $gated is not proved equal to release $release"
     exit 1
 fi
-echo "PASS gating: the RTL equals release $release with every clock gate as a load enable"
+echo "PASS gating: the RTL of $gated equals release $release with every clock gate as a load enable"
