@@ -279,6 +279,38 @@ module config_ring_tb;
         other_word = other_words != other_before;
     endtask
 
+    // registers that ring_rst_n resets, by the names of those that hold another value
+    function automatic string ring_side_set();
+        string names;
+        if (dut.ring_reset.stage1 || dut.ring_reset.stage2) names = {names, " ring_reset"};
+        if (dut.shift_register != '0) names = {names, " shift_register"};
+        if (dut.holding_loaded || dut.update_pending || dut.send_pending || dut.request) names = {names, " settings_handshake"};
+        if (dut.status_ring != '0) names = {names, " status_ring"};
+        if (dut.status_acknowledge) names = {names, " status_acknowledge"};
+        if (dut.acknowledge_sync.stage1 || dut.acknowledge_sync.stage2) names = {names, " acknowledge_sync"};
+        if (dut.want_sync.stage1 || dut.want_sync.stage2) names = {names, " want_sync"};
+        if (dut.core_reset_sync.stage1 || dut.core_reset_sync.stage2) names = {names, " core_reset_sync"};
+        if (dut.status_request_sync.stage1 || dut.status_request_sync.stage2) names = {names, " status_request_sync"};
+        return names;
+    endfunction
+
+    function automatic string status_side_set();
+        string names;
+        if (dut.status_reset.stage1 || dut.status_reset.stage2) names = {names, " status_reset"};
+        if (dut.status_request) names = {names, " status_request"};
+        if (dut.status_acknowledge_sync.stage1 || dut.status_acknowledge_sync.stage2) names = {names, " status_acknowledge_sync"};
+        return names;
+    endfunction
+
+    function automatic void expect_reset(input string what);
+        string ring_names;
+        string status_names;
+        ring_names = ring_side_set();
+        status_names = status_side_set();
+        if (ring_names != "") fail({"scan_reset: ", what, ", ring side still set:", ring_names});
+        if (status_names != "") fail({"scan_reset: ", what, ", core side of the status handshake still set:", status_names});
+    endfunction
+
     function automatic string ranges(input real values [$]);
         string text;
         for (int i = 0; i < values.size(); i++) begin
@@ -415,6 +447,65 @@ module config_ring_tb;
             $display("status_hold moved under the request with the reset at (ns): %s", ranges(moved_at));
             $display("a word that was not whole was taken with the reset at (ns): %s", ranges(bad_at));
             $display("a whole word other than the requested one was taken with the reset at (ns): %s", ranges(other_at));
+        end
+
+        // scan mode: ring_rst_n acts on both sides of the ring at once, without the synchronizers' two edges
+        begin
+            int errors_before;
+
+            errors_before = errors;
+            scan_mode = 1'b1;
+            @(negedge ring_clk);
+            ring_shift = 1'b1;
+            ring_din = 1'b1;
+            repeat (8) @(negedge ring_clk);
+            ring_shift = 1'b0;
+            ring_din = 1'b0;
+
+            // assert the pin 1 ns after a clk edge, where the core holds its request and sees the acknowledge,
+            // and read the registers 0.1 ns later, before any clock edge
+            @(posedge dut.status_acknowledge_core);
+            #1;
+            if (!(dut.status_request && dut.status_acknowledge_sync.stage1 && dut.status_acknowledge
+                  && dut.shift_register != '0 && dut.status_ring != '0)) begin
+                fail("scan_reset: the handshake was not under way before the reset");
+            end
+            ring_rst_n = 1'b0;
+            #0.1;
+            expect_reset("0.1 ns after ring_rst_n fell");
+            repeat (3) @(negedge ring_clk);
+            expect_reset("three ring cycles into the reset");
+
+            // release between edges, and both sides must act at their first edge
+            ring_shift = 1'b1;
+            ring_din = 1'b1;
+            @(negedge clk);
+            ring_rst_n = 1'b1;
+            fork
+                begin
+                    @(posedge clk);
+                    #0.1;
+                    if (dut.status_request !== 1'b1) fail("scan_reset: status_request did not rise at the first clk edge after the release");
+                end
+                begin
+                    @(posedge ring_clk);
+                    #0.1;
+                    if (dut.shift_register[175] !== 1'b1) fail("scan_reset: the shift register did not shift at the first ring_clk edge after the release");
+                end
+            join
+            @(negedge ring_clk);
+            ring_shift = 1'b0;
+            ring_din = 1'b0;
+
+            // back to functional mode
+            repeat (4) @(negedge ring_clk);
+            scan_mode = 1'b0;
+            pulse_ring_reset();
+            value = random_set(1'b1);
+            send(value);
+            expect_set(value, "set after the scan reset");
+            $display("test scan_reset: %s, ring_rst_n asserted and released with scan_mode at 1",
+                     errors == errors_before ? "pass" : "FAIL");
         end
 
         // deferred update across a core reset, at every pause length of set C and reset onsets around the update

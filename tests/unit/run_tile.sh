@@ -84,8 +84,12 @@ faults=(
     "config_ring%config_ring.sv%if (!core_live_ring) begin%if (1'b0) begin%deferred_update"
     "config_ring%config_ring.sv%always_ff @(posedge clk or negedge status_reset_n) begin\n        if (!status_reset_n) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin%status_capture"
     "config_ring%config_ring.sv%always_ff @(posedge clk) begin\n        if (!status_request && !status_acknowledge_core) begin%always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            status_hold <= '0;\n        end else if (!status_request && !status_acknowledge_core) begin%status_capture"
-    # the sign-off's surviving mutant 109, status_request dropped in every cycle that does not raise it
+    # release 1.3's surviving mutant 109, status_request dropped in every cycle that does not raise it
     "config_ring%config_ring.sv%        end else if (status_request && status_acknowledge_core) begin\n            status_request <= 1'b0;%        end else begin\n            status_request <= 1'b0;%status_capture"
+    # mutant 90, ring_rst_n inverted in the scan bypass of status_reset alone, planted in config_ring.sv so that
+    # ring_reset keeps its own; then the same inversion in reset_sync.sv, which reaches both synchronizers
+    "config_ring%config_ring.sv%    reset_sync status_reset (\n        .clk      (clk),\n        .rst_n    (ring_rst_n),\n        .scan_mode(scan_mode),\n        .rst_n_out(status_reset_n),\n        .rst_n_port()\n    );%    logic status_synchronized_n;\n\n    reset_sync status_reset (\n        .clk      (clk),\n        .rst_n    (ring_rst_n),\n        .scan_mode(1'b0),\n        .rst_n_out(status_synchronized_n),\n        .rst_n_port()\n    );\n\n    assign status_reset_n = status_synchronized_n | (scan_mode & !ring_rst_n);%scan_reset"
+    "config_ring%reset_sync.sv%assign rst_n_out = stage2 | (scan_mode & rst_n);%assign rst_n_out = stage2 | (scan_mode & !rst_n);%scan_reset"
 )
 
 if [ "${1:-}" = --faults ]; then
