@@ -51,6 +51,18 @@ TILE_SCAN = [
     (58, "if (state == BOX) begin", "if (state == SCAN) begin"),
 ]
 
+# ring_rst_n inverted in the scan bypass of reset_sync, taken only by the status_reset instance of config_ring
+SCAN_BYPASS = [
+    (24, "assign rst_n_out = stage2 | (scan_mode & rst_n);", "assign rst_n_out = stage2 | (scan_mode & !rst_n);"),
+]
+
+STATUS_RESET = [
+    (47, "reset_sync ring_reset (", None),
+    (102, "reset_sync status_reset (", "reset_sync_mutant status_reset ("),
+]
+
+RING_SOURCES = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "tests/mutants/clock_gate_cell.sv"]
+
 BUILDER = "rtl/tile_list_builder.sv"
 ROTATION = ROOT / "rtl/tile_rotation.sv"
 
@@ -64,19 +76,23 @@ RENAMES = {
 
 CASES = {
     "pass_half": dict(unit="rtl/fft_pass_control.sv", edits=PASS_HALF, top="fft_pass_control"),
+    "scan_bypass": dict(unit="rtl/reset_sync.sv", edits=SCAN_BYPASS, top="config_ring",
+                        parent=("rtl/config_ring.sv", STATUS_RESET), sources=RING_SOURCES, tie=["scan_mode"]),
     "multiply_count": dict(unit=BUILDER, edits=MULTIPLY_COUNT, proof="multiply_count_proof"),
     "tile_box": dict(unit=BUILDER, edits=TILE_BOX, proof="tile_box_proof", env=True),
     "frame_parameters": dict(unit=BUILDER, edits=FRAME_PARAMETERS, proof="frame_parameters_proof", env=True),
     "tile_scan": dict(unit=BUILDER, edits=TILE_SCAN, proof="tile_box_proof", env=True),
     "settings_free": dict(unit=BUILDER, edits=FRAME_PARAMETERS, proof="frame_parameters_proof", env=True,
                           params=["HOLD_SETTINGS=0"]),
+    "scan_free": dict(unit="rtl/reset_sync.sv", edits=SCAN_BYPASS, top="config_ring",
+                      parent=("rtl/config_ring.sv", STATUS_RESET), sources=RING_SOURCES),
 }
 
 # a miter of two netlists, matched by port name
 MITER_SCRIPT = """\
 read_slang --ignore-assertions --top {top} {files}
 hierarchy -check -top {top}
-proc
+{ties}proc
 memory
 flatten
 async2sync
@@ -149,9 +165,10 @@ def edit(source, edits, renames, target):
     target.write_text(text)
 
 
-def synthesize(script, files, top, params, aiger, log):
+def synthesize(script, files, top, params, aiger, log, ties=()):
+    ties = "".join(f"delete -port {top}/{port}\ncd {top}\nconnect -set {port} 1'b0\ncd\n" for port in ties)
     text = script.format(files=" ".join(str(f) for f in files), top=top,
-                         params=" ".join(f"-G {p}" for p in params), aiger=aiger)
+                         params=" ".join(f"-G {p}" for p in params), aiger=aiger, ties=ties)
     script_file = aiger.with_suffix(".ys")
     script_file.write_text(text)
     result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script_file)],
@@ -196,20 +213,43 @@ def main():
     cex = out / "counterexample.txt"
 
     if "proof" not in case:
-        edit(unit, case["edits"], {}, mutant)
+        sources = [ROOT / name for name in case.get("sources", [])]
+        if "parent" in case:
+            # the mutated module is renamed, and only the mutated instance of the parent takes the new name
+            name = unit.stem
+            edit(unit, case["edits"], {f"module {name} (": f"module {name}_mutant ("}, mutant)
+            parent = ROOT / case["parent"][0]
+            parent_mutant = out / parent.name.replace(".sv", "_mutant.sv")
+            edit(parent, case["parent"][1], {}, parent_mutant)
+            original_files = [parent, unit] + sources
+            mutant_files = [parent_mutant, unit, mutant] + sources
+        else:
+            edit(unit, case["edits"], {}, mutant)
+            original_files = [unit] + sources
+            mutant_files = [mutant] + sources
         original = out / "original.aig"
         changed = out / "mutant.aig"
-        synthesize(MITER_SCRIPT, [unit], case["top"], params, original, out / "original.log")
-        synthesize(MITER_SCRIPT, [mutant], case["top"], params, changed, out / "mutant.log")
+        synthesize(MITER_SCRIPT, original_files, case["top"], params, original, out / "original.log")
+        synthesize(MITER_SCRIPT, mutant_files, case["top"], params, changed, out / "mutant.log")
         if original.read_bytes() == changed.read_bytes():
             fail(f"{args.case}: the mutant netlist equals the original")
+
+        # the mutant must differ with every port free, and the proof then holds the tied ports at 0
+        ties = case.get("tie", [])
+        if ties:
+            original = out / "original_tied.aig"
+            changed = out / "mutant_tied.aig"
+            synthesize(MITER_SCRIPT, original_files, case["top"], params, original, out / "original_tied.log", ties)
+            synthesize(MITER_SCRIPT, mutant_files, case["top"], params, changed, out / "mutant_tied.log", ties)
+            if original.read_bytes() == changed.read_bytes():
+                print(f"  with {', '.join(ties)} at 0 both copies give the same netlist")
         command = (f"read {original}; print_stats; read {changed}; print_stats; "
                    f"miter {original} {changed}; print_stats; "
                    f"dprove -v -T {args.time_limit}; write_cex -n {cex}")
         text, seconds = abc(command, out, args.time_limit)
         if "Networks are equivalent" in text:
             verdict = "equivalent"
-        elif "Networks are NOT EQUIVALENT" in text:
+        elif "Networks are NOT EQUIVALENT" in text or "Networks are not equivalent" in text:
             verdict = "counterexample"
         else:
             verdict = "undecided"

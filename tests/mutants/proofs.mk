@@ -1,6 +1,6 @@
 MUTANT_PROOFS := $(BUILD)/$(DESIGN)/checks/mutant_proofs
-MUTANT_CASES := pass_half multiply_count tile_box frame_parameters
-MUTANT_NEGATIVE := tile_scan settings_free
+MUTANT_CASES := pass_half multiply_count tile_box frame_parameters scan_bypass
+MUTANT_NEGATIVE := tile_scan settings_free scan_free
 MUTANT_TIME ?= 600
 
 .PHONY: mutant-proofs mutant-proofs-negative $(MUTANT_CASES:%=mutant-proof-%) $(MUTANT_NEGATIVE:%=mutant-negative-%)
