@@ -1249,9 +1249,9 @@ The first ten runs passed at commit 46443cc, and all eleven pass on the RTL
 and on the synthesized and final netlists in the sign-offs of releases 1.1
 and 1.2.
 
-The proofs of the surviving mutants 96, 100 and 97 (numbers of release 1.3's draw) assume that the tile
-sequencer holds pose and settings still during a list and that forward range
-passes run whole. ``make guarantees`` binds five assertions of these into
+The proofs of the surviving mutants 97, 101 and 98 (numbers of the draw on
+the RTL of ``c97abfe``) assume that the tile sequencer holds pose and
+settings still during a list and that forward range passes run whole. ``make guarantees`` binds five assertions of these into
 the tile sequencer and the phase correlator during all eleven runs, and runs
 the workload once more for each assertion with its guarantee broken, where
 that assertion alone must fire (``runs/mutant_survivors.rst``).
