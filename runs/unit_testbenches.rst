@@ -65,6 +65,10 @@ threads:
      - ``5 passed, 0 failed``
      - 18 s
 
+Faults 13 and 14 were added at ``bd0d15c`` with the ring bench's
+``scan_reset`` test, and ``run_tile.sh --faults`` at ``d5c3736`` gave ``18
+passed, 0 failed`` in 60 s.
+
 Every planted fault was detected in that run. A fault counts only when its
 bench gives the verdict FAIL and every test named with the fault reports
 FAIL.
@@ -103,8 +107,18 @@ FAIL.
      - ``status_capture`` FAIL
    * - 12
      - ``config_ring.sv``
-     - surviving mutant 109 (Surviving mutants, Causes)
+     - release 1.3's surviving mutant 109 (Surviving mutants, Release 1.3's
+       mutant 109)
      - ``status_capture`` FAIL
+   * - 13
+     - ``config_ring.sv``
+     - mutant 90 of the current draw: ``ring_rst_n`` inverted in the scan
+       bypass of ``status_reset``
+     - ``scan_reset`` FAIL, 3 errors
+   * - 14
+     - ``reset_sync.sv``
+     - the same inversion in every reset synchronizer
+     - ``scan_reset`` FAIL, 6 errors
    * - 1 (xbar)
      - ``frame_ingest.sv``
      - input left open after a frame without tlast
