@@ -494,3 +494,23 @@ the flow's own timer.
      - 0 (router); 1 (sign-off's routing check)
      - 2.273 (final)
      - :doc:`hold_margin`
+   * - run54
+     - ``de92738`` (RTL of ``c97abfe``, hold margin 65 ps); ``make final``
+     - GDS of the base; route checks fail on overflow
+     - final timing +0.061
+     - 0
+     - final timing +0.031
+     - 208 tracks at the first route, 238 after the timing repair
+     - 0 (router)
+     - 66.1% of the core
+     - :doc:`global_route_overflow`
+   * - run55
+     - ``b07ea0d``'s layout inputs (tile cache bands keep their own cells), in a clone; ``make final``, ``make eco``, whole sign-off of the base
+     - GDS of both revisions; whole sign-off of the base SIGNOFF FAIL on one Metal1 spacing marker, all else passing
+     - final timing +0.085
+     - 0
+     - final timing +0.032
+     - 22 tracks at the first route, at most 38 after the repairs
+     - 0 (router and DRC deck); 1 (sign-off's routing check)
+     - 66.1% of the core
+     - :doc:`global_route_overflow`, :doc:`hold_margin`, :doc:`router_markers`
