@@ -54,3 +54,10 @@ sign-off's routing check marks on the layout (``flow/reroute_nets.txt``,
 ``Makefile``, ``reroute_listed``), and the router's report of that step
 joins ``make route-checks``. A net that the layout no longer has stops the
 flow, so the list is renewed with each new layout.
+
+On run55's inputs with that net listed (commit ``04c3d23``, in a clone), the
+step routed the one net again with no router violation, final timing kept
++0.085 ns of setup and +0.032 ns of hold (func), and sign-off's routing
+check passed::
+
+   PASS  routing      6 of 6 items passed, 754 s
