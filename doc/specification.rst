@@ -922,6 +922,12 @@ estimated.
    * - placed cells of release 1.3.1's final layout (run52)
      - 137,362
      - 1.25 times
+   * - synthesized netlist of release 1.4's RTL
+     - 119,419
+     - 1.09 times
+   * - placed cells of release 1.4's final layout (run56)
+     - 138,176
+     - 1.26 times
 
 The sign-off's size check takes its reference from the locked ``cells``
 figure of 220,000 and allows a synthesized netlist of up to 1.5 times that.
@@ -1006,9 +1012,11 @@ and buffers and repair fell by 0.018 mm2, 0.083 mm2 in all, against the
 0.073 mm2 that the limit asked and the 0.085 mm2 aimed at. The area table by
 class and stage of run41 and run46 is in ``runs/power_and_area.rst``.
 
-Release 1.3.1 lays the same RTL out again, with placement aiming the
+Release 1.3.1 laid the same RTL out again, with placement aiming the
 estimated route demand at 0.9 of capacity (Floorplan; the reason is the
-global-route overflow of release 1.3). On the final layout of run52 the
+global-route overflow of release 1.3), at 2.2728 mm2 (65.9%, run52).
+Release 1.4 is the RTL of ``c97abfe`` laid out with the hold margin at
+65 ps and the tile cache's bands blocked. On the final layout of run56 the
 project's utilization script measures:
 
 .. list-table::
@@ -1018,22 +1026,26 @@ project's utilization script measures:
      - cells
      - area (mm2)
    * - logic, tie cells included
-     - 95,237
-     - 0.914
+     - 95,400
+     - 0.915
    * - scan flip-flops
-     - 18,233
-     - 1.159
+     - 18,249
+     - 1.160
    * - clock tree, the 104 gates included
-     - 3,382
-     - 0.051
+     - 3,559
+     - 0.053
    * - buffers and repair
-     - 20,510
-     - 0.148
+     - 20,968
+     - 0.158
    * - placed cells
-     - 137,362
-     - 2.273
+     - 138,176
+     - 2.286
 
-That is 65.9% of the frozen core (2.2728 mm2), 0.0065 mm2 less than run46.
+That is 66.1% of the frozen core (2.2858 mm2, 66.08%), within the limit of
+66.13%, and 0.0130 mm2 more than run52. The RTL change adds 16 flip-flops
+(0.001 mm2), buffers and repair grew by 0.010 mm2 and the clock tree by
+0.002 mm2. How much of that growth the 65 ps margin and how much the
+blocked bands caused was not measured.
 
 Floorplan
 ---------
@@ -1121,7 +1133,11 @@ along the free rows of a band, over 800 um, and without the clock window the
 bank's clock came 1.1 ns after its capture registers' (``runs/``).
 The tile cache's channels are 150 um because its read and write multiplexers
 meet both ends, and the 60 um in front of each west mouth is held at low
-density. The crossbar band carries the bank buses north and south. Its worst
+density. The tile cache's bands are blocked between their registers and ties
+in the same way, with the same clock window, since the placer and the repair
+filled them with about 1,350 multiplexer gates and repair buffers in one
+channel, whose wires all left through its west mouth and overflowed it in
+global routing (``runs/global_route_overflow.rst``). The crossbar band carries the bank buses north and south. Its worst
 cut, at the return selects at mid-height, carries about 340 wires, against
 about 750 north-south tracks in 300 um (2.5 usable tracks per um). Each lane's
 return bus runs east from there, so no bank bus spans the full column.
@@ -1131,7 +1147,9 @@ demand is above 0.9 of the capacity, and spreads them. On release 1.3's
 layout the crossbar's read-return multiplexer (about 1,100 ``a22oi`` cells)
 packed at the east mouth of a frame-bank channel, and global routing
 overflowed 234 tracks there; at 0.9 the same cells stay at that mouth, less
-packed, and the overflow is 44 tracks (run52, ``runs/global_route_overflow.rst``).
+packed, and the overflow was 44 tracks on run52. With the tile cache's bands
+blocked as well it is 22 tracks at the first route and at most 38 after the
+repairs (run56, ``runs/global_route_overflow.rst``).
 
 The FFT engine and the correlator have more cells than their east column
 regions hold. Both are kept next to their macros and extend west into the
