@@ -472,3 +472,74 @@ repair, which add and resize logic cells: +8,246, +4,679 and -10,097 um2),
 and hold cells 0.0014 mm2 smaller (508 against 687). The placed cells take 65.9% of the frozen
 core (``make utilization`` on run52's DEF).
 
+
+Release 1.4
+-----------
+
+Release 1.4 is the RTL of ``c97abfe`` (16 more flip-flops in the ring and
+the frame input), laid out with the hold margin at 65 ps and the tile
+cache's bands blocked (run56, ``make signoff`` in a clean clone of
+``04c3d23``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run52 (1.3.1)
+     - run56 (1.4)
+   * - sign-off power, workload, typical corner
+     - 122.4 mW
+     - 123.6 mW
+   * - clock network, sequential, combinational, SRAMs
+     - 24.0, 69.2, 15.2, 14.0 mW
+     - 24.9, 69.2, 15.4, 14.0 mW
+   * - static drop, VDD and VSS
+     - 0.191%, 0.145%
+     - 0.194%, 0.134%
+   * - placed cells, cell area
+     - 137,362, 2.2728 mm2
+     - 138,176, 2.2858 mm2
+
+``make area-table`` on run56 by class, against run52's table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run52 (um2)
+     - run56 (um2)
+     - change (um2)
+   * - logic
+     - 896,573
+     - 897,740
+     - +1,167
+   * - tie cells
+     - 20,387
+     - 20,314
+     - -73
+   * - scan flip-flops
+     - 1,159,080
+     - 1,159,777
+     - +697
+   * - clock tree
+     - 48,125
+     - 49,771
+     - +1,646
+   * - setup and slew buffers
+     - 141,594
+     - 148,866
+     - +7,272
+   * - hold cells
+     - 6,178
+     - 9,047
+     - +2,869
+   * - antenna diodes
+     - 909
+     - 288
+     - -621
+
+The hold cells grew by 263 with the 65 ps margin, most of them in the
+repair on global routes (237 against 71). The setup buffers of placement's
+timing repair grew from 15,428 to 25,605 um2; the cause of that growth was
+not analysed. The clock network draws 0.9 mW more, with 177 more tree
+cells.
