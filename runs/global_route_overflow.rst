@@ -101,7 +101,7 @@ routing's overflow fell from 1,123 tracks (run37) to 254; run39 ended at 204
 Of run39's 204 tracks, 49 are left at the east mouths of the frame-bank
 channels and 153 at the west mouth of the tile cache's first channel (x 2,330
 to 2,440 um, y 270 to 420 um), where the cache's read and write multiplexers
-meet (shown then in ``final_congestion.png``, which now shows run52). The
+meet (shown then in ``final_congestion.png``, which now shows run56). The
 overflow is still not zero and stays listed.
 
 Release 1.3
@@ -190,10 +190,10 @@ less packed: the box above holds 2,157 cells after the tree, 1,006 of them
 only one to four tracks each. The keep-outs only moved the cluster, so the
 cause was the cluster's density and not the cells at the mouths. Run51 is
 the release layout of 1.3.1, built again as run52 with the same figures;
-its figures after detailed routing are in the run index. The picture
-``final_congestion.png`` marks run52's 39 overflowing gcells of the first
-route (44 tracks): three small groups, two at the east mouths of frame-bank
-channels and one at a west mouth of the tile cache.
+its figures after detailed routing are in the run index. Run52's first
+route overflowed in 39 gcells (44 tracks): three small groups, two at the
+east mouths of frame-bank channels and one at a west mouth of the tile
+cache.
 
 The overflow judged by the route checks
 ---------------------------------------
@@ -258,3 +258,10 @@ A partial blockage at 50% over the cache bands was tried beside it and
 stopped in detailed placement, since the fixed capture registers lie under
 it. Run55's detailed routing had no violation, and its utilization is
 66.1%.
+
+The release layout of 1.4, run56 (``make signoff`` in a clean clone of
+``04c3d23``), has run55's overflow: 22 tracks at the first route, 38 after
+the design repair, 32 after the timing repair and 22 after power recovery.
+The picture ``final_congestion.png`` marks its 19 overflowing gcells of
+the first route, at two frame-bank channels' east mouths and east of the
+tile cache's column, beside the tile stream pins.
