@@ -514,3 +514,13 @@ the flow's own timer.
      - 0 (router and DRC deck); 1 (sign-off's routing check)
      - 66.1% of the core
      - :doc:`global_route_overflow`, :doc:`hold_margin`, :doc:`router_markers`
+   * - run56
+     - ``04c3d23``; ``make signoff`` in a clean clone, then ``--release`` of both revisions
+     - GDS of both revisions, whole sign-off of each with the lock check, both SIGNOFF PASS
+     - sign-off +0.0853; late change +0.1093
+     - 0
+     - sign-off +0.0324; late change +0.0283 at 60 ps
+     - 22 tracks at the first route, at most 38 after the repairs (``make route-checks``)
+     - 0 (router, sign-off's routing check and DRC deck)
+     - 2.286 (final); late change 2.294
+     - :doc:`router_markers`, :doc:`power_and_area`
