@@ -112,5 +112,7 @@ the RTL of ``c97abfe`` with the tile cache's bands kept to their own cells
 
 The route repair added, resized or moved 77 cells in its first round and
 none in its second, which started at +0.085 ns of setup and +0.032 ns of
-hold (flow, func). Run53's Metal2 spacing error is taken up with run55's
-sign-off below.
+hold (flow, func). ``make hold-gap`` on run56, the release layout of 1.4
+built from the same inputs with one net routed again after the route
+repair, gives the same figures. Run53's Metal2 spacing error and the like
+marker of run55 are taken up in ``runs/router_markers.rst``.
