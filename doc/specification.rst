@@ -439,9 +439,10 @@ reach them.
 The list builder evaluates one candidate at a time through one squarer. A
 candidate takes 1 cycle when an edge rejects it, 3 when the outer range
 rejects it and 4 otherwise, with 1 more when it is listed, and a new row of
-candidates takes at least 5 cycles. While ``tile_req_tready`` is high,
-requests therefore leave at least 5 cycles apart, and the first leaves about
-100 cycles after ``pose_valid``.
+candidates takes at least 5 cycles. The list builder therefore lists at most
+one tile every 5 cycles. Requests that have waited to leave may follow each
+other every other cycle. The first request leaves about 100 cycles after
+``pose_valid``.
 
 Requests, slots and rows
 ~~~~~~~~~~~~~~~~~~~~~~~~
