@@ -67,12 +67,16 @@ module config_ring (
         .q    (want_ring)
     );
 
-    // the ring drops a settings transfer while it sees the core in reset, so that an update then loads at once
-    sync_cell core_reset_sync (
-        .clk  (ring_clk),
-        .rst_n(ring_reset_n),
-        .d    (rst_n),
-        .q    (core_live_ring)
+    // the ring's watch of the core reset: the core's synchronized reset clears it at once, however short the
+    // reset is against ring_clk, and it is released at the second ring_clk edge after the reset ends. The ring
+    // drops a settings transfer while the watch is low, so that an update then loads at once. The watch is a
+    // data input of the ring's logic, so it takes the last stage without the scan bypass
+    reset_sync core_reset_sync (
+        .clk       (ring_clk),
+        .rst_n     (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (),
+        .rst_n_port(core_live_ring)
     );
 
     sync_cell status_request_sync (

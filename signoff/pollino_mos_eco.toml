@@ -77,8 +77,8 @@ reason = "the core watches the ring's synchronized reset through a synchronizer 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage2"]
-to = ["u_config_ring.core_reset_sync.stage1"]
-reason = "the ring watches the core's synchronized reset through a synchronizer of its own, to drop a settings transfer while the core is in reset"
+to = ["u_config_ring.core_reset_sync.stage*"]
+reason = "the core's synchronized reset clears the ring's watch of it, a two-stage reset synchronizer on ring_clk, at once and is released through it, so that the ring drops a settings transfer during every core reset, however short against ring_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -107,6 +107,14 @@ set sync_inputs [get_pins -hierarchical *sync*stage1*/D]
 set_max_delay 8.0 -ignore_clock_latency -to $sync_inputs
 # the launching and capturing clocks are asynchronous, so hold into a first stage is not checked
 set_false_path -hold -to $sync_inputs
+# the core's synchronized reset clears the ring's watch of it, a reset synchronizer on ring_clk, at once and is
+# released through it, so its path to the watch is bounded by one core period without clock latency, as the
+# paths from the reset pins are
+set core_reset [get_cells -hierarchical *u_core_reset.stage2*]
+set core_reset_watch [get_cells -hierarchical *config_ring.core_reset_sync.stage*]
+set_max_delay 8.0 -ignore_clock_latency -from $core_reset -to $core_reset_watch
+# the release is synchronized on ring_clk, so a removal check against the core clock means nothing
+set_false_path -hold -from $core_reset -to $core_reset_watch
 
 # handshake words
 set ring_words [get_cells -hierarchical *config_ring.holding*]

@@ -29,20 +29,25 @@ module config_ring_tb;
     config_ring dut (.*);
 
     int errors = 0;
-    logic [175:0] sent [$];
+    // every set that the host has sent whole, by value
+    bit sent [logic [175:0]];
 
     task automatic fail(input string what);
         $display("ERROR at %0t ns: %s", $time, what);
         errors++;
     endtask
 
-    // the core must only ever hold a set that the host sent whole
+    // the core must only ever hold a set that the host sent whole, reported once for each such set it holds
+    logic [175:0] never_sent_reported = '0;
+
     always @(posedge clk) begin
         if (rst_n && settings_ready) begin
             bit found;
-            found = 1'b0;
-            foreach (sent[i]) if (sent[i] == dut.settings_pending) found = 1'b1;
-            if (!found) fail($sformatf("core holds a set never sent: %h", dut.settings_pending));
+            found = sent.exists(dut.settings_pending);
+            if (!found && dut.settings_pending != never_sent_reported) begin
+                fail($sformatf("core holds a set never sent: %h", dut.settings_pending));
+                never_sent_reported = dut.settings_pending;
+            end
         end
     end
 
@@ -56,7 +61,7 @@ module config_ring_tb;
         bit found;
         value = dut.settings_pending;
         found = value == '0 || value == {1'b0, pending_before[174:0]};
-        foreach (sent[i]) if (sent[i] == value) found = 1'b1;
+        if (sent.exists(value)) found = 1'b1;
         if (!found) fail($sformatf("settings_pending took a set never sent whole: %h", value));
         taken.push_back(value);
         pending_before = value;
@@ -120,7 +125,7 @@ module config_ring_tb;
     endtask
 
     task automatic update(input logic [175:0] value);
-        sent.push_back(value);
+        sent[value] = 1'b1;
         ring_update = 1'b1;
         @(negedge ring_clk);
         ring_update = 1'b0;
@@ -160,8 +165,9 @@ module config_ring_tb;
     endtask
 
     function automatic string set_name(input logic [175:0] value, input logic [175:0] set_a,
-                                       input logic [175:0] set_b, input logic [175:0] set_c);
-        if (value == set_a) return "A";
+                                       input logic [175:0] set_b, input logic [175:0] set_c,
+                                       input string name_a = "A");
+        if (value == set_a) return name_a;
         if (value == set_b) return "B";
         if (value == set_c) return "C";
         if (value == '0) return "0";
@@ -190,8 +196,8 @@ module config_ring_tb;
             if (cycle < 176) ring_din = set_a[cycle];
             else if (cycle >= 185 && cycle < 361) ring_din = set_b[cycle - 185];
             else if (cycle >= 370) ring_din = set_c[cycle - 370];
-            if (cycle == 176) sent.push_back(set_a);
-            if (cycle == 361) sent.push_back(set_b);
+            if (cycle == 176) sent[set_a] = 1'b1;
+            if (cycle == 361) sent[set_b] = 1'b1;
 
             // the ring takes the update 425 ns after this falling edge
             if (cycle == 168) begin
@@ -232,6 +238,96 @@ module config_ring_tb;
         if (!passed) begin
             $display("deferred update, %0d bits of C, core reset %0.0f ns from the update: settings_pending took %s",
                      bits, onset, seen);
+        end
+    endtask
+
+    // a run of core resets of the minimum length, one a ring_clk cycle, across the update of set B. The core
+    // holds set S and is idle; each reset pin falls `phase` ns after a rising ring_clk edge, from `lead`
+    // cycles before the edge that takes B's update, `count` times, and the bench drives the core's
+    // synchronized reset as u_core_reset does: low at once, high again at the second clk edge after the pin
+    // rises 32 ns later. The host keeps 8 idle cycles after the update, shifts the first bits of set C and
+    // pauses until the resets have stopped. B must reach settings_pending within 8 ring_clk cycles after the
+    // last reset ends, and the core must hold no set that the host did not send whole
+    int      burst_resets_started;
+    int      burst_resets_done;
+    realtime burst_last_end;
+
+    task automatic core_reset_burst(input real phase, input int bits, input int lead, input int count,
+                                    output bit passed);
+        logic [175:0] set_s;
+        logic [175:0] set_b;
+        logic [175:0] set_c;
+        int           errors_before;
+        int           update_cycle;
+        string        seen;
+
+        errors_before = errors;
+        set_s = random_set(1'b1);
+        set_b = random_set(1'b1);
+        set_c = random_set(1'b1);
+        send(set_s);
+        expect_set(set_s, "core_reset_burst: set S");
+        repeat (20) @(negedge ring_clk);
+        taken.delete();
+
+        // B's shift ends at cycle 175 and its update is taken at the rising edge after cycle 176
+        update_cycle = 176;
+        burst_resets_started = 0;
+        burst_resets_done = 0;
+        for (int cycle = 0; cycle < update_cycle + 9 + bits; cycle++) begin
+            @(negedge ring_clk);
+            ring_shift = cycle < 176 || cycle >= update_cycle + 9;
+            ring_update = cycle == update_cycle;
+            if (cycle < 176) ring_din = set_b[cycle];
+            else if (cycle >= update_cycle + 9) ring_din = set_c[cycle - update_cycle - 9];
+            if (cycle == update_cycle) sent[set_b] = 1'b1;
+
+            if (cycle >= update_cycle - lead && cycle < update_cycle - lead + count) begin
+                burst_resets_started++;
+                fork
+                    begin
+                        @(posedge ring_clk);
+                        #(phase);
+                        rst_n = 1'b0;
+                        #32;
+                        @(posedge clk);
+                        @(posedge clk);
+                        #0.1;
+                        rst_n = 1'b1;
+                        burst_last_end = $realtime;
+                        burst_resets_done++;
+                    end
+                join_none
+            end
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        ring_update = 1'b0;
+        wait (burst_resets_done == burst_resets_started);
+
+        // B within 8 ring_clk cycles after the last reset ends
+        while ($realtime < burst_last_end + 400.0 && !(settings_ready && dut.settings_pending == set_b)) @(negedge clk);
+        if (!(settings_ready && dut.settings_pending == set_b)) fail("core_reset_burst: set B not received within 8 ring_clk cycles after the last reset");
+        repeat (100) @(negedge clk);
+        for (int i = bits; i < 176; i++) begin
+            @(negedge ring_clk);
+            ring_shift = 1'b1;
+            ring_din = set_c[i];
+        end
+        @(negedge ring_clk);
+        ring_shift = 1'b0;
+        if (dut.settings_pending != set_b) fail("core_reset_burst: set B not held until set C was updated");
+        update(set_c);
+        expect_set(set_c, "core_reset_burst: set C");
+        repeat (10) @(negedge ring_clk);
+
+        foreach (taken[i]) seen = {seen, i ? " " : "", set_name(taken[i], set_s, set_b, set_c, "S")};
+        if (seen != "0 B C") fail({"core_reset_burst: settings_pending took ", seen});
+
+        passed = errors == errors_before;
+        if (!passed) begin
+            $display("core reset burst, %0d resets from %0d cycles before the update, pin falling %0.1f ns after the ring_clk edge, %0d bits of C: settings_pending took %s",
+                     count, lead, phase, bits, seen);
         end
     endtask
 
@@ -289,7 +385,6 @@ module config_ring_tb;
         if (dut.status_acknowledge) names = {names, " status_acknowledge"};
         if (dut.acknowledge_sync.stage1 || dut.acknowledge_sync.stage2) names = {names, " acknowledge_sync"};
         if (dut.want_sync.stage1 || dut.want_sync.stage2) names = {names, " want_sync"};
-        if (dut.core_reset_sync.stage1 || dut.core_reset_sync.stage2) names = {names, " core_reset_sync"};
         if (dut.status_request_sync.stage1 || dut.status_request_sync.stage2) names = {names, " status_request_sync"};
         return names;
     endfunction
@@ -530,6 +625,52 @@ module config_ring_tb;
                     end
                 end
                 $display("test deferred_update: %s, %0d of %0d runs failed", failed ? "FAIL" : "pass", failed, runs);
+            end
+        end
+
+        // minimum-length core resets, one a ring_clk cycle, across a deferred update, at each phase of the
+        // reset pin against ring_clk: ten from 4 cycles before the update, and a run over the whole of B's shift
+        begin
+            int  runs;
+            int  failed;
+            bit  passed;
+            bit  sweep_all;
+            real failed_at [$];
+            int  burst_bits [4] = '{20, 26, 73, 119};
+
+            sweep_all = $test$plusargs("sweep_all");
+            runs = 0;
+            failed = 0;
+            if (errors != 0 && !sweep_all) begin
+                $display("test core_reset_burst: skipped after earlier errors");
+            end else begin
+                for (int step = 0; step < 50 && (sweep_all || failed == 0); step++) begin
+                    bit phase_failed;
+                    phase_failed = 1'b0;
+                    foreach (burst_bits[b]) begin
+                        if (!sweep_all && failed != 0) break;
+                        core_reset_burst(0.5 + step, burst_bits[b], 4, 10, passed);
+                        runs++;
+                        failed += !passed;
+                        if (!passed) phase_failed = 1'b1;
+                    end
+                    if (phase_failed) failed_at.push_back(0.5 + step);
+                end
+                for (int step = 0; step < 4 && (sweep_all || failed == 0); step++) begin
+                    foreach (burst_bits[b]) begin
+                        if (b % 2 == 0 || (!sweep_all && failed != 0)) continue;
+                        core_reset_burst(0.5 + 12.5 * step, burst_bits[b], 176, 182, passed);
+                        runs++;
+                        failed += !passed;
+                    end
+                end
+                $display("test core_reset_burst: %s, %0d of %0d runs failed", failed ? "FAIL" : "pass", failed, runs);
+                begin
+                    string text;
+                    foreach (failed_at[i]) text = {text, i ? " " : "", $sformatf("%0.1f", failed_at[i])};
+                    $display("ten resets from 4 cycles before the update failed with the pin falling at (ns after the ring_clk edge): %s",
+                             failed_at.size() ? text : "none");
+                end
             end
         end
 
