@@ -95,31 +95,13 @@ define route_repair_round
 		|| (tail -20 $(2)/route_repair.log; false)
 	grep "^route repair" $(2)/route_repair.log
 endef
-$(STAMPS)/route_repair.sha1: flow/route_repair.tcl flow/extract.tcl flow/constraints/func.sdc flow/drc_reroute.tcl \
-	flow/reroute_nets.txt
+$(STAMPS)/route_repair.sha1: flow/route_repair.tcl flow/extract.tcl flow/constraints/func.sdc
 $(RESULTS)/5_4_route_repair.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/route_repair.sha1
 	rm -rf $(REPAIR_DIR)
 	$(call route_repair_round,$(RESULTS)/5_3_fillcell.odb,$(REPAIR_DIR)/round1)
 	$(call route_repair_round,$(REPAIR_DIR)/round1/repaired.odb,$(REPAIR_DIR)/round2)
 	cp $(REPAIR_DIR)/round2/repaired.odb $@
-	$(call reroute_listed,$@,$(REPAIR_DIR)/reroute)
 	cp $@ $(RESULTS)/5_route.odb
-
-# nets routed again after the route repair
-# the router's own check passed a Metal1 spacing error at its patches beside a flip-flop's output pin, which
-# sign-off's fresh check of the DEF found (run55); routed again alone, the net takes another path and the
-# error is gone, so each net that sign-off marks on this layout is listed and routed again here
-REROUTE_NETS := flow/reroute_nets.txt
-define reroute_listed
-	rm -rf $(2)
-	mkdir -p $(2)
-	grep -v '^#' $(REROUTE_NETS) | sed '/^$$/d' > $(2)/nets.txt
-	REROUTE_ODB_IN=$(1) REROUTE_ODB_OUT=$(2)/rerouted.odb REROUTE_NETS=$(2)/nets.txt \
-		REROUTE_REPORT=$(2)/reroute_drc.rpt $(LAYOUT_SCRIPT) flow/drc_reroute.tcl > $(2)/reroute.log 2>&1 \
-		|| (tail -20 $(2)/reroute.log; false)
-	grep "^drc reroute" $(2)/reroute.log
-	cp $(2)/rerouted.odb $(1)
-endef
 
 # margins kept in hand for the finishing stages and the timer's differences from sign-off
 REPAIR_SETUP_MARGIN ?= 0.03
@@ -168,7 +150,6 @@ route-checks:
 		> $(FINAL)/routed_nets.txt 2>&1
 	python3 scripts/route_checks.py --timing $(FINAL_TIMING)/summary.txt --routed $(FINAL)/routed_nets.txt \
 		--drc $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/5_route_drc.rpt $(REPAIR_DIR)/round2/route_repair_drc.rpt \
-		$(REPAIR_DIR)/reroute/reroute_drc.rpt \
 		--congestion $(addprefix $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/,$(CONGESTION_REPORTS)) \
 		--pending signoff/pending
 

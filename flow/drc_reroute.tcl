@@ -1,4 +1,5 @@
 # listed nets routed again, with new global routes
+# not run by the build: the route stage of release 1.4 (commit e53e9cf) ran it after the route repair
 read_db $::env(REROUTE_ODB_IN)
 set block [ord::get_db_block]
 
