@@ -357,10 +357,12 @@ new layouts.
 Port faults
 -----------
 
-Three faults were found at the ports of release 1.3.1, each on input that
-the interface allows. They were mended in the RTL of commits ``7d87a85``
-and ``c97abfe``, and each test below fails on release 1.3.1's RTL and
-passes on the mended one (``runs/unit_testbenches.rst``).
+Three faults were found at the ports of release 1.3.1 and one at those of
+release 1.4, each on input that the interface allows. P1 to P3 were mended
+in the RTL of commits ``7d87a85`` and ``c97abfe``, and each of their tests
+fails on release 1.3.1's RTL and passes on the mended one. P4 was mended in
+release 1.5, and its test fails on release 1.4's RTL and passes on the
+mended one (``runs/unit_testbenches.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +407,17 @@ passes on the mended one (``runs/unit_testbenches.rst``).
        alone leaves the handshake and the word as they are.
      - ring unit testbench, ``status_capture`` (``make unit``); sign-off
        crossings, reset entries limited to the reset synchronizers
+   * - P4
+     - Core resets of the minimum length, one in each ``ring_clk`` cycle,
+       each starting and ending between two ``ring_clk`` edges, were not
+       seen by the ring's watch of the core reset, which sampled it on
+       ``ring_clk``. Each still restarted the settings transfer in the core,
+       so an update during them was deferred past the host's 8 idle cycles
+       and loaded a mix of two sets.
+     - serious
+     - fixed
+     - The watch is a reset synchronizer on ``ring_clk`` that the core's
+       synchronized reset clears at once, so the ring sees every core
+       reset.
+     - ring unit testbench, ``core_reset_burst`` (``make unit``); sign-off
+       crossings, the watch's reset entry

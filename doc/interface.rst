@@ -369,12 +369,15 @@ therefore keep ``ring_shift`` and ``ring_capture`` low for 8 ``ring_clk``
 cycles after ``ring_update``. Outside a core reset, a set reaches
 ``settings_pending`` within those 8 cycles.
 
-The ring sees the core's reset through a synchronizer of its own and drops a
-settings transfer while it sees it. An update while the ring sees the core in
-reset therefore loads the holding register within one ``ring_clk`` cycle, and
-the set goes to the core when the reset ends (Resets). Provided the host
-keeps the 8 idle cycles, the holding register takes only a set that the host
-has shifted in whole and updated.
+The ring watches the core's reset through a reset synchronizer on
+``ring_clk``. The core's synchronized reset clears the watch at once, and the
+watch is released at the second ``ring_clk`` edge after that reset ends, so
+the ring sees every core reset, however short against ``ring_clk``. The ring
+drops a settings transfer while the watch is low. An update then loads the
+holding register within one ``ring_clk`` cycle, and the set goes to the core
+when the watch is released (Resets). Provided the host keeps the 8 idle
+cycles, the holding register takes only a set that the host has shifted in
+whole and updated.
 
 Note that a capture replaces the set in sr, so a set must be shifted in again
 before the next update, or the core receives a set with the valid bit 0 and

@@ -646,9 +646,9 @@ repair mends the rest on extracted parasitics. Release 1.3's clock gates put
 about 2,880 ends behind a second gate, which widened the moves: from
 -0.056 ns at 99% on run35 to -0.0587 ns on run46 and -0.0643 ns on run52
 (release 1.3.1), where 60 ps covered only 98.4% of the ends. The margin is
-therefore 65 ps. On run55, the layout of the current RTL and floorplan, the
-9,642 such ends moved by -0.0562 ns or less at 99% and -0.168 ns at the
-worst, and 65 ps covers 99.3% of them (``runs/hold_margin.rst``). The
+therefore 65 ps. On run57, the layout of the current RTL and floorplan, the
+10,239 such ends moved by -0.0602 ns or less at 99% and -0.145 ns at the
+worst, and 65 ps covers 99.2% of them (``runs/hold_margin.rst``). The
 route repair's 30 ps cover the routing of the nets that it changes: on
 run35 its second round started at +0.040 ns after the first had aimed at
 +0.030 ns. Each of these repairs pads only the ends that miss its
@@ -763,7 +763,8 @@ the slow corner before the late change starts (``make clock-gates``).
 
 Four things cross between the clocks: the settings (ring to core), the
 status word (core to ring), the ring reset level (ring to core) and the
-core's synchronized reset level (core to ring). Settings and status each use
+core's synchronized reset (core to ring), which clears the ring's watch of
+it, a ``reset_sync`` on ``ring_clk``, at once. Settings and status each use
 a four-phase request and acknowledge handshake of synchronized levels, and
 the data register on the sending side loads only while request and
 acknowledge are both low. Every crossing path is bounded by
@@ -777,7 +778,9 @@ Resets
 Each clock has its own active-low reset, asserted asynchronously and released
 through a ``reset_sync`` in its own domain. A reset clears only the logic of
 its own domain, except that ``ring_rst_n`` also clears the core side of the
-status handshake through a ``reset_sync`` on ``clk``.
+status handshake through a ``reset_sync`` on ``clk``, and the core's
+synchronized reset clears the ring's watch of it, a ``reset_sync`` on
+``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -791,9 +794,10 @@ status handshake through a ``reset_sync`` on ``clk``.
        ``settings_active``, ingest and counters, pass control,
        ``has_reference``, pose, tile sequencer and slots, arbiters, lanes,
        skid buffers, the core side of the settings handshake, after which
-       the core asks the ring for a resend
+       the core asks the ring for a resend, and the ring's watch of the core
+       reset, which drops the ring's side of the settings transfer
      - SRAM contents, registers without reset (``status_hold`` among them),
-       the status handshake, all of the ring side
+       the status handshake, the rest of the ring side
    * - ``ring_rst_n``
      - the ring shift register, a deferred update, the ring side of the
        settings handshake, both sides of the status handshake, the ring's
@@ -832,6 +836,11 @@ is bounded at 8 ns.
      - 1
    * - minimum, 32 ns
      - 4
+
+The minimum has no ``ring_clk`` term. The core's synchronized reset clears
+the ring's watch of it at once, and the watch is released at the second
+``ring_clk`` edge after that reset ends, so the ring sees every core reset,
+also one that starts and ends between two ``ring_clk`` edges.
 
 The ring reset must last until the core has seen it and dropped its side of
 the settings handshake, so that the ring's acknowledge synchronizer reads the
@@ -928,6 +937,12 @@ estimated.
      - 1.09 times
    * - placed cells of release 1.4's final layout (run56)
      - 138,176
+     - 1.26 times
+   * - synthesized netlist of release 1.5's RTL
+     - 119,493
+     - 1.09 times
+   * - placed cells of release 1.5's final layout (run57)
+     - 137,919
      - 1.26 times
 
 The sign-off's size check takes its reference from the locked ``cells``
@@ -1048,6 +1063,36 @@ That is 66.1% of the frozen core (2.2858 mm2, 66.08%), within the limit of
 0.002 mm2. How much of that growth the 65 ps margin and how much the
 blocked bands caused was not measured.
 
+Release 1.5 is the RTL of ``e1131d5``, whose ring watches the core reset
+through a reset synchronizer, laid out with release 1.4's settings and no
+net routed again after the route repair. On the final layout of run57 the
+project's utilization script measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (mm2)
+   * - logic, tie cells included
+     - 95,358
+     - 0.916
+   * - scan flip-flops
+     - 18,249
+     - 1.160
+   * - clock tree, the 104 gates included
+     - 3,383
+     - 0.051
+   * - buffers and repair
+     - 20,929
+     - 0.156
+   * - placed cells
+     - 137,919
+     - 2.282
+
+That is 66.0% of the frozen core (2.2824 mm2, 66.03%), within the limit of
+66.13%, and 0.0034 mm2 less than run56, with the same registers.
+
 Floorplan
 ---------
 
@@ -1149,8 +1194,9 @@ layout the crossbar's read-return multiplexer (about 1,100 ``a22oi`` cells)
 packed at the east mouth of a frame-bank channel, and global routing
 overflowed 234 tracks there; at 0.9 the same cells stay at that mouth, less
 packed, and the overflow was 44 tracks on run52. With the tile cache's bands
-blocked as well it is 22 tracks at the first route and at most 38 after the
-repairs (run56, ``runs/global_route_overflow.rst``).
+blocked as well it was 22 tracks at the first route and at most 38 after
+the repairs on run56, and it is 43 and at most 75 on run57
+(``runs/global_route_overflow.rst``).
 
 The FFT engine and the correlator have more cells than their east column
 regions hold. Both are kept next to their macros and extend west into the

@@ -265,3 +265,21 @@ the design repair, 32 after the timing repair and 22 after power recovery.
 The picture ``final_congestion.png`` marks its 19 overflowing gcells of
 the first route, at two frame-bank channels' east mouths and east of the
 tile cache's column, beside the tile stream pins.
+
+Release 1.5
+-----------
+
+The release layout of 1.5, run57 (``make signoff`` in a clean clone of
+``4240274``, the RTL of ``e1131d5`` with release 1.4's settings), overflows
+43 tracks at the first route, 70 after the design repair, 75 after the
+timing repair and 43 after power recovery (``make route-checks``), within
+the 204 of release 1.2. The first route's tightest gcell holds 115% of what
+detailed routing can fill, at the same tile cache column as run56's (114%),
+and its routing estimate at the end of global placement is 1.134 of the aim
+in the top 1% of the die (run56: 1.118). ``final_congestion.png`` marks the
+39 overflowing gcells of the first route, at three frame-bank channels' east
+mouths and at the tile cache's column. The change from run56's 22 tracks was
+not traced to a cause; the RTL change moves two flip-flops' reset, and
+synthesis gives 74 cells more (119,493 against 119,419).
+Detailed routing has no violation.
+

@@ -109,6 +109,12 @@ the RTL of ``c97abfe`` with the tile cache's bands kept to their own cells
      - 56.2 ps
      - 168 ps
      - 99.1%, 99.3%
+   * - run57 (release 1.5)
+     - 65 ps
+     - 10,239
+     - 60.2 ps
+     - 145 ps
+     - 99.0%, 99.2%
 
 The route repair added, resized or moved 77 cells in its first round and
 none in its second, which started at +0.085 ns of setup and +0.032 ns of
@@ -116,3 +122,10 @@ hold (flow, func). ``make hold-gap`` on run56, the release layout of 1.4
 built from the same inputs with one net routed again after the route
 repair, gives the same figures. Run53's Metal2 spacing error and the like
 marker of run55 are taken up in ``runs/router_markers.rst``.
+
+Run57, the release layout of 1.5 (RTL of ``e1131d5``, ``make signoff`` in a
+clean clone of ``4240274``), was measured with ``make hold-gap`` on a build
+of the same inputs in the checkout (the same final DEF, byte for byte). Its
+route repair changed 51 cells in its first round, which started at
++0.257 ns of setup and +0.017 ns of hold (flow, func), and 2 in its second,
+which started at +0.028 ns of hold; sign-off's hold slack is +0.0336 ns.

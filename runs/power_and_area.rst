@@ -543,3 +543,74 @@ repair on global routes (237 against 71). The setup buffers of placement's
 timing repair grew from 15,428 to 25,605 um2; the cause of that growth was
 not analysed. The clock network draws 0.9 mW more, with 177 more tree
 cells.
+
+
+Release 1.5
+-----------
+
+Release 1.5 is the RTL of ``e1131d5`` (the ring's watch of the core reset
+made a reset synchronizer; the same registers), laid out with release 1.4's
+settings and no net routed again after the route repair (run57, ``make
+signoff`` in a clean clone of ``4240274``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run56 (1.4)
+     - run57 (1.5)
+   * - sign-off power, workload, typical corner
+     - 123.6 mW
+     - 123.1 mW
+   * - clock network, sequential, combinational, SRAMs
+     - 24.9, 69.2, 15.4, 14.0 mW
+     - 24.4, 69.3, 15.4, 14.0 mW
+   * - static drop, VDD and VSS
+     - 0.194%, 0.134%
+     - 0.158%, 0.126%
+   * - placed cells, cell area
+     - 138,176, 2.2858 mm2
+     - 137,919, 2.2824 mm2
+
+``make area-table`` on run57 by class, against run56's table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run56 (um2)
+     - run57 (um2)
+     - change (um2)
+   * - logic
+     - 897,740
+     - 897,934
+     - +194
+   * - tie cells
+     - 20,314
+     - 20,387
+     - +73
+   * - scan flip-flops
+     - 1,159,777
+     - 1,160,049
+     - +272
+   * - clock tree
+     - 49,771
+     - 47,965
+     - -1,806
+   * - setup and slew buffers
+     - 148,866
+     - 148,686
+     - -180
+   * - hold cells
+     - 9,047
+     - 7,194
+     - -1,853
+   * - antenna diodes
+     - 288
+     - 229
+     - -59
+
+The clock tree has 176 cells fewer than run56's (``make utilization``) and
+draws 0.5 mW less. The hold cells fell by 1,853 um2 (643 cells on run57);
+why this layout needs fewer was not analysed.
+

@@ -49,11 +49,12 @@ repair was not kept.
 Routed again alone, with its global route made afresh, the net takes
 another path (Metal2 and Metal3 from y = 1,064 um instead of the Metal1
 stub into the pin), and the checker finds nothing in the marker's box. The
-flow therefore routes again, after the route repair, each net that
-sign-off's routing check marks on the layout (``flow/reroute_nets.txt``,
-``Makefile``, ``reroute_listed``), and the router's report of that step
-joins ``make route-checks``. A net that the layout no longer has stops the
-flow, so the list is renewed with each new layout.
+flow of release 1.4 therefore routed again, after the route repair, each
+net that sign-off's routing check marked on the layout
+(``flow/reroute_nets.txt``, ``Makefile``, ``reroute_listed``), and the
+router's report of that step joined ``make route-checks``. A net that the
+layout no longer had stopped the flow, so the list was renewed with each
+new layout.
 
 On run55's inputs with that net listed (commit ``04c3d23``, in a clone), the
 step routed the one net again with no router violation, final timing kept
@@ -61,3 +62,20 @@ step routed the one net again with no router violation, final timing kept
 check passed::
 
    PASS  routing      6 of 6 items passed, 754 s
+
+Release 1.5
+-----------
+
+The layout of release 1.5 (RTL of ``e1131d5``) was first built with the
+listed net routed again, as in release 1.4, and sign-off's routing check
+passed on it (702 s). The same inputs were then built without the step, so
+that no net is routed again after the route repair, and ``signoff run
+--only routing`` passed on that layout too (622 s)::
+
+   PASS  routing      6 of 6 items passed, 622 s
+
+From commit ``4240274`` the route stage no longer runs the step. The script
+(``flow/drc_reroute.tcl``) and the list stay in the tree, outside the
+build, and name the commit of release 1.4 (``e53e9cf``, tag
+``release-1.4``), at which they ran. A later layout that the
+routing check marks needs the step and a list of its own.

@@ -245,6 +245,79 @@ On ``c97abfe``'s RTL all five tests pass, and none of the runs shows
    test deferred_update: pass, 0 of 1700 runs failed
    test tready_after_pose_full: pass, 36 runs, frame_tready high in 0 cycles
 
+Test of short core resets
+-------------------------
+
+Release 1.4's ring watched the core's synchronized reset through a
+synchronizer sampled on ``ring_clk``, so a core reset that started and
+ended between two ``ring_clk`` edges was not seen, while it still restarted
+the settings transfer in the core. A run of such resets kept an update
+deferred past the host's 8 idle cycles, and the holding register then took
+the end of one set and the start of the next. The mend makes the watch a
+reset synchronizer on ``ring_clk`` that the core's synchronized reset clears
+at once (design review, row P4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - test
+     - sequence and check
+   * - ``core_reset_burst`` (ring bench)
+     - The core holds set S and is idle, and the host shifts set B. Core
+       resets of the minimum length (pin low for 32 ns, the core's
+       synchronized reset driven as ``u_core_reset`` drives it: low at once,
+       high at the second ``clk`` edge after the pin rises) come once a
+       ``ring_clk`` cycle, the pin falling 0.5 to 49.5 ns after the rising
+       edge in 1 ns steps: ten from 4 cycles before B's update, with 20, 26,
+       73 or 119 bits of set C shifted after the host's 8 idle cycles (200
+       runs); and 182 from the first bit of B's shift, at 0.5, 13, 25.5 and
+       38 ns with 26 or 119 bits of C (8 runs). B must reach
+       ``settings_pending`` within 8 ``ring_clk`` cycles after the last reset
+       ends and stay there until C is updated, ``settings_pending`` must take
+       0, B and C in that order, and the core must never hold a set that the
+       host did not send whole.
+
+Release 1.4's RTL (``rtl/`` of tag ``release-1.4``, ``e53e9cf``) and the
+mended RTL were run with the bench of this change through the simulator's
+Verilator front end, the first with ``BENCH_ARGS=+sweep_all`` so that the
+sweep ran to its end. Each whole bench took 20 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - test
+     - release 1.4
+     - mended
+   * - ``core_reset_burst``
+     - FAIL, 18 of 208 runs
+     - pass, 0 of 208 runs
+   * - ``deferred_update``, ``status_capture``, ``scan_reset``
+     - pass
+     - pass
+
+On release 1.4 the ten resets failed with the pin falling 0.5 to 3.5 ns
+after the ring edge, with every length of C, and the long run failed at
+0.5 ns. From 4.5 ns on, each reset's synchronized low reached a
+``ring_clk`` edge, the ring saw it, and the run passed. In every failed run
+the core took S back when the resets stopped, and then a set that the host
+never sent::
+
+   core reset burst, 10 resets from 4 cycles before the update, pin falling 0.5 ns after the ring_clk edge, 26 bits of C: settings_pending took 0 S bbb3957bd6001623007a781f477955c23e8edd6adc03 C
+   test core_reset_burst: FAIL, 18 of 208 runs failed
+   ten resets from 4 cycles before the update failed with the pin falling at (ns after the ring_clk edge): 0.5 1.5 2.5 3.5
+
+The mended RTL passed every run::
+
+   test core_reset_burst: pass, 0 of 208 runs failed
+   PASS config_ring
+
+``run_tile.sh --faults`` plants release 1.4's watch in the mended RTL as
+fault 15 and requires ``core_reset_burst`` to fail. The bench's check of
+the registers that ``ring_rst_n`` clears no longer lists the watch, which
+the core's reset clears.
+
 Not checked
 -----------
 
