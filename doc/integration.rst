@@ -11,16 +11,21 @@ changed it again to mend three faults at the ports: a ring update deferred by
 a core reset could deliver a set that the host never sent, ``frame_tready``
 stayed 1 after a frame without tlast while the core did not admit frames,
 and a core reset could change the status word while the ring captured it.
+Commit ``e1131d5`` changed it once more so that the ring sees every core
+reset: a run of core resets, each starting and ending between two
+``ring_clk`` edges, could still make a deferred ring update deliver a set
+that the host never sent.
 Two revisions of the layout are delivered, both signed off by the
 ``signoff`` command from one ``make signoff``: of commit ``92f84c9`` (run34)
 for releases 1.0 and 1.1, of commit ``52d6b64`` (run41) for release 1.2, of
 run46 (layout inputs of ``cfd0236``) for release 1.3, of run52 (commit
-``980707a``, layout inputs of ``fc50fa3``) for release 1.3.1, and of run56
-(commit ``04c3d23``) for release 1.4, the layout of the mended RTL with the
-same outline, pins and macros. The base revision is the layout of that
-RTL. The late change, revision ``pollino_mos_eco``, is made on the routed
-base database with placement and clock tree frozen, and adds buffers,
-resized cells and hold buffers (40 on run56) for a hold uncertainty of 60 ps
+``980707a``, layout inputs of ``fc50fa3``) for release 1.3.1, of run56
+(commit ``04c3d23``) for release 1.4, and of run57 (commit ``4240274``) for
+release 1.5, the layout of the RTL of ``e1131d5`` with the same outline,
+pins and macros. The base revision is the layout of that RTL. The late
+change, revision ``pollino_mos_eco``, is made on the routed base database
+with placement and clock tree frozen, and adds buffers, resized cells and
+hold buffers (39 on run57) for a hold uncertainty of 60 ps
 and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both
 revisions of a release have the same outline, pins and cell name. Release
 1.2 is a new layout of the same RTL and outline: its pins stay on the sides,
@@ -60,8 +65,8 @@ the north and south edges and on Metal3 on the east and west edges. From
 release 1.3 on, every pin is placed at a fixed position from the committed
 pin table (``flow/pin_table.csv``, written from release 1.2's final base
 DEF), and the floorplan check fails on a pin off its position. Release
-1.3's layouts (run42 to run46), release 1.3.1's (run52) and release 1.4's
-(run56) hold all 513
+1.3's layouts (run42 to run46), release 1.3.1's (run52), release 1.4's
+(run56) and release 1.5's (run57) hold all 513
 pins at release 1.2's positions (``make check-floorplan``, 513 of 513 on
 each), so no pin moved from 1.2. The pins within a region are not in
 bit order, so the exact position of each pin is taken from the table or the
@@ -126,11 +131,12 @@ TopMetal2. The macro VDDARRAY pins are joined to VDD inside the block.
 The static IR drop budget is 3% per rail, 36 mV at the nominal 1.2 V, and the
 block is analysed as flat with its grid fed at every TopMetal2 strap. The
 chip grid's own drop must fit in the chip budget on top of the block's.
-Release 1.4 draws 123.6 mW on the workload at the typical corner
-(release 1.3.1: 122.4 mW, release 1.3: 125.3 mW, release 1.2: 136.9 mW):
-24.9 mW in the clock network, 69.2 mW in sequential cells, 15.4 mW in
-combinational cells and 14.0 mW in the SRAMs. Its static drop is 0.194%
-(2.33 mV) on VDD and 0.134% (1.61 mV) on VSS (``runs/power_and_area.rst``).
+Release 1.5 draws 123.1 mW on the workload at the typical corner
+(release 1.4: 123.6 mW, release 1.3.1: 122.4 mW, release 1.3: 125.3 mW,
+release 1.2: 136.9 mW): 24.4 mW in the clock network, 69.3 mW in sequential
+cells, 15.4 mW in combinational cells and 14.0 mW in the SRAMs. Its static
+drop is 0.158% (1.89 mV) on VDD and 0.126% (1.51 mV) on VSS
+(``runs/power_and_area.rst``).
 
 Clocks and resets
 -----------------
@@ -260,15 +266,15 @@ The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
 example ``-reference_pin [get_pins {g_lane[2].u_warp_lane.u_cordic.g_stage[5].turns_q[10]$_DFF_P_/CLK}]``
-for ``clk`` on the base revision of run52 (on run56,
-``g_lane[0].u_warp_lane.u_scale.beam_q14[5]$_DFF_P_/CLK``). The late
+for ``clk`` on the base revision of run52 (on run57,
+``u_fft_engine.u_pairs.first[0][5]$_DFFE_PP_/CLK``). The late
 change's constraints source the base's and then set its own hold uncertainty
 and transition limit; its written file holds the base's lines followed by
 those two. Sign-off picks a register for each corner alone. ``make
 reference-arrival`` measures the written register against the mean arrival
-at the registers, one corner a session: on run56's base it lies within
-0.4 ps of the mean for both clocks, in both modes and at both corners (on
-run52, within 0.9 ps; on run46, within 0.2 ps). The files keep
+at the registers, one corner a session: on run57's base it lies within
+0.2 ps of the mean for both clocks, in both modes and at both corners (on
+run56, within 0.4 ps; on run52, within 0.9 ps). The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -297,23 +303,24 @@ layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
 ``ring_clk``. On both revisions of run41 (built in the project's checkout,
 with the same DEFs) it passed 3,131 items each, and on both revisions of
-run52 and of run56 3,131 items each. A second check then reads
+run52, run56 and run57 3,131 items each. A second check then reads
 each output's clock-to-output delays from the slow and fast models of each
 mode, and fails where the fast one is not the shorter, or where no arc is
 read: this is what a model written with both corners loaded would show. On
 both revisions of run46 it read 261 outputs a model, the fast delays at most
 0.43 of the slow ones, on both revisions of run52 261 outputs a model, at
-most 0.44 of the slow ones, and on both of run56 at most 0.43. ``make
+most 0.44 of the slow ones, and on both of run56 and of run57 at most
+0.43. ``make
 handoff-check-fails`` runs the first check on a truncated abstract and the
 second on the slow model given as the fast one; both must fail (721 and 261
 failed items on run46, 723 and 261 on run52's base, 713 and 261 on
-run56's).
+run56's, 703 and 261 on run57's).
 
 Results
 -------
 
-The figures come from the whole sign-off runs of both revisions on run56
-(release 1.4, ``make signoff`` in a clean clone of ``04c3d23``), both
+The figures come from the whole sign-off runs of both revisions on run57
+(release 1.5, ``make signoff`` in a clean clone of ``4240274``), both
 SIGNOFF PASS, and from the late change's own reports where named. Earlier
 releases' figures are in the project's run records and
 ``runs/signoff.csv``'s history.
@@ -329,57 +336,57 @@ releases' figures are in the project's run records and
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.0853 ns
-     - +0.1093 ns
+     - +0.2574 ns
+     - +0.2147 ns
    * - setup slack, ``shift``, slow corner
-     - +1.732 ns
-     - +1.732 ns
+     - +2.000 ns
+     - +2.013 ns
    * - hold slack, fast corner (both modes)
-     - +0.0324 ns
-     - +0.0283 ns
+     - +0.0336 ns
+     - +0.0313 ns
    * - worst core-net slew, slow corner
-     - 1.063 ns
-     - 0.657 ns
+     - 1.135 ns
+     - 0.750 ns
    * - mean clock arrival, ``clk``, slow, typical and fast
-     - 1.958 ns, 1.249 ns, 0.853 ns
+     - 1.944 ns, 1.253 ns, 0.857 ns
      - same tree
    * - mean clock arrival, ``ring_clk``, slow, typical and fast
-     - 0.732 ns, 0.473 ns, 0.325 ns
+     - 0.678 ns, 0.436 ns, 0.301 ns
      - same tree
    * - clock skew at the registers, clock-pin slew (typical)
-     - 0.331 ns, 71.4 ps
-     - same tree, 0.336 ns, 71.5 ps
+     - 0.336 ns, 70.3 ps
+     - same tree, 0.346 ns, 70.6 ps
    * - placed cells, cell area
-     - 138,176, 2.286 mm2
-     - 139,230, 2.294 mm2
+     - 137,919, 2.282 mm2
+     - 139,292, 2.293 mm2
    * - cells added, resized, moved (limit 3% of instances)
      -
-     - 1,054, 0, 0 (0.76%)
+     - 1,372 added, 0 resized, 0 moved (0.99% of 137,919)
    * - hold buffer area, limit 2% of cell area
      -
-     - 40 cells, 303 um2 (0.013%)
+     - 39 cells, 285 um2, 0.012%
    * - static IR drop, limit 3% per rail
-     - 0.194% (2.33 mV) at 123.6 mW
-     - 0.194% (2.33 mV) at 123.6 mW
+     - 0.158% (1.89 mV) at 123.1 mW
+     - 0.159% (1.90 mV) at 123.2 mW
    * - router and DRC violations, LVS
      - 0, 0, clean
      - 0, 0, clean
 
-The clock tree of release 1.4 arrives at 1.958 ns at the slow corner
-(release 1.3.1: 1.879 ns, release 1.2: 2.115 ns) and spreads over 0.331 ns
-at the registers (release 1.3.1: 0.258 ns, release 1.2: 0.468 ns). The
-sign-off's clock check passed, with port registers within 0.166 ns of the
-mean against its 0.5 ns.
+The clock tree of release 1.5 arrives at 1.944 ns at the slow corner
+(release 1.4: 1.958 ns, release 1.3.1: 1.879 ns, release 1.2: 2.115 ns) and
+spreads over 0.336 ns at the registers (release 1.4: 0.331 ns, release
+1.3.1: 0.258 ns, release 1.2: 0.468 ns). The sign-off's clock check passed,
+with port registers within 0.220 ns of the mean against its 0.5 ns.
 
 Known limits
 ------------
 
-* Utilization of release 1.4 is 66.1% (base, 66.08%) against the 66% target
+* Utilization of release 1.5 is 66.0% (base, 66.03%) against the 66% target
   and its 66.13% limit, with the outline frozen as the largest 3:2 rectangle
   under the 7 mm2 die limit; release 1.2 was at 67.2%.
-* Global routing of release 1.4's base overflows 22 tracks at the first
-  route and at most 38 after the repairs (release 1.3.1: 44, release 1.3:
-  234, release 1.2: 204); detailed routing is clean. A further change near
+* Global routing of release 1.5's base overflows 43 tracks at the first
+  route and at most 75 after the repairs (release 1.4: 22, release 1.3.1:
+  44, release 1.3: 234, release 1.2: 204); detailed routing is clean. A further change near
   the macro channels' mouths should expect its wires to route round them.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside
