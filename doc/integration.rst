@@ -303,7 +303,8 @@ layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
 ``ring_clk``. On both revisions of run41 (built in the project's checkout,
 with the same DEFs) it passed 3,131 items each, and on both revisions of
-run52, run56 and run57 3,131 items each. A second check then reads
+run52, run56 and run57 3,131 items each (run57's base in the checkout, on
+the same final DEF, byte for byte). A second check then reads
 each output's clock-to-output delays from the slow and fast models of each
 mode, and fails where the fast one is not the shorter, or where no arc is
 read: this is what a model written with both corners loaded would show. On
