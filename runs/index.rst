@@ -524,3 +524,23 @@ the flow's own timer.
      - 0 (router, sign-off's routing check and DRC deck)
      - 2.286 (final); late change 2.294
      - :doc:`router_markers`, :doc:`power_and_area`
+   * - run57 (first build)
+     - RTL of ``e1131d5`` before its constraints bounded the ring's watch of the core reset, with release 1.4's re-route step; ``make final`` in the checkout
+     - GDS of the base
+     - final timing -0.173 (clk-to-ring_clk recovery path into the watch)
+     - 0
+     - final timing +0.032
+     - not measured
+     - not checked
+     - not measured
+     - ``tools/excerpts/release15_runs.txt``
+   * - run57
+     - ``4240274``; ``make signoff`` in a clean clone, then ``--release`` of both revisions; built first in the checkout with the re-route step, where sign-off's routing check also passed
+     - GDS of both revisions, whole sign-off of each with the lock check, both SIGNOFF PASS
+     - sign-off +0.2574; late change +0.2147
+     - 0
+     - sign-off +0.0336; late change +0.0313 at 60 ps
+     - 43 tracks at the first route, at most 75 after the repairs (``make route-checks``)
+     - 0 (router, sign-off's routing check and DRC deck)
+     - 2.282 (final); late change 2.293
+     - :doc:`router_markers`, :doc:`hold_margin`, :doc:`power_and_area`, :doc:`global_route_overflow`
