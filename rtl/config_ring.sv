@@ -28,6 +28,7 @@ module config_ring (
     logic         want_ring;
     logic         idle;
     logic         load;
+    logic         core_reset_watch;
     logic         core_live_ring;
     logic [63:0]  status_ring;
     logic         status_request_ring;
@@ -68,15 +69,24 @@ module config_ring (
     );
 
     // the ring's watch of the core reset: the core's synchronized reset clears it at once, however short the
-    // reset is against ring_clk, and it is released at the second ring_clk edge after the reset ends. The ring
-    // drops a settings transfer while the watch is low, so that an update then loads at once. The watch is a
-    // data input of the ring's logic, so it takes the last stage without the scan bypass
+    // reset is against ring_clk, and it is released at the second ring_clk edge after the reset ends. It takes
+    // the last stage without the scan bypass, since it feeds data pins and not reset pins
     reset_sync core_reset_sync (
         .clk       (ring_clk),
         .rst_n     (rst_n),
         .scan_mode (scan_mode),
         .rst_n_out (),
-        .rst_n_port(core_live_ring)
+        .rst_n_port(core_reset_watch)
+    );
+
+    // the watch falls at any time against ring_clk, so it passes two more ring_clk stages before the transfer
+    // logic uses it. The ring drops a settings transfer while core_live_ring is low, so that an update then
+    // loads at once
+    sync_cell core_live_stages (
+        .clk  (ring_clk),
+        .rst_n(ring_reset_n),
+        .d    (core_reset_watch),
+        .q    (core_live_ring)
     );
 
     sync_cell status_request_sync (

@@ -78,7 +78,7 @@ reason = "the core watches the ring's synchronized reset through a synchronizer 
 scheme = "reset"
 from = ["u_core_reset.stage2"]
 to = ["u_config_ring.core_reset_sync.stage*"]
-reason = "the core's synchronized reset clears the ring's watch of it, a two-stage reset synchronizer on ring_clk, at once and is released through it, so that the ring drops a settings transfer during every core reset, however short against ring_clk"
+reason = "the core's synchronized reset clears the ring's watch of it, a two-stage reset synchronizer on ring_clk, at once and is released through it, so that the ring sees every core reset, however short against ring_clk. The watch reaches the ring's transfer logic only through two more ring_clk stages (core_live_stages), so no flip-flop of that logic takes the reset as data between its edges"
 
 [[crossing]]
 scheme = "qualified"

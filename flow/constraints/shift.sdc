@@ -65,8 +65,9 @@ set_max_delay 8.0 -ignore_clock_latency -to $sync_inputs
 # the launching and capturing clocks are asynchronous, so hold into a first stage is not checked
 set_false_path -hold -to $sync_inputs
 # the core's synchronized reset clears the ring's watch of it, a reset synchronizer on ring_clk, at once and is
-# released through it, so its path to the watch is bounded by one core period without clock latency, as the
-# paths from the reset pins are
+# released through it, so its path to the watch's reset pins is bounded by one core period without clock
+# latency, as the paths from the reset pins are. The watch reaches the ring's transfer logic only through two
+# more ring_clk stages, so these bounds end at the watch
 set core_reset [get_cells -hierarchical *u_core_reset.stage2*]
 set core_reset_watch [get_cells -hierarchical *config_ring.core_reset_sync.stage*]
 set_max_delay 8.0 -ignore_clock_latency -from $core_reset -to $core_reset_watch

@@ -57,8 +57,8 @@ SCAN_BYPASS = [
 ]
 
 STATUS_RESET = [
-    (47, "reset_sync ring_reset (", None),
-    (106, "reset_sync status_reset (", "reset_sync_mutant status_reset ("),
+    (48, "reset_sync ring_reset (", None),
+    (116, "reset_sync status_reset (", "reset_sync_mutant status_reset ("),
 ]
 
 RING_SOURCES = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "tests/mutants/clock_gate_cell.sv"]

@@ -386,6 +386,7 @@ module config_ring_tb;
         if (dut.acknowledge_sync.stage1 || dut.acknowledge_sync.stage2) names = {names, " acknowledge_sync"};
         if (dut.want_sync.stage1 || dut.want_sync.stage2) names = {names, " want_sync"};
         if (dut.status_request_sync.stage1 || dut.status_request_sync.stage2) names = {names, " status_request_sync"};
+        if (dut.core_live_stages.stage1 || dut.core_live_stages.stage2) names = {names, " core_live_stages"};
         return names;
     endfunction
 

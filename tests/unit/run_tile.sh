@@ -91,7 +91,7 @@ faults=(
     "config_ring%config_ring.sv%    reset_sync status_reset (\n        .clk      (clk),\n        .rst_n    (ring_rst_n),\n        .scan_mode(scan_mode),\n        .rst_n_out(status_reset_n),\n        .rst_n_port()\n    );%    logic status_synchronized_n;\n\n    reset_sync status_reset (\n        .clk      (clk),\n        .rst_n    (ring_rst_n),\n        .scan_mode(1'b0),\n        .rst_n_out(status_synchronized_n),\n        .rst_n_port()\n    );\n\n    assign status_reset_n = status_synchronized_n | (scan_mode & !ring_rst_n);%scan_reset"
     "config_ring%reset_sync.sv%assign rst_n_out = stage2 | (scan_mode & rst_n);%assign rst_n_out = stage2 | (scan_mode & !rst_n);%scan_reset"
     # release 1.4's watch of the core reset, sampled on ring_clk, which misses a core reset between two of its edges
-    "config_ring%config_ring.sv%    reset_sync core_reset_sync (\n        .clk       (ring_clk),\n        .rst_n     (rst_n),\n        .scan_mode (scan_mode),\n        .rst_n_out (),\n        .rst_n_port(core_live_ring)\n    );%    sync_cell core_reset_sync (\n        .clk  (ring_clk),\n        .rst_n(ring_reset_n),\n        .d    (rst_n),\n        .q    (core_live_ring)\n    );%core_reset_burst"
+    "config_ring%config_ring.sv%    reset_sync core_reset_sync (\n        .clk       (ring_clk),\n        .rst_n     (rst_n),\n        .scan_mode (scan_mode),\n        .rst_n_out (),\n        .rst_n_port(core_reset_watch)\n    );%    sync_cell core_reset_sync (\n        .clk  (ring_clk),\n        .rst_n(ring_reset_n),\n        .d    (rst_n),\n        .q    (core_reset_watch)\n    );%core_reset_burst"
 )
 
 if [ "${1:-}" = --faults ]; then
