@@ -24,6 +24,7 @@ include tests/mutants/pose.mk
 include tests/mutants/collect.mk
 include tests/equiv/equiv.mk
 include tools/unit.mk
+include tools/gate.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -275,6 +276,7 @@ cordic-reach:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) unit
+	$(MAKE) ring-gate ring-gate-negative
 	$(MAKE) four-state latency guarantees
 	$(MAKE) -j 4 survivors
 	$(MAKE) final
