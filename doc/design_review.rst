@@ -357,12 +357,13 @@ new layouts.
 Port faults
 -----------
 
-Three faults were found at the ports of release 1.3.1 and one at those of
-release 1.4, each on input that the interface allows. P1 to P3 were mended
-in the RTL of commits ``7d87a85`` and ``c97abfe``, and each of their tests
-fails on release 1.3.1's RTL and passes on the mended one. P4 was mended in
-release 1.5, and its test fails on release 1.4's RTL and passes on the
-mended one (``runs/unit_testbenches.rst``).
+Three faults were found at the ports of release 1.3.1, one at those of
+release 1.4 and one at those of release 1.5, each on input that the
+interface allows. P1 to P3 were mended in the RTL of commits ``7d87a85`` and
+``c97abfe``, and each of their tests fails on release 1.3.1's RTL and passes
+on the mended one. P4 was mended in release 1.5 and P5 in release 1.6, and
+each test fails on the RTL of the release before and passes on the mended
+one (``runs/unit_testbenches.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +422,17 @@ mended one (``runs/unit_testbenches.rst``).
        reset.
      - ring unit testbench, ``core_reset_burst`` (``make unit``); sign-off
        crossings, the watch's reset entry
+   * - P5
+     - A second core reset asserted in the tail of a settings transfer,
+       shortly before a ``ring_clk`` edge, reached the enables of the
+       holding register and of the ring's handshake registers at different
+       times through the watch. A deferred update was lost, or the core took
+       a set that mixed two sets (59 of 201 phases, 0.45 to 3.35 ns before
+       the edge, in the ring placed alone at the slow corner).
+     - serious
+     - fixed
+     - The watch reaches the ring's settings logic only through two
+       ``ring_clk`` stages (``core_live_stages``), which the ring reset
+       clears.
+     - gate-level simulation of the ring at the slow corner
+       (``make ring-gate``); ring unit testbench, ``core_reset_burst``

@@ -372,12 +372,15 @@ cycles after ``ring_update``. Outside a core reset, a set reaches
 The ring watches the core's reset through a reset synchronizer on
 ``ring_clk``. The core's synchronized reset clears the watch at once, and the
 watch is released at the second ``ring_clk`` edge after that reset ends, so
-the ring sees every core reset, however short against ``ring_clk``. The ring
-drops a settings transfer while the watch is low. An update then loads the
-holding register within one ``ring_clk`` cycle, and the set goes to the core
-when the watch is released (Resets). Provided the host keeps the 8 idle
-cycles, the holding register takes only a set that the host has shifted in
-whole and updated.
+the ring sees every core reset, however short against ``ring_clk``. The
+watch passes two more ``ring_clk`` stages before the ring's settings logic
+uses it, because the reset falls at any time against ``ring_clk``. The ring
+therefore drops a settings transfer from the second or third ``ring_clk``
+edge after a core reset starts until the fourth or fifth edge after it ends.
+An update in that time loads the holding register within one ``ring_clk``
+cycle, and the set then goes to the core (Resets). Provided the host keeps
+the 8 idle cycles, the holding register takes only a set that the host has
+shifted in whole and updated.
 
 Note that a capture replaces the set in sr, so a set must be shifted in again
 before the next update, or the core receives a set with the valid bit 0 and

@@ -572,7 +572,12 @@ So after ``ring_rst_n`` alone, or after both resets, no frame is admitted
 until the host has sent a set with the valid bit set, and the first frame
 after both resets takes its initial pose from that set. After ``rst_n`` alone
 the core asks for a resend, and the ring resends its holding register if it
-has been loaded since the ring's own reset.
+has been loaded since the ring's own reset. The set reaches
+``settings_pending`` at most 324 ns after the core's reset ends, within the
+8 ``ring_clk`` cycles (400 ns) that :doc:`interface` allows. The ring's watch
+of the core reset is released at the second or third ``ring_clk`` edge, the
+two stages behind it take two more edges, the request rises at the next, and
+the core's request synchronizer and copy take 3 ``clk`` cycles (24 ns).
 
 Frame admission
 ---------------
@@ -764,7 +769,10 @@ the slow corner before the late change starts (``make clock-gates``).
 Four things cross between the clocks: the settings (ring to core), the
 status word (core to ring), the ring reset level (ring to core) and the
 core's synchronized reset (core to ring), which clears the ring's watch of
-it, a ``reset_sync`` on ``ring_clk``, at once. Settings and status each use
+it, a ``reset_sync`` on ``ring_clk``, at once. The watch reaches the ring's
+settings logic only through a ``sync_cell`` on ``ring_clk``
+(``core_live_stages``), so no register of that logic takes the reset's
+assertion between its clock edges. Settings and status each use
 a four-phase request and acknowledge handshake of synchronized levels, and
 the data register on the sending side loads only while request and
 acknowledge are both low. Every crossing path is bounded by
@@ -840,7 +848,8 @@ is bounded at 8 ns.
 The minimum has no ``ring_clk`` term. The core's synchronized reset clears
 the ring's watch of it at once, and the watch is released at the second
 ``ring_clk`` edge after that reset ends, so the ring sees every core reset,
-also one that starts and ends between two ``ring_clk`` edges.
+also one that starts and ends between two ``ring_clk`` edges. The two stages
+behind the watch see it low for at least two ``ring_clk`` edges.
 
 The ring reset must last until the core has seen it and dropped its side of
 the settings handshake, so that the ring's acknowledge synchronizer reads the

@@ -318,6 +318,84 @@ fault 15 and requires ``core_reset_burst`` to fail. The bench's check of
 the registers that ``ring_rst_n`` clears no longer lists the watch, which
 the core's reset clears.
 
+Gate-level test of a core reset at a ring_clk edge
+--------------------------------------------------
+
+In release 1.5 the ring's watch of the core reset drove the enables of the
+holding register and of ``holding_loaded``, ``update_pending``,
+``send_pending`` and ``request`` directly. The watch falls when the core's
+synchronized reset is asserted, at any time against ``ring_clk``, so near a
+``ring_clk`` edge some of those flip-flops took the new state and others
+kept the old one. A two-state RTL simulation cannot show this. The mend
+passes the watch through two ``ring_clk`` stages (``core_live_stages``)
+before the logic uses it (design review, row P5).
+
+``make ring-gate`` synthesizes ``config_ring`` alone, places and buffers it,
+and simulates the placed netlist with its SDF at the slow corner and the
+kit's timing checks. Each of 201 trials starts from both resets. The core
+takes set A, the host shifts in B (every bit but the valid bit differs from
+A), and a first core reset makes the ring send A again. B's update comes
+while that request is high and is deferred. The second core reset falls from
+2 ns after to 8 ns before the fourth ``ring_clk`` edge after the core's copy,
+in 50 ps steps. At that edge ``request`` is low and the pending update waits
+only for the acknowledge to fall. B must reach ``settings_pending`` within
+400 ns after the reset ends, and ``settings_pending`` must take no value but
+0, A and B. A timing check may fail only at the first stage of a
+synchronizer and at the watch. ``make ring-gate-negative`` runs the same
+flow on a copy in which the stages are replaced by release 1.5's direct
+connection, and passes only when phases fail. Both were run in the checkout
+at ``24bc8c4``, about 5 s each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - result
+     - release 1.5's watch
+     - mended
+   * - failed phases
+     - 59 of 201
+     - 0 of 201
+   * - A back
+     - 16 phases, 0.45 to 1.20 ns before the edge
+     - none
+   * - a mix of A and B
+     - 43 phases, 1.25 to 3.35 ns before the edge
+     - none
+   * - timing checks failed outside the synchronizers
+     - 415 at 170 bits of ``holding``, 3 at ``update_pending``, 2 at
+       ``send_pending``
+     - none
+
+``config_ring.sv`` of tag ``release-1.5`` gives the same 59 phases as the
+planted copy, and its netlist and SDF are the same. Two lines of the
+negative run::
+
+   ring gate: phase 49 failed, rst_n falls 0.45 ns before the edge: A back
+   ring gate: phase 107 failed, rst_n falls 3.35 ns before the edge: mix, bits of B 0-142 145-174, the rest of A
+
+In the mended run B reached ``settings_pending`` 227 to 235 ns after the
+second reset ended. The ring unit testbench passes on the mended RTL with
+``core_reset_burst`` (0 of 208 runs failed) and ``deferred_update`` (0 of
+1700), and its check of the registers that ``ring_rst_n`` clears now names
+the two stages.
+
+The other places where a reset meets flip-flops that it does not clear were
+read in the RTL, with no further test. Between the clocks, every other path
+from a reset passes a synchronizer: the core sees the ring reset through
+``ring_reset_sync``, and the core's acknowledge and ``want``, which the core
+reset clears, reach the ring through their synchronizers. Within ``clk``,
+the core reset clears the counters that ``status_hold`` copies, so a copy at
+the edge of a core reset can mix counter bits (listed as open in the
+README). The ring reset clears the status handshake that enables
+``status_hold``, and a copy loaded at its edge is loaded again in every
+later cycle of that reset, before a request can rise. Within ``ring_clk``,
+the ring reset clears ``update_pending`` and ``request``, which enable the
+holding register, so a load at its edge can leave the holding register
+mixed. ``holding_loaded`` is cleared with them, so that word is never sent,
+and the core has copied the running transfer within 32 ns of the request,
+before the next ``ring_clk`` edge.
+
 Not checked
 -----------
 
@@ -330,3 +408,12 @@ is low. Neither is a planted fault. The word that release 1.3.1 delivered
 was not compared bit by bit with B's bits k to 175 followed by C's bits 0
 to k - 1. The benches run in two states through the Verilator front end,
 so unknown values were not traced.
+
+The gate-level sweep moves only the fall of the core's reset against
+``ring_clk``. ``clk`` keeps one phase against ``ring_clk``, and the core's
+reset falls half a ``clk`` cycle from a rising ``clk`` edge, because the
+kit's models check setup and hold at flip-flops held in reset. The ring is
+placed alone without a clock tree, so its delays are not those of the
+block's layout, and the window of failing phases there is not known. The
+counts depend on the values of A and B, which each phase draws from a fixed
+seed.
