@@ -225,6 +225,7 @@ module config_ring (
         .clk         (clk),
         .enable      (frame_start),
         .test_enable (scan_en),
+        .reset_n     (rst_n),
         .gated_clk   (settings_clk)
     );
 

@@ -155,6 +155,7 @@ module pollino_mos
     .clk         (clk),
     .enable      (ingest_enable),
     .test_enable (scan_en),
+    .reset_n     (core_rst_n),
     .gated_clk   (ingest_clk)
   );
 
@@ -243,6 +244,7 @@ module pollino_mos
     .clk         (clk),
     .enable      (spectrum_enable),
     .test_enable (scan_en),
+    .reset_n     (core_rst_n),
     .gated_clk   (spectrum_clk)
   );
 
@@ -435,6 +437,7 @@ module pollino_mos
       .clk         (clk),
       .enable      (task_valid[lane] || lane_busy[lane] || row_done[lane]),
       .test_enable (scan_en),
+      .reset_n     (core_rst_n),
       .gated_clk   (lane_clk[lane])
     );
 

@@ -230,6 +230,7 @@ module tile_cache #(
             .clk         (clk),
             .enable      (lane_read[1][l]),
             .test_enable (scan_en),
+            .reset_n     (rst_n),
             .gated_clk   (response_clk)
         );
 
@@ -244,6 +245,7 @@ module tile_cache #(
         .clk         (clk),
         .enable      (stream_read[1]),
         .test_enable (scan_en),
+        .reset_n     (rst_n),
         .gated_clk   (stream_clk)
     );
 

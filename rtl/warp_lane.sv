@@ -141,6 +141,7 @@ module warp_lane #(
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (pipeline_clk)
   );
 
@@ -237,6 +238,7 @@ module warp_lane #(
       .clk         (clk),
       .enable      (waiting_push && waiting_write == 1'(e)),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (entry_clk)
     );
 
@@ -349,6 +351,7 @@ module warp_lane #(
       .clk         (clk),
       .enable      (return_pending[RETURN_DELAY][s]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (held_clk)
     );
 
@@ -604,6 +607,7 @@ module warp_lane #(
         .clk         (clk),
         .enable      (load_column || blend_column_write),
         .test_enable (scan_en),
+        .reset_n     (rst_n),
         .gated_clk   (column_clk)
       );
 
