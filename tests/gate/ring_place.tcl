@@ -20,9 +20,13 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 global_placement -density 0.6
 detailed_placement
 
-# buffering
+# buffering and clock trees
 estimate_parasitics -placement
 repair_design
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 check_placement
 
