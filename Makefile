@@ -25,6 +25,7 @@ include tests/mutants/collect.mk
 include tests/equiv/equiv.mk
 include tools/unit.mk
 include tools/gate.mk
+include tools/reset_states.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -277,6 +278,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) unit
 	$(MAKE) ring-gate ring-gate-negative
+	$(MAKE) reset-states reset-states-negative
 	$(MAKE) four-state latency guarantees
 	$(MAKE) -j 4 survivors
 	$(MAKE) final
