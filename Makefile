@@ -26,6 +26,7 @@ include tests/equiv/equiv.mk
 include tools/unit.mk
 include tools/gate.mk
 include tools/reset_states.mk
+include tools/mutant_trace.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -267,7 +268,7 @@ buffer-worth:
 .PHONY: survivors cordic-reach
 survivors: mutant-proofs pose-proof collect-proof cordic-mutant cordic-reach mutant-proofs-negative \
 	pose-proof-negative collect-proof-negative collect-trace frame-store-proof frame-store-proof-negative \
-	status-trace status-trace-negative
+	status-trace status-trace-negative mutant-trace
 
 # no window row that the bearing pass can write feeds the range pass a bin that the CORDIC mutant changes
 cordic-reach:
