@@ -187,7 +187,7 @@ The clock gating of release 1.3 (:doc:`specification`, Register clock
 gating) was reviewed against the requirements and the changed specification
 in a review that was given only those two documents and had no part in the
 change. Rows G1 to G5 were found while the change was planned, rows C1 to
-C10 come from that review, and rows R1 and R2 from the sign-off runs of the
+C10 come from that review, and rows R1 to R3 from the sign-off runs of the
 new layouts.
 
 .. list-table::
@@ -353,6 +353,18 @@ new layouts.
        driver.
      - the late change's rounds in ``make eco``; sign-off of
        ``pollino_mos_eco``
+   * - R3
+     - The testbench run ``reset_min``, which starts from random register
+       values, wrote wrong map tiles for 21 of 40 start states in
+       simulation. When the core's reset synchronizer starts at 0, the reset
+       has no falling edge, and registers behind a closed gate kept their
+       start state, which silicon clears by level.
+     - serious
+     - fixed
+     - Every gate is open while the core's reset is asserted, so the
+       registers behind it take their reset value at a clock edge too.
+     - ``test=reset_min`` with 60 start states; sign-off mutant check, which
+       runs the testbench on the RTL as Yosys reads it
 
 Port faults
 -----------
@@ -427,7 +439,7 @@ one (``runs/unit_testbenches.rst``).
        shortly before a ``ring_clk`` edge, reached the enables of the
        holding register and of the ring's handshake registers at different
        times through the watch. A deferred update was lost, or the core took
-       a set that mixed two sets (59 of 201 phases, 0.45 to 3.35 ns before
+       a set that mixed two sets (59 of 201 phases, 1.05 to 3.95 ns before
        the edge, in the ring placed alone at the slow corner).
      - serious
      - fixed

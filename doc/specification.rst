@@ -675,7 +675,10 @@ and limits are unchanged.
 
 Every gate is an sg13g2_slgcp_1 behind ``clock_gate``, with ``scan_en`` on
 its test enable, so shift clocks every register and the chains keep their
-lengths. A gate's enable is exactly the group's old load condition, so the
+lengths. The test enable also takes the core's asserted reset, so every
+gated register is clocked during a core reset. In simulation a reset that is
+low from power-up has no falling edge, and without the clock a register
+behind a closed gate would keep its start state there. A gate's enable is exactly the group's old load condition, so the
 block stays cycle-exact. An enable is computed only from registers through
 at most five levels of logic, never from a port, an SRAM output or a grant of
 the same cycle, because a gate's clock pin sees the edge before its registers
@@ -902,7 +905,7 @@ one on ``ring_clk``. With the 23,546 flip-flops of the trial synthesis the
 Clock gates are sg13g2_slgcp_1 cells behind ``clock_gate``: one per lane, one
 for the FFT engine and correlator and one for ingest (``LANES`` + 2 unit
 gates), and the 98 register gates of Register clock gating. SCE is driven by
-``scan_en``, so every gated register shifts.
+``scan_en`` or the core's asserted reset, so every gated register shifts.
 
 The layout leaves ``scan_en`` and ``scan_mode`` free, so that ``scan_en`` gets
 a buffer tree and the shift paths get hold repair. In the layout's

@@ -19,6 +19,13 @@ mutants 1, 11 and 27 keep their numbers. Release 1.3's mutant 109 is not
 drawn any more. Its number now belongs to a mutant of ``map_dma_port`` that
 the testbench catches.
 
+Release 1.6 added the reset term of the clock gates (``test_enable |
+!reset_n`` in ``clock_gate``), and the control draw's mutant 103 now ties lane
+2's unit gate open. It survives, so the control draw catches 13 of 20 (65%)
+and the item is listed open. No proof covers it, and ``make mutant-trace``
+compares its outputs with the RTL's over the testbench's runs
+(``runs/reset_states.rst``). The other survivors are those of release 1.5.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 8 34 20 26
@@ -321,6 +328,11 @@ Proofs
      - ``mutant-proof-scan_bypass``
      - ``miter``, ``dprove`` on ``config_ring`` with ``scan_mode`` tied to 0
      - equivalent, the two copies synthesize to the same netlist
+   * - 103
+     - ``mutant-trace``
+     - every output hashed at every clock edge of the eleven testbench runs
+       (not a proof)
+     - unchanged in 11 of 11 runs
 
 For mutants 11, 97 and 101 the engines could not find unaided that a
 register differs only while nothing reads it, so the proof netlist holds

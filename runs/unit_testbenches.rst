@@ -330,52 +330,56 @@ kept the old one. A two-state RTL simulation cannot show this. The mend
 passes the watch through two ``ring_clk`` stages (``core_live_stages``)
 before the logic uses it (design review, row P5).
 
-``make ring-gate`` synthesizes ``config_ring`` alone, places and buffers it,
-and simulates the placed netlist with its SDF at the slow corner and the
-kit's timing checks. Each of 201 trials starts from both resets. The core
-takes set A, the host shifts in B (every bit but the valid bit differs from
-A), and a first core reset makes the ring send A again. B's update comes
-while that request is high and is deferred. The second core reset falls from
-2 ns after to 8 ns before the fourth ``ring_clk`` edge after the core's copy,
-in 50 ps steps. At that edge ``request`` is low and the pending update waits
-only for the acknowledge to fall. B must reach ``settings_pending`` within
-400 ns after the reset ends, and ``settings_pending`` must take no value but
-0, A and B. A timing check may fail only at the first stage of a
-synchronizer and at the watch. ``make ring-gate-negative`` runs the same
-flow on a copy in which the stages are replaced by release 1.5's direct
-connection, and passes only when phases fail. Both were run in the checkout
-at ``24bc8c4``, about 5 s each.
+``make ring-gate`` synthesizes ``config_ring`` alone, places it, buffers
+it, builds a clock tree on each clock, and simulates the placed netlist with
+its SDF at the slow corner and the kit's timing checks. Each of 201 trials
+starts from both resets. The core takes set A, the host shifts in B (every
+bit but the valid bit differs from A), and a first core reset makes the ring
+send A again. B's update comes while that request is high and is deferred.
+The second core reset falls from 2 ns after to 8 ns before the fourth
+``ring_clk`` edge after the core's copy, in 50 ps steps. At that edge
+``request`` is low and the pending update waits only for the acknowledge to
+fall. B must reach ``settings_pending`` within 400 ns after the reset ends,
+and ``settings_pending`` must take no value but 0, A and B. A timing check
+may fail only at the first stage of a synchronizer and at the watch.
+``make ring-gate-negative`` runs the same flow on a copy of the current RTL
+in which the two stages are replaced by release 1.5's direct connection,
+and passes only when phases fail. The same flow was also run once by hand
+on the ring's files of tag ``release-1.5``. All three were run in the
+checkout at ``74abd78``, about 10 s each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 25 25 25 25
 
    * - result
-     - release 1.5's watch
+     - tag ``release-1.5``
+     - release 1.5's watch planted
      - mended
    * - failed phases
      - 59 of 201
+     - 51 of 201
      - 0 of 201
    * - A back
-     - 16 phases, 0.45 to 1.20 ns before the edge
+     - 17 phases, 1.05 to 1.85 ns before the edge
+     - 13 phases, 0.95 to 1.55 ns
      - none
    * - a mix of A and B
-     - 43 phases, 1.25 to 3.35 ns before the edge
-     - none
-   * - timing checks failed outside the synchronizers
-     - 415 at 170 bits of ``holding``, 3 at ``update_pending``, 2 at
-       ``send_pending``
+     - 42 phases, 1.90 to 3.95 ns before the edge
+     - 38 phases, 1.60 to 3.45 ns
      - none
 
-``config_ring.sv`` of tag ``release-1.5`` gives the same 59 phases as the
-planted copy, and its netlist and SDF are the same. Two lines of the
-negative run::
+Timing checks failed only at the first stages of the synchronizers and at
+the watch in the mended run. On release 1.5's watch they also failed at bits
+of ``holding`` and at ``update_pending`` and ``send_pending``. The planted
+copy differs from the release's files also in the clock gate, which is open
+during a core reset, so the two placements and their failing windows
+differ. One line of the planted run::
 
-   ring gate: phase 49 failed, rst_n falls 0.45 ns before the edge: A back
-   ring gate: phase 107 failed, rst_n falls 3.35 ns before the edge: mix, bits of B 0-142 145-174, the rest of A
+   ring gate: phase 109 failed, rst_n falls 3.45 ns before the edge: mix, bits of B 0-110 112-174, the rest of A
 
-In the mended run B reached ``settings_pending`` 227 to 235 ns after the
-second reset ended. The ring unit testbench passes on the mended RTL with
+In every phase of the mended run B reached ``settings_pending`` within
+400 ns after the second reset ended. The ring unit testbench passes on the mended RTL with
 ``core_reset_burst`` (0 of 208 runs failed) and ``deferred_update`` (0 of
 1700), and its check of the registers that ``ring_rst_n`` clears now names
 the two stages.
@@ -413,7 +417,7 @@ The gate-level sweep moves only the fall of the core's reset against
 ``ring_clk``. ``clk`` keeps one phase against ``ring_clk``, and the core's
 reset falls half a ``clk`` cycle from a rising ``clk`` edge, because the
 kit's models check setup and hold at flip-flops held in reset. The ring is
-placed alone without a clock tree, so its delays are not those of the
+placed alone with trees of its own, so its delays are not those of the
 block's layout, and the window of failing phases there is not known. The
 counts depend on the values of A and B, which each phase draws from a fixed
 seed.
