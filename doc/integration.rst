@@ -14,18 +14,29 @@ and a core reset could change the status word while the ring captured it.
 Commit ``e1131d5`` changed it once more so that the ring sees every core
 reset: a run of core resets, each starting and ending between two
 ``ring_clk`` edges, could still make a deferred ring update deliver a set
-that the host never sent.
-Two revisions of the layout are delivered, both signed off by the
+that the host never sent. Commit ``2ab0d87`` changed it again so that the
+watch reaches the ring's settings logic only through two ``ring_clk``
+stages: a core reset asserted shortly before a ``ring_clk`` edge reached
+the ring's registers at different times, and a deferred update was lost or
+delivered a mix of two sets. Commit ``8ba30e8`` opens every clock gate while
+the core's reset is asserted, so that registers behind a closed gate take
+their reset value in simulation from any start state, as the asynchronous
+reset gives them in silicon.
+Two revisions of the layout are delivered, both built and checked by the
 ``signoff`` command from one ``make signoff``: of commit ``92f84c9`` (run34)
 for releases 1.0 and 1.1, of commit ``52d6b64`` (run41) for release 1.2, of
 run46 (layout inputs of ``cfd0236``) for release 1.3, of run52 (commit
 ``980707a``, layout inputs of ``fc50fa3``) for release 1.3.1, of run56
-(commit ``04c3d23``) for release 1.4, and of run57 (commit ``4240274``) for
-release 1.5, the layout of the RTL of ``e1131d5`` with the same outline,
-pins and macros. The base revision is the layout of that RTL. The late
+(commit ``04c3d23``) for release 1.4, of run57 (commit ``4240274``) for
+release 1.5, and of run59 (commit ``21fc341``) for release 1.6, the layout of
+the RTL of ``8ba30e8`` with the same outline, pins and macros. Every
+release up to 1.5 ended SIGNOFF PASS. Release 1.6 ends SIGNOFF OPEN on one
+listed item, the mutant check's control draw, whose reason is a limit of
+that check's proof (README, What is open), and passes every other check.
+The base revision is the layout of that RTL. The late
 change, revision ``pollino_mos_eco``, is made on the routed base database
 with placement and clock tree frozen, and adds buffers, resized cells and
-hold buffers (39 on run57) for a hold uncertainty of 60 ps
+hold buffers (13 on run59) for a hold uncertainty of 60 ps
 and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both
 revisions of a release have the same outline, pins and cell name. Release
 1.2 is a new layout of the same RTL and outline: its pins stay on the sides,
@@ -66,7 +77,7 @@ release 1.3 on, every pin is placed at a fixed position from the committed
 pin table (``flow/pin_table.csv``, written from release 1.2's final base
 DEF), and the floorplan check fails on a pin off its position. Release
 1.3's layouts (run42 to run46), release 1.3.1's (run52), release 1.4's
-(run56) and release 1.5's (run57) hold all 513
+(run56), release 1.5's (run57) and release 1.6's (run59) hold all 513
 pins at release 1.2's positions (``make check-floorplan``, 513 of 513 on
 each), so no pin moved from 1.2. The pins within a region are not in
 bit order, so the exact position of each pin is taken from the table or the
@@ -131,12 +142,12 @@ TopMetal2. The macro VDDARRAY pins are joined to VDD inside the block.
 The static IR drop budget is 3% per rail, 36 mV at the nominal 1.2 V, and the
 block is analysed as flat with its grid fed at every TopMetal2 strap. The
 chip grid's own drop must fit in the chip budget on top of the block's.
-Release 1.5 draws 123.1 mW on the workload at the typical corner
-(release 1.4: 123.6 mW, release 1.3.1: 122.4 mW, release 1.3: 125.3 mW,
-release 1.2: 136.9 mW): 24.4 mW in the clock network, 69.3 mW in sequential
-cells, 15.4 mW in combinational cells and 14.0 mW in the SRAMs. Its static
-drop is 0.158% (1.89 mV) on VDD and 0.126% (1.51 mV) on VSS
-(``runs/power_and_area.rst``).
+Release 1.6 draws 124.6 mW on the workload at the typical corner
+(release 1.5: 123.1 mW, release 1.4: 123.6 mW, release 1.3.1: 122.4 mW,
+release 1.3: 125.3 mW, release 1.2: 136.9 mW): 26.4 mW in the clock
+network, 69.3 mW in sequential cells, 15.0 mW in combinational cells and
+14.0 mW in the SRAMs. Its static drop is 0.207% (2.48 mV) on VDD and 0.109%
+(1.30 mV) on VSS (``runs/power_and_area.rst``).
 
 Clocks and resets
 -----------------
@@ -266,15 +277,15 @@ The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
 example ``-reference_pin [get_pins {g_lane[2].u_warp_lane.u_cordic.g_stage[5].turns_q[10]$_DFF_P_/CLK}]``
-for ``clk`` on the base revision of run52 (on run57,
-``u_fft_engine.u_pairs.first[0][5]$_DFFE_PP_/CLK``). The late
+for ``clk`` on the base revision of run52 (on run59,
+``g_lane[0].u_warp_lane.u_scale.beam_q14[3]$_DFF_P_/CLK``). The late
 change's constraints source the base's and then set its own hold uncertainty
 and transition limit; its written file holds the base's lines followed by
 those two. Sign-off picks a register for each corner alone. ``make
 reference-arrival`` measures the written register against the mean arrival
-at the registers, one corner a session: on run57's base it lies within
-0.2 ps of the mean for both clocks, in both modes and at both corners (on
-run56, within 0.4 ps; on run52, within 0.9 ps). The files keep
+at the registers, one corner a session: on run59's base it lies within
+1.0 ps of the mean for both clocks, in both modes and at both corners (on
+run57, within 0.2 ps; on run56, within 0.4 ps; on run52, within 0.9 ps). The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -303,26 +314,27 @@ layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
 ``ring_clk``. On both revisions of run41 (built in the project's checkout,
 with the same DEFs) it passed 3,131 items each, and on both revisions of
-run52, run56 and run57 3,131 items each (run57's base in the checkout, on
-the same final DEF, byte for byte). A second check then reads
+run52, run56, run57 and run59 3,131 items each (run57's base in the
+checkout, on the same final DEF, byte for byte). A second check then reads
 each output's clock-to-output delays from the slow and fast models of each
 mode, and fails where the fast one is not the shorter, or where no arc is
 read: this is what a model written with both corners loaded would show. On
 both revisions of run46 it read 261 outputs a model, the fast delays at most
 0.43 of the slow ones, on both revisions of run52 261 outputs a model, at
-most 0.44 of the slow ones, and on both of run56 and of run57 at most
-0.43. ``make
+most 0.44 of the slow ones, and on both of run56, of run57 and of run59 at
+most 0.43. ``make
 handoff-check-fails`` runs the first check on a truncated abstract and the
 second on the slow model given as the fast one; both must fail (721 and 261
 failed items on run46, 723 and 261 on run52's base, 713 and 261 on
-run56's, 703 and 261 on run57's).
+run56's, 703 and 261 on run57's, 705 and 261 on run59's).
 
 Results
 -------
 
-The figures come from the whole sign-off runs of both revisions on run57
-(release 1.5, ``make signoff`` in a clean clone of ``4240274``), both
-SIGNOFF PASS, and from the late change's own reports where named. Earlier
+The figures come from the whole sign-off runs of both revisions on run59
+(release 1.6, ``make signoff`` in a clean clone of ``21fc341``), both
+SIGNOFF OPEN on the mutant check alone, and from the late change's own
+reports where named. Earlier
 releases' figures are in the project's run records and
 ``runs/signoff.csv``'s history.
 
@@ -337,57 +349,58 @@ releases' figures are in the project's run records and
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.2574 ns
-     - +0.2147 ns
+     - +0.1217 ns
+     - +0.1358 ns
    * - setup slack, ``shift``, slow corner
-     - +2.000 ns
-     - +2.013 ns
+     - +0.869 ns
+     - +0.846 ns
    * - hold slack, fast corner (both modes)
-     - +0.0336 ns
-     - +0.0313 ns
+     - +0.0305 ns
+     - +0.0337 ns
    * - worst core-net slew, slow corner
-     - 1.135 ns
-     - 0.750 ns
+     - 1.072 ns
+     - 0.676 ns
    * - mean clock arrival, ``clk``, slow, typical and fast
-     - 1.944 ns, 1.253 ns, 0.857 ns
+     - 2.080 ns, 1.335 ns, 0.916 ns
      - same tree
    * - mean clock arrival, ``ring_clk``, slow, typical and fast
-     - 0.678 ns, 0.436 ns, 0.301 ns
+     - 0.668 ns, 0.425 ns, 0.289 ns
      - same tree
    * - clock skew at the registers, clock-pin slew (typical)
-     - 0.336 ns, 70.3 ps
-     - same tree, 0.346 ns, 70.6 ps
+     - 0.369 ns, 67.3 ps
+     - same tree, 0.390 ns, 67.3 ps
    * - placed cells, cell area
-     - 137,919, 2.282 mm2
-     - 139,292, 2.293 mm2
+     - 137,408, 2.280 mm2
+     - 138,348, 2.287 mm2
    * - cells added, resized, moved (limit 3% of instances)
      -
-     - 1,372 added, 0 resized, 0 moved (0.99% of 137,919)
+     - 940 added, 0 resized, 0 moved (0.68% of 137,423)
    * - hold buffer area, limit 2% of cell area
      -
-     - 39 cells, 285 um2, 0.012%
+     - 13 cells, 102 um2, 0.004%
    * - static IR drop, limit 3% per rail
-     - 0.158% (1.89 mV) at 123.1 mW
-     - 0.159% (1.90 mV) at 123.2 mW
+     - 0.207% (2.48 mV) at 124.6 mW
+     - 0.207% (2.48 mV) at 124.7 mW
    * - router and DRC violations, LVS
      - 0, 0, clean
      - 0, 0, clean
 
-The clock tree of release 1.5 arrives at 1.944 ns at the slow corner
-(release 1.4: 1.958 ns, release 1.3.1: 1.879 ns, release 1.2: 2.115 ns) and
-spreads over 0.336 ns at the registers (release 1.4: 0.331 ns, release
-1.3.1: 0.258 ns, release 1.2: 0.468 ns). The sign-off's clock check passed,
-with port registers within 0.220 ns of the mean against its 0.5 ns.
+The clock tree of release 1.6 arrives at 2.080 ns at the slow corner
+(release 1.5: 1.944 ns, release 1.4: 1.958 ns, release 1.3.1: 1.879 ns,
+release 1.2: 2.115 ns) and spreads over 0.369 ns at the registers (release
+1.5: 0.336 ns, release 1.4: 0.331 ns, release 1.3.1: 0.258 ns, release 1.2:
+0.468 ns). The sign-off's clock check passed, with port registers within
+0.153 ns of the mean in ``func`` against its 0.5 ns.
 
 Known limits
 ------------
 
-* Utilization of release 1.5 is 66.0% (base, 66.03%) against the 66% target
+* Utilization of release 1.6 is 66.0% (base, 66.00%) against the 66% target
   and its 66.13% limit, with the outline frozen as the largest 3:2 rectangle
   under the 7 mm2 die limit; release 1.2 was at 67.2%.
-* Global routing of release 1.5's base overflows 43 tracks at the first
-  route and at most 75 after the repairs (release 1.4: 22, release 1.3.1:
-  44, release 1.3: 234, release 1.2: 204); detailed routing is clean. A further change near
+* Global routing of release 1.6's base overflows 23 tracks at the first
+  route and at most 111 after the repairs (release 1.5: 43, release 1.4: 22,
+  release 1.3.1: 44, release 1.3: 234, release 1.2: 204); detailed routing is clean. A further change near
   the macro channels' mouths should expect its wires to route round them.
 * The models leave out the path exceptions that name -through or -to points,
   which are the crossing bounds into synchronizers and handshake words inside

@@ -651,9 +651,9 @@ repair mends the rest on extracted parasitics. Release 1.3's clock gates put
 about 2,880 ends behind a second gate, which widened the moves: from
 -0.056 ns at 99% on run35 to -0.0587 ns on run46 and -0.0643 ns on run52
 (release 1.3.1), where 60 ps covered only 98.4% of the ends. The margin is
-therefore 65 ps. On run57, the layout of the current RTL and floorplan, the
-10,239 such ends moved by -0.0602 ns or less at 99% and -0.145 ns at the
-worst, and 65 ps covers 99.2% of them (``runs/hold_margin.rst``). The
+therefore 65 ps. On run59, the layout of the current RTL and floorplan, the
+10,052 such ends moved by -0.0555 ns or less at 99% and -0.147 ns at the
+worst, and 65 ps covers 99.6% of them (``runs/hold_margin.rst``). The
 route repair's 30 ps cover the routing of the nets that it changes: on
 run35 its second round started at +0.040 ns after the first had aimed at
 +0.030 ns. Each of these repairs pads only the ends that miss its
@@ -1104,6 +1104,36 @@ project's utilization script measures:
 
 That is 66.0% of the frozen core (2.2824 mm2, 66.03%), within the limit of
 66.13%, and 0.0034 mm2 less than run56, with the same registers.
+
+Release 1.6 is the RTL of ``8ba30e8``, whose ring passes its watch of the
+core reset through two more ``ring_clk`` stages and whose clock gates are
+open during a core reset, laid out with release 1.5's settings. On the
+final layout of run59 the project's utilization script measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (mm2)
+   * - logic, tie cells included
+     - 95,418
+     - 0.914
+   * - scan flip-flops
+     - 18,251
+     - 1.160
+   * - clock tree, the 104 gates included
+     - 3,499
+     - 0.056
+   * - buffers and repair
+     - 20,240
+     - 0.150
+   * - placed cells
+     - 137,408
+     - 2.280
+
+That is 66.0% of the frozen core (2.2801 mm2, 66.00%), within the limit of
+66.13%, and 0.0023 mm2 less than run57. The RTL change adds 2 flip-flops.
 
 Floorplan
 ---------

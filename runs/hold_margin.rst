@@ -115,6 +115,16 @@ the RTL of ``c97abfe`` with the tile cache's bands kept to their own cells
      - 60.2 ps
      - 145 ps
      - 99.0%, 99.2%
+   * - run59 (release 1.6)
+     - 65 ps
+     - 10,052
+     - 55.5 ps
+     - 147 ps
+     - 99.3%, 99.6%
+
+The shares covered on run59 were counted from the two reports of ``make
+hold-gap`` with the script's own reader, since the script prints the moves
+and not the shares.
 
 The route repair added, resized or moved 77 cells in its first round and
 none in its second, which started at +0.085 ns of setup and +0.032 ns of

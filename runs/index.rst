@@ -544,3 +544,33 @@ the flow's own timer.
      - 0 (router, sign-off's routing check and DRC deck)
      - 2.282 (final); late change 2.293
      - :doc:`router_markers`, :doc:`hold_margin`, :doc:`power_and_area`, :doc:`global_route_overflow`
+   * - run58 (checkout)
+     - RTL of ``2ab0d87`` before the clock gates' reset term; ``make final`` in the checkout
+     - GDS of the base; sign-off crossings and structure pass
+     - final timing +0.109
+     - 0
+     - final timing +0.030
+     - not measured
+     - 0 (router)
+     - not measured
+     - ``runs/unit_testbenches.rst``
+   * - run58
+     - ``2ab0d87``; ``make signoff`` in a clean clone
+     - GDS of the base; whole sign-off of the base SIGNOFF FAIL: the mutant check's run ``reset_min`` failed with no mutant on, all else passing; the build stopped there
+     - sign-off +0.1089
+     - 0
+     - sign-off +0.0298
+     - not measured
+     - 0 (router and sign-off's routing check)
+     - 2.302 (sign-off)
+     - :doc:`reset_states`
+   * - run59
+     - ``21fc341``; ``make signoff`` in a clean clone, then ``--release`` of both revisions
+     - GDS of both revisions, whole sign-off of each with the lock check, both SIGNOFF OPEN on the mutant check's control draw alone
+     - sign-off +0.1217; late change +0.1358
+     - 0
+     - sign-off +0.0305; late change +0.0337 at 60 ps
+     - 23 tracks at the first route, at most 111 after the repairs (``make route-checks``)
+     - 0 (router, sign-off's routing check and DRC deck)
+     - 2.280 (final); late change 2.287
+     - :doc:`reset_states`, :doc:`hold_margin`, :doc:`power_and_area`

@@ -614,3 +614,36 @@ The clock tree has 176 cells fewer than run56's (``make utilization``) and
 draws 0.5 mW less. The hold cells fell by 1,853 um2 (643 cells on run57);
 why this layout needs fewer was not analysed.
 
+
+Release 1.6
+-----------
+
+Release 1.6 is the RTL of ``8ba30e8`` (two more ``ring_clk`` stages behind
+the ring's watch of the core reset, and the clock gates open during a core
+reset), laid out with release 1.5's settings (run59, ``make signoff`` in a
+clean clone of ``21fc341``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run57 (1.5)
+     - run59 (1.6)
+   * - sign-off power, workload, typical corner
+     - 123.1 mW
+     - 124.6 mW
+   * - clock network, sequential, combinational, SRAMs
+     - 24.4, 69.3, 15.4, 14.0 mW
+     - 26.4, 69.3, 15.0, 14.0 mW
+   * - static drop, VDD and VSS
+     - 0.158%, 0.126%
+     - 0.207%, 0.109%
+   * - placed cells, cell area
+     - 137,919, 2.2824 mm2
+     - 137,408, 2.2801 mm2
+
+The clock network draws 2.0 mW more than on run57. The gates are open
+during a reset only, and the workload has one reset at its start, so the
+change of RTL explains little of it; the tree differs (3,499 cells against
+3,383, skew 0.369 ns against 0.336 ns), and the cause was not traced.
+``make area-table`` was not run on run59.
