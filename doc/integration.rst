@@ -32,7 +32,8 @@ release 1.5, and of run59 (commit ``21fc341``) for release 1.6, the layout of
 the RTL of ``8ba30e8`` with the same outline, pins and macros. Every
 release up to 1.5 ended SIGNOFF PASS. Release 1.6 ends SIGNOFF OPEN on one
 listed item, the mutant check's control draw, whose reason is a limit of
-that check's proof (README, What is open), and passes every other check.
+that check's proof (README, What is open), and SIGNOFF FAIL on it under
+``--release``, which takes no listed item. It passes every other check.
 The base revision is the layout of that RTL. The late
 change, revision ``pollino_mos_eco``, is made on the routed base database
 with placement and clock tree frozen, and adds buffers, resized cells and
