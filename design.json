@@ -30,6 +30,7 @@
     "rtl/pose_port.sv",
     "rtl/reset_sync.sv",
     "rtl/spectrum_buffer.sv",
+    "rtl/status_counters.sv",
     "rtl/sram_512x64.sv",
     "rtl/sync_cell.sv",
     "rtl/tile_cache.sv",

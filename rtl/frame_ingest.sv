@@ -25,8 +25,8 @@ module frame_ingest (
 
   output logic        ingest_busy,
   output logic        clock_enable,
-  output logic [15:0] frame_count,
-  output logic [15:0] drop_count
+  output logic        frame_end,
+  output logic        frame_drop
 );
 
   logic        head_valid;
@@ -178,8 +178,6 @@ module frame_ingest (
       frame_start <= 1'b0;
       frame_abort <= 1'b0;
       frame_done <= 1'b0;
-      frame_count <= 16'd0;
-      drop_count <= 16'd0;
     end else begin
       // the index rests at 0 between frames, so the write path never waits for frame_allow
       if (abort_now || done_now) begin
@@ -193,16 +191,12 @@ module frame_ingest (
       frame_start <= start_now;
       frame_abort <= abort_now;
       frame_done <= done_now;
-
-      if (done_now) begin
-        frame_count <= frame_count + 16'd1;
-      end
-
-      if (abort_now || drop_now) begin
-        drop_count <= drop_count + 16'd1;
-      end
     end
   end
+
+  // the status word's events, counted on clk in status_counters
+  assign frame_end = done_now;
+  assign frame_drop = abort_now || drop_now;
 
   // bank write
   // beat k holds range bin k >> 4, beams 8 * (k & 15) + i, and bank j takes byte (j - 2 * (k >> 7)) & 7

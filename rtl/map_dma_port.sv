@@ -32,7 +32,7 @@ module map_dma_port (
     input  logic [21:0]    wb_tile,
     output logic           writeback_done,
     output logic [2:0]     writeback_slot,
-    output logic [15:0]    writeback_count,
+    output logic           writeback_end,
 
     // tile cache
     output logic           sin_valid,
@@ -175,7 +175,6 @@ module map_dma_port (
             in_flight <= '0;
             response_beat <= '0;
             writeback_done <= 1'b0;
-            writeback_count <= '0;
             out_tile <= '0;
         end else begin
             writeback_done <= 1'b0;
@@ -194,7 +193,6 @@ module map_dma_port (
                 if (out_pop && tile_out_tlast) begin
                     out_active <= 1'b0;
                     writeback_done <= 1'b1;
-                    writeback_count <= writeback_count + 16'd1;
                 end
             end
             in_flight <= in_flight + 3'(read_issue) - 3'(sout_rsp_valid);
@@ -209,6 +207,10 @@ module map_dma_port (
             writeback_slot <= out_slot;
         end
     end
+
+    // the status word's writeback event, counted on clk in status_counters, at the edge where
+    // writeback_done is set
+    assign writeback_end = out_pop && tile_out_tlast && !(wb_valid && wb_ready);
 
     assign response_first = (response_beat == 7'd0);
     assign response_last = (response_beat == 7'd127);

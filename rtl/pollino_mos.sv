@@ -65,12 +65,20 @@ module pollino_mos
   logic                  frame_start;
   logic                  frame_abort;
   logic                  frame_done;
-  logic [15:0]           frame_count;
-  logic [15:0]           drop_count;
-  logic [15:0]           writeback_count;
+  logic                  frame_end;
+  logic                  frame_drop;
+  logic                  writeback_end;
   logic [STATUS_W-1:0]   status;
 
-  assign status = {15'd0, settings_ready, writeback_count, drop_count, frame_count};
+  status_counters u_status_counters (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .frame_end      (frame_end),
+    .frame_drop     (frame_drop),
+    .writeback_end  (writeback_end),
+    .settings_ready (settings_ready),
+    .status         (status)
+  );
 
   config_ring u_config_ring (
     .ring_clk        (ring_clk),
@@ -181,8 +189,8 @@ module pollino_mos
     .win_row      (win_row),
     .ingest_busy  (ingest_busy),
     .clock_enable (ingest_enable),
-    .frame_count  (frame_count),
-    .drop_count   (drop_count)
+    .frame_end    (frame_end),
+    .frame_drop   (frame_drop)
   );
 
   // frame banks
@@ -564,7 +572,7 @@ module pollino_mos
     .wb_tile         (wb_tile),
     .writeback_done  (writeback_done),
     .writeback_slot  (writeback_slot),
-    .writeback_count (writeback_count),
+    .writeback_end   (writeback_end),
     .sin_valid       (sin_valid),
     .sin_ready       (sin_ready),
     .sin_slot        (sin_slot),

@@ -79,6 +79,9 @@ module ingest_admission_tb;
   logic        frame_tready;
   logic        clock_enable;
   logic        ingest_clk;
+  logic        frame_end;
+  logic        frame_drop;
+  logic [63:0] status;
   logic [15:0] frame_count;
   logic [15:0] drop_count;
 
@@ -86,6 +89,7 @@ module ingest_admission_tb;
     .clk         (clk),
     .enable      (clock_enable),
     .test_enable (1'b0),
+    .reset_n     (rst_n),
     .gated_clk   (ingest_clk)
   );
 
@@ -111,9 +115,23 @@ module ingest_admission_tb;
     .win_row      (),
     .ingest_busy  (),
     .clock_enable (clock_enable),
-    .frame_count  (frame_count),
-    .drop_count   (drop_count)
+    .frame_end    (frame_end),
+    .frame_drop   (frame_drop)
   );
+
+  // the block counts the ingest's events on clk
+  status_counters u_counters (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .frame_end      (frame_end),
+    .frame_drop     (frame_drop),
+    .writeback_end  (1'b0),
+    .settings_ready (1'b0),
+    .status         (status)
+  );
+
+  assign frame_count = status[15:0];
+  assign drop_count = status[31:16];
 
   int errors = 0;
   int tready_errors = 0;
@@ -273,6 +291,8 @@ module ingest_admission_tb;
     for (int t = 0; t < 20000 && frame_length.size() > int'(back_to_back); t++) @(negedge clk);
     wait fork;
     wait_allow(1'b0, cause);
+    // the block counts an event 2 clk cycles after it
+    repeat (2) @(negedge clk);
     if (drop_count != dropped + 1 || frame_count != completed) fail({cause, ": frame without tlast not dropped"});
 
     taken = refused_beats;
@@ -313,6 +333,7 @@ module ingest_admission_tb;
     queue_frame(4096, 4095);
     wait_sent("first frame");
     wait_allow(1'b1, "after the first frame");
+    repeat (2) @(negedge clk);
     if (frame_count != 1) fail("first frame not completed");
 
     foreach (causes[c]) begin

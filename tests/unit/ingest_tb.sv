@@ -38,6 +38,9 @@ module ingest_tb;
   logic        ingest_busy;
   logic        clock_enable;
   logic        ingest_clk;
+  logic        frame_end;
+  logic        frame_drop;
+  logic [63:0] status;
   logic [15:0] frame_count;
   logic [15:0] drop_count;
 
@@ -50,6 +53,7 @@ module ingest_tb;
     .clk         (clk),
     .enable      (clock_enable),
     .test_enable (1'b0),
+    .reset_n     (rst_n),
     .gated_clk   (ingest_clk)
   );
 
@@ -75,9 +79,23 @@ module ingest_tb;
     .win_row      (win_row),
     .ingest_busy  (ingest_busy),
     .clock_enable (clock_enable),
-    .frame_count  (frame_count),
-    .drop_count   (drop_count)
+    .frame_end    (frame_end),
+    .frame_drop   (frame_drop)
   );
+
+  // the block counts the ingest's events on clk
+  status_counters u_counters (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .frame_end      (frame_end),
+    .frame_drop     (frame_drop),
+    .writeback_end  (1'b0),
+    .settings_ready (1'b0),
+    .status         (status)
+  );
+
+  assign frame_count = status[15:0];
+  assign drop_count = status[31:16];
 
   frame_store u_store (
     .clk        (clk),

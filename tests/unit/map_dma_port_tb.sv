@@ -33,7 +33,8 @@ module map_dma_port_tb;
     logic [21:0]     wb_tile;
     logic            writeback_done;
     logic [2:0]      writeback_slot;
-    logic [15:0]     writeback_count;
+    logic            writeback_end;
+    logic [63:0]     status;
     logic            sin_valid;
     logic            sin_ready;
     logic [2:0]      sin_slot;
@@ -58,6 +59,17 @@ module map_dma_port_tb;
     assign port_rst_n = rst_n;
 
     map_dma_port dut (.*);
+
+    // the block counts writebacks on clk from writeback_end
+    status_counters counters (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .frame_end      (1'b0),
+        .frame_drop     (1'b0),
+        .writeback_end  (writeback_end),
+        .settings_ready (1'b0),
+        .status         (status)
+    );
 
     tile_cache #(.LANES(1)) cache (
         .clk           (clk),
@@ -86,6 +98,8 @@ module map_dma_port_tb;
     int errors = 0;
     int arrivals = 0;
     int done_pulses = 0;
+    int end_mismatches = 0;
+    logic writeback_end_q = 1'b0;
     int writes = 0;
     logic [2:0] last_arrived;
 
@@ -97,6 +111,9 @@ module map_dma_port_tb;
         end
         if (sin_valid && sin_ready) writes++;
         if (writeback_done) done_pulses++;
+        // writeback_end comes in the cycle before each writeback_done pulse, and at no other time
+        if (rst_n && writeback_done != writeback_end_q) end_mismatches++;
+        writeback_end_q <= writeback_end;
     end
 
     // packet source
@@ -229,8 +246,9 @@ module map_dma_port_tb;
         check("wb_ready while busy", !wb_ready);
         for (int t = 0; t < 4000 && done_pulses == 0; t++) @(negedge clk);
         check("writeback_done missing", done_pulses == 1 && writeback_slot == 3'd2 && out_beats == 128);
-        check("writeback count", writeback_count == 16'd1);
         repeat (20) @(negedge clk);
+        check("writeback count", status[47:32] == 16'd1);
+        check("writeback_end against writeback_done", end_mismatches == 0);
         check("extra beats", out_beats == 128 && done_pulses == 1);
         check("request stream", requests_seen == 6);
         $display("writes %0d, arrivals %0d, tile_out beats %0d", writes, arrivals, out_beats);

@@ -21,7 +21,7 @@ sources() {
     case $2 in
         tile_sequencer) echo "$rtl/tile_rotation.sv $rtl/tile_list_builder.sv $rtl/tile_sequencer.sv" ;;
         tile_cache) echo "$rtl/tile_cache.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $sram_models $cell_models" ;;
-        map_dma_port) echo "$rtl/map_dma_port.sv $rtl/map_skid_buffer.sv $rtl/tile_cache.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $sram_models $cell_models" ;;
+        map_dma_port) echo "$rtl/map_dma_port.sv $rtl/status_counters.sv $rtl/sync_cell.sv $rtl/map_skid_buffer.sv $rtl/tile_cache.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $sram_models $cell_models" ;;
         config_ring) echo "$rtl/config_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $cell_models" ;;
     esac
 }

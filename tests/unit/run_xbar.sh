@@ -29,9 +29,9 @@ python3 "$root/tests/unit/gen_ingest_vectors.py" "$out/vectors" --seed 1
 sources() {
   local rtl=$1
   case $2 in
-    ingest_tb) echo "$rtl/frame_ingest.sv $rtl/frame_store.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" ;;
+    ingest_tb) echo "$rtl/frame_ingest.sv $rtl/status_counters.sv $rtl/sync_cell.sv $rtl/frame_store.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" ;;
     crossbar_tb) echo "$rtl/bank_crossbar.sv $rtl/frame_store.sv $rtl/sram_512x64.sv" ;;
-    ingest_admission_tb) echo "$rtl/frame_ingest.sv $rtl/config_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" ;;
+    ingest_admission_tb) echo "$rtl/frame_ingest.sv $rtl/status_counters.sv $rtl/config_ring.sv $rtl/sync_cell.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v" ;;
   esac
 }
 
