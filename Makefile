@@ -27,6 +27,7 @@ include tools/unit.mk
 include tools/gate.mk
 include tools/reset_states.mk
 include tools/mutant_trace.mk
+include tests/rdc/rdc.mk
 
 # the netlist comes from synthesis, so the flow never remakes its own
 FLOW = $(LAYOUT_TOOL) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -278,6 +279,7 @@ cordic-reach:
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) unit
+	$(MAKE) rdc rdc-negative
 	$(MAKE) ring-gate ring-gate-negative
 	$(MAKE) reset-states reset-states-negative
 	$(MAKE) four-state latency guarantees
