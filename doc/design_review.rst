@@ -370,12 +370,13 @@ Port faults
 -----------
 
 Three faults were found at the ports of release 1.3.1, one at those of
-release 1.4 and one at those of release 1.5, each on input that the
-interface allows. P1 to P3 were mended in the RTL of commits ``7d87a85`` and
-``c97abfe``, and each of their tests fails on release 1.3.1's RTL and passes
-on the mended one. P4 was mended in release 1.5 and P5 in release 1.6, and
-each test fails on the RTL of the release before and passes on the mended
-one (``runs/unit_testbenches.rst``).
+release 1.4, one at those of release 1.5 and one at those of release 1.6,
+each on input that the interface allows. P1 to P3 were mended in the RTL of
+commits ``7d87a85`` and ``c97abfe``, and each of their tests fails on release
+1.3.1's RTL and passes on the mended one. P4 was mended in release 1.5, P5 in
+release 1.6 and P6 in release 1.7, and each test fails on the RTL of the
+release before and passes on the mended one (``runs/unit_testbenches.rst``,
+``runs/reset_domain_crossings.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +449,18 @@ one (``runs/unit_testbenches.rst``).
        clears.
      - gate-level simulation of the ring at the slow corner
        (``make ring-gate``); ring unit testbench, ``core_reset_burst``
+   * - P6
+     - A core reset asserted shortly before the ``clk`` edge at which
+       ``status_hold`` copies the status word. The frame, drop and writeback
+       counters and the pending set's valid bit, which the reset clears
+       between edges, reached ``status_hold`` at different times, so the
+       copy could hold old bits of some counters and cleared bits of others.
+       Found by reading the RTL; no timing simulation of it was run.
+     - minor
+     - fixed
+     - The counters move to ``status_counters``, without an asynchronous
+       reset: the core's reset clears them at a ``clk`` edge through
+       ``live_stages``, and each event and the settings bit pass a register
+       first.
+     - reset-domain crossing check (``make rdc``: 4 crossings into
+       ``status_hold`` on release 1.6's RTL, none now); ``make unit``

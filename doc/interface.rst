@@ -331,10 +331,10 @@ range of bin 255 in cells, or the tile list can miss cells of the fan.
    * - 63:49
      - 0
 
-A core reset is asserted asynchronously, so a copy that the core loads at the
-``clk`` edge where the reset clears the counters can hold old bits of some
-fields and cleared bits of others. That copy is still one word, and it does
-not change while the ring takes it.
+The counters and the settings bit change only at ``clk`` edges. A core reset
+clears the counters at the second or third ``clk`` edge after its assertion,
+so a copy holds either a count from before the reset or 0, and never some
+bits of each.
 
 Ring protocol
 ~~~~~~~~~~~~~
@@ -392,9 +392,10 @@ synchronizer) is reset by ``ring_rst_n`` through a reset synchronizer on
 ``clk``, and the core's copy (``status_hold``) has no reset. Each captured
 status word is one complete copy that the core has held still since before
 the ring saw its request. A captured status is at most 11 ``ring_clk``
-cycles (550 ns) old, and each counter counts its transfer within 2 ``clk``
-cycles. While ``ring_clk`` is stopped no set or status copy crosses, and
-these limits count only the cycles in which it runs.
+cycles (550 ns) old, with the settings bit one ``clk`` cycle older, and each
+counter counts its transfer within 2 ``clk`` cycles. While ``ring_clk`` is
+stopped no set or status copy crosses, and these limits count only the
+cycles in which it runs.
 
 Settings updates
 ~~~~~~~~~~~~~~~~

@@ -74,6 +74,11 @@ Units
      - ring shift, holding and status registers on ``ring_clk``, handshakes
      -
      - 3k
+   * - ``status_counters``
+     - frame, drop and writeback counters and the settings bit of the status
+       word, cleared at ``clk`` edges
+     -
+     - 0.3k
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``sram_512x64``, ``clock_gate`` (sg13g2_slgcp_1), ``sync_cell`` and
@@ -775,10 +780,16 @@ core's synchronized reset (core to ring), which clears the ring's watch of
 it, a ``reset_sync`` on ``ring_clk``, at once. The watch reaches the ring's
 settings logic only through a ``sync_cell`` on ``ring_clk``
 (``core_live_stages``), so no register of that logic takes the reset's
-assertion between its clock edges. Settings and status each use
-a four-phase request and acknowledge handshake of synchronized levels, and
-the data register on the sending side loads only while request and
-acknowledge are both low. Every crossing path is bounded by
+assertion between its clock edges. Within ``clk``, the status word that
+``status_hold`` copies comes from ``status_counters``, whose counters have no
+asynchronous reset: the core's reset reaches them through a ``sync_cell``
+(``live_stages``) and clears them at a ``clk`` edge, and each counted event
+and the settings bit pass a register of their own first, so no bit of the
+word changes between edges. ``make rdc`` checks the RTL for any register
+that takes another reset domain's register without a synchronizer.
+Settings and status each use a four-phase request and acknowledge handshake
+of synchronized levels, and the data register on the sending side loads only
+while request and acknowledge are both low. Every crossing path is bounded by
 set_max_delay 8 ns with -ignore_clock_latency and set_false_path -hold. The
 bound is one ``clk`` period, so the data has settled before the two-flop
 synchronizer on the request can show it.
@@ -802,7 +813,8 @@ synchronized reset clears the ring's watch of it, a ``reset_sync`` on
      - leaves
    * - ``rst_n``
      - every control register on ``clk``: ``settings_pending``,
-       ``settings_active``, ingest and counters, pass control,
+       ``settings_active``, ingest, the status counters (at the second or
+       third ``clk`` edge, through ``live_stages``), pass control,
        ``has_reference``, pose, tile sequencer and slots, arbiters, lanes,
        skid buffers, the core side of the settings handshake, after which
        the core asks the ring for a resend, and the ring's watch of the core
