@@ -574,3 +574,13 @@ the flow's own timer.
      - 0 (router, sign-off's routing check and DRC deck)
      - 2.280 (final); late change 2.287
      - :doc:`reset_states`, :doc:`hold_margin`, :doc:`power_and_area`
+   * - run60 (checkout)
+     - RTL of ``27d189e`` (status counters); ``make final`` in the checkout
+     - GDS of the base; sign-off design, structure, equivalence, crossings, constraints, exceptions and SDC checks pass
+     - final timing +0.226
+     - 0
+     - final timing +0.031
+     - not measured
+     - 0 (router)
+     - not measured
+     - :doc:`reset_domain_crossings`
