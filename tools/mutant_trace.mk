@@ -1,4 +1,4 @@
-# mutant 103 of the sign-off's draw, lane 2's clock gate held open, against the RTL: every output at every clock
+# mutant 102 of the sign-off's draw (103 before release 1.7), lane 2's clock gate held open, against the RTL: every output at every clock
 # edge of the testbench's runs from a start of zeros, through the simulator's Verilator front end; the negative
 # holds every lane's column gates open, which changes the tiles, and must differ
 MUTANT_TRACE_DIR = $(BUILD)/$(DESIGN)/checks/mutant_trace
