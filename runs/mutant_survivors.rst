@@ -26,6 +26,17 @@ and the item is listed open. No proof covers it, and ``make mutant-trace``
 compares its outputs with the RTL's over the testbench's runs
 (``runs/reset_states.rst``). The other survivors are those of release 1.5.
 
+Release 1.7 added ``status_counters`` and moved the status counters out of
+``frame_ingest`` and ``map_dma_port``, and its draw (run61) numbers the same
+survivors differently: 11 is 12, 101 is 100, 102 is 101 and 103 is 102.
+The control draw holds the same 20 mutants as release 1.6's. In the draw
+over all modules, two caught mutants of release 1.6 (``tile_arrived`` of
+``map_dma_port`` stuck at 1, and a bit of a tile cache SRAM's read register
+stuck at 1) gave way to two in the new code (the condition of
+``writeback_end`` inverted, and ``frame_drop_q`` of ``status_counters``
+stuck at 1), both caught. The survivors and the result (28 of 30, 13 of 20)
+are those of release 1.6, and this record keeps release 1.6's numbers.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 8 34 20 26

@@ -70,7 +70,7 @@ The new mutant
 --------------
 
 The mutant check draws from each expression's text, and the gate's new
-expression put mutant 103 into the control draw. It ties lane 2's unit gate
+expression put mutant 103 (102 in release 1.7's draw) into the control draw. It ties lane 2's unit gate
 open, so lane 2 is clocked in every cycle. The check's proof that a mutant
 changes no output stopped at its fixed limit of about 20 s of CPU time, also
 with ``patience = 16``, so the mutant survives and the control draw falls

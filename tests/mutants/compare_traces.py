@@ -31,10 +31,10 @@ for name, (verdict, edges, unknown, digest) in sorted(original.items()):
 
 same = [name for name in original if mutant[name] == original[name]]
 moved = [name for name in original if negative[name][3] != original[name][3] or negative[name][1] != original[name][1]]
-print(f"mutant trace: mutant 103 leaves every output unchanged in {len(same)} of {len(original)} runs")
+print(f"mutant trace: mutant 102 leaves every output unchanged in {len(same)} of {len(original)} runs")
 print(f"mutant trace: the negative changes the outputs in {len(moved)} of {len(original)} runs")
 if len(same) != len(original):
-    sys.exit("mutant trace: FAIL, mutant 103 changes an output in " + ", ".join(sorted(set(original) - set(same))))
+    sys.exit("mutant trace: FAIL, mutant 102 changes an output in " + ", ".join(sorted(set(original) - set(same))))
 if not moved:
     sys.exit("mutant trace: FAIL, the negative changed no output, so the trace sees nothing")
 print("mutant trace: PASS")
