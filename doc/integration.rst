@@ -21,23 +21,29 @@ the ring's registers at different times, and a deferred update was lost or
 delivered a mix of two sets. Commit ``8ba30e8`` opens every clock gate while
 the core's reset is asserted, so that registers behind a closed gate take
 their reset value in simulation from any start state, as the asynchronous
-reset gives them in silicon.
+reset gives them in silicon. Commit ``27d189e`` moves the status counters
+into ``status_counters``, which a core reset clears only at a ``clk`` edge
+through a synchronizer: the core's status copy, which a core reset does not
+clear, took the counters straight from registers that the reset clears
+between clock edges, so a copy loaded just after a core reset could mix old
+and cleared bits.
 Two revisions of the layout are delivered, both built and checked by the
 ``signoff`` command from one ``make signoff``: of commit ``92f84c9`` (run34)
 for releases 1.0 and 1.1, of commit ``52d6b64`` (run41) for release 1.2, of
 run46 (layout inputs of ``cfd0236``) for release 1.3, of run52 (commit
 ``980707a``, layout inputs of ``fc50fa3``) for release 1.3.1, of run56
 (commit ``04c3d23``) for release 1.4, of run57 (commit ``4240274``) for
-release 1.5, and of run59 (commit ``21fc341``) for release 1.6, the layout of
-the RTL of ``8ba30e8`` with the same outline, pins and macros. Every
-release up to 1.5 ended SIGNOFF PASS. Release 1.6 ends SIGNOFF OPEN on one
-listed item, the mutant check's control draw, whose reason is a limit of
-that check's proof (README, What is open), and SIGNOFF FAIL on it under
-``--release``, which takes no listed item. It passes every other check.
+release 1.5, of run59 (commit ``21fc341``) for release 1.6, and of run61
+(commit ``0b3531c``) for release 1.7, the layout of the RTL of ``27d189e``
+with the same outline, pins and macros. Every release up to 1.5 ended
+SIGNOFF PASS. Releases 1.6 and 1.7 end SIGNOFF OPEN on one listed item, the
+mutant check's control draw, whose reason is a limit of that check's proof
+(README, What is open), and SIGNOFF FAIL on it under ``--release``, which
+takes no listed item. They pass every other check.
 The base revision is the layout of that RTL. The late
 change, revision ``pollino_mos_eco``, is made on the routed base database
 with placement and clock tree frozen, and adds buffers, resized cells and
-hold buffers (13 on run59) for a hold uncertainty of 60 ps
+hold buffers (52 on run61) for a hold uncertainty of 60 ps
 and a transition limit of 0.8 ns (:doc:`specification`, Late change). Both
 revisions of a release have the same outline, pins and cell name. Release
 1.2 is a new layout of the same RTL and outline: its pins stay on the sides,
@@ -78,7 +84,8 @@ release 1.3 on, every pin is placed at a fixed position from the committed
 pin table (``flow/pin_table.csv``, written from release 1.2's final base
 DEF), and the floorplan check fails on a pin off its position. Release
 1.3's layouts (run42 to run46), release 1.3.1's (run52), release 1.4's
-(run56), release 1.5's (run57) and release 1.6's (run59) hold all 513
+(run56), release 1.5's (run57), release 1.6's (run59) and release 1.7's
+(run61) hold all 513
 pins at release 1.2's positions (``make check-floorplan``, 513 of 513 on
 each), so no pin moved from 1.2. The pins within a region are not in
 bit order, so the exact position of each pin is taken from the table or the
@@ -278,15 +285,16 @@ The constraints are the mode's source SDC with sign-off's helper resolved.
 The helper line is removed, and each ``at_mean_arrival`` call is replaced by
 the register whose clock arrival lies nearest the mean at both corners, for
 example ``-reference_pin [get_pins {g_lane[2].u_warp_lane.u_cordic.g_stage[5].turns_q[10]$_DFF_P_/CLK}]``
-for ``clk`` on the base revision of run52 (on run59,
-``g_lane[0].u_warp_lane.u_scale.beam_q14[3]$_DFF_P_/CLK``). The late
+for ``clk`` on the base revision of run52 (on run61,
+``g_lane[3].u_warp_lane.u_cordic.fold_x_q[6]$_DFF_P_/CLK``). The late
 change's constraints source the base's and then set its own hold uncertainty
 and transition limit; its written file holds the base's lines followed by
 those two. Sign-off picks a register for each corner alone. ``make
 reference-arrival`` measures the written register against the mean arrival
-at the registers, one corner a session: on run59's base it lies within
-1.0 ps of the mean for both clocks, in both modes and at both corners (on
-run57, within 0.2 ps; on run56, within 0.4 ps; on run52, within 0.9 ps). The files keep
+at the registers, one corner a session: on run61's base it lies within
+0.5 ps of the mean for both clocks, in both modes and at both corners (on
+run59, within 1.0 ps; on run57, within 0.2 ps; on run56, within 0.4 ps; on
+run52, within 0.9 ps). The files keep
 the written reason of every exception and need no tool beyond OpenSTA. They
 set propagated clocks only where ``clock_tree_built`` is 1, which sign-off
 always sets, so set it before reading them. The SDC written by the layout
@@ -315,25 +323,26 @@ layer and both supply pins, and that each model reads in OpenSTA, has every
 port, and has setup, hold and clock-to-output arcs on ``clk`` and
 ``ring_clk``. On both revisions of run41 (built in the project's checkout,
 with the same DEFs) it passed 3,131 items each, and on both revisions of
-run52, run56, run57 and run59 3,131 items each (run57's base in the
+run52, run56, run57, run59 and run61 3,131 items each (run57's base in the
 checkout, on the same final DEF, byte for byte). A second check then reads
 each output's clock-to-output delays from the slow and fast models of each
 mode, and fails where the fast one is not the shorter, or where no arc is
 read: this is what a model written with both corners loaded would show. On
 both revisions of run46 it read 261 outputs a model, the fast delays at most
 0.43 of the slow ones, on both revisions of run52 261 outputs a model, at
-most 0.44 of the slow ones, and on both of run56, of run57 and of run59 at
-most 0.43. ``make
+most 0.44 of the slow ones, on both of run56, of run57 and of run59 at
+most 0.43, and on both of run61 at most 0.44. ``make
 handoff-check-fails`` runs the first check on a truncated abstract and the
 second on the slow model given as the fast one; both must fail (721 and 261
 failed items on run46, 723 and 261 on run52's base, 713 and 261 on
-run56's, 703 and 261 on run57's, 705 and 261 on run59's).
+run56's, 703 and 261 on run57's, 705 and 261 on run59's, 717 and 261 on
+run61's).
 
 Results
 -------
 
-The figures come from the whole sign-off runs of both revisions on run59
-(release 1.6, ``make signoff`` in a clean clone of ``21fc341``), both
+The figures come from the whole sign-off runs of both revisions on run61
+(release 1.7, ``make signoff`` in a clean clone of ``0b3531c``), both
 SIGNOFF OPEN on the mutant check alone, and from the late change's own
 reports where named. Earlier
 releases' figures are in the project's run records and
@@ -350,57 +359,58 @@ releases' figures are in the project's run records and
      - 40 ps, 1.2 ns
      - 60 ps, 0.8 ns
    * - setup slack, ``func``, slow corner
-     - +0.1217 ns
-     - +0.1358 ns
+     - +0.2979 ns
+     - +0.0966 ns
    * - setup slack, ``shift``, slow corner
-     - +0.869 ns
-     - +0.846 ns
+     - +1.904 ns
+     - +1.904 ns
    * - hold slack, fast corner (both modes)
-     - +0.0305 ns
-     - +0.0337 ns
+     - +0.0308 ns
+     - +0.0285 ns
    * - worst core-net slew, slow corner
-     - 1.072 ns
-     - 0.676 ns
+     - 1.057 ns
+     - 0.684 ns
    * - mean clock arrival, ``clk``, slow, typical and fast
-     - 2.080 ns, 1.335 ns, 0.916 ns
+     - 1.824 ns, 1.174 ns, 0.809 ns
      - same tree
    * - mean clock arrival, ``ring_clk``, slow, typical and fast
-     - 0.668 ns, 0.425 ns, 0.289 ns
+     - 0.564 ns, 0.373 ns, 0.268 ns
      - same tree
    * - clock skew at the registers, clock-pin slew (typical)
-     - 0.369 ns, 67.3 ps
-     - same tree, 0.390 ns, 67.3 ps
+     - 0.318 ns, 75.3 ps
+     - same tree, 0.326 ns, 75.4 ps
    * - placed cells, cell area
-     - 137,408, 2.280 mm2
-     - 138,348, 2.287 mm2
+     - 137,902, 2.280 mm2
+     - 139,010, 2.289 mm2
    * - cells added, resized, moved (limit 3% of instances)
      -
-     - 940 added, 0 resized, 0 moved (0.68% of 137,423)
+     - 1,108 added, 0 resized, 0 moved (0.80% of 137,917)
    * - hold buffer area, limit 2% of cell area
      -
-     - 13 cells, 102 um2, 0.004%
+     - 52 cells, 388 um2, 0.017%
    * - static IR drop, limit 3% per rail
-     - 0.207% (2.48 mV) at 124.6 mW
-     - 0.207% (2.48 mV) at 124.7 mW
+     - 0.256% (3.07 mV) at 123.3 mW
+     - 0.256% (3.07 mV) at 123.4 mW
    * - router and DRC violations, LVS
      - 0, 0, clean
      - 0, 0, clean
 
-The clock tree of release 1.6 arrives at 2.080 ns at the slow corner
-(release 1.5: 1.944 ns, release 1.4: 1.958 ns, release 1.3.1: 1.879 ns,
-release 1.2: 2.115 ns) and spreads over 0.369 ns at the registers (release
-1.5: 0.336 ns, release 1.4: 0.331 ns, release 1.3.1: 0.258 ns, release 1.2:
-0.468 ns). The sign-off's clock check passed, with port registers within
-0.153 ns of the mean in ``func`` against its 0.5 ns.
+The clock tree of release 1.7 arrives at 1.824 ns at the slow corner
+(release 1.6: 2.080 ns, release 1.5: 1.944 ns, release 1.4: 1.958 ns,
+release 1.3.1: 1.879 ns, release 1.2: 2.115 ns) and spreads over 0.318 ns
+at the registers (release 1.6: 0.369 ns, release 1.5: 0.336 ns, release
+1.4: 0.331 ns, release 1.3.1: 0.258 ns, release 1.2: 0.468 ns). The
+sign-off's clock check passed, with port registers within 0.115 ns of the
+mean in ``func`` against its 0.5 ns.
 
 Known limits
 ------------
 
-* Utilization of release 1.6 is 66.0% (base, 66.00%) against the 66% target
+* Utilization of release 1.7 is 66.0% (base, 66.00%) against the 66% target
   and its 66.13% limit, with the outline frozen as the largest 3:2 rectangle
   under the 7 mm2 die limit; release 1.2 was at 67.2%.
-* Global routing of release 1.6's base overflows 23 tracks at the first
-  route and at most 111 after the repairs (release 1.5: 43, release 1.4: 22,
+* Global routing of release 1.7's base overflows 19 tracks at the first
+  route and at most 32 after the repairs (release 1.6: 23, release 1.5: 43, release 1.4: 22,
   release 1.3.1: 44, release 1.3: 234, release 1.2: 204); detailed routing is clean. A further change near
   the macro channels' mouths should expect its wires to route round them.
 * The models leave out the path exceptions that name -through or -to points,

@@ -656,9 +656,13 @@ repair mends the rest on extracted parasitics. Release 1.3's clock gates put
 about 2,880 ends behind a second gate, which widened the moves: from
 -0.056 ns at 99% on run35 to -0.0587 ns on run46 and -0.0643 ns on run52
 (release 1.3.1), where 60 ps covered only 98.4% of the ends. The margin is
-therefore 65 ps. On run59, the layout of the current RTL and floorplan, the
-10,052 such ends moved by -0.0555 ns or less at 99% and -0.147 ns at the
-worst, and 65 ps covers 99.6% of them (``runs/hold_margin.rst``). The
+therefore 65 ps. On run59 (release 1.6) the 10,052 such ends moved by
+-0.0555 ns or less at 99% and -0.147 ns at the worst, and 65 ps covered
+99.6% of them. On run61, the layout of the current RTL and floorplan, the
+10,233 such ends move by -0.0748 ns or less at 99% and -0.165 ns at the
+worst, so 65 ps covers only 97.6% of them, short of the 99% that the margin
+is set for; the route repair mended the rest (106 cells in its first round),
+and the margin was not raised for release 1.7 (``runs/hold_margin.rst``). The
 route repair's 30 ps cover the routing of the nets that it changes: on
 run35 its second round started at +0.040 ns after the first had aimed at
 +0.030 ns. Each of these repairs pads only the ends that miss its
@@ -1117,10 +1121,9 @@ project's utilization script measures:
 That is 66.0% of the frozen core (2.2824 mm2, 66.03%), within the limit of
 66.13%, and 0.0034 mm2 less than run56, with the same registers.
 
-Release 1.6 is the RTL of ``8ba30e8``, whose ring passes its watch of the
-core reset through two more ``ring_clk`` stages and whose clock gates are
-open during a core reset, laid out with release 1.5's settings. On the
-final layout of run59 the project's utilization script measures:
+Release 1.7 is the RTL of ``27d189e``, whose status counters change only at
+``clk`` edges (``status_counters``), laid out with release 1.6's settings.
+On the final layout of run61 the project's utilization script measures:
 
 .. list-table::
    :header-rows: 1
@@ -1129,23 +1132,25 @@ final layout of run59 the project's utilization script measures:
      - cells
      - area (mm2)
    * - logic, tie cells included
-     - 95,418
-     - 0.914
+     - 95,333
+     - 0.911
    * - scan flip-flops
-     - 18,251
+     - 18,257
      - 1.160
    * - clock tree, the 104 gates included
-     - 3,499
-     - 0.056
+     - 3,513
+     - 0.053
    * - buffers and repair
-     - 20,240
-     - 0.150
+     - 20,799
+     - 0.156
    * - placed cells
-     - 137,408
+     - 137,902
      - 2.280
 
-That is 66.0% of the frozen core (2.2801 mm2, 66.00%), within the limit of
-66.13%, and 0.0023 mm2 less than run57. The RTL change adds 2 flip-flops.
+That is 66.0% of the frozen core (2.2803 mm2, 66.00%), within the limit of
+66.13%, and 0.0002 mm2 more than run59. The RTL change adds 6 flip-flops:
+the counters' synchronizer and the four registers in front of the counters
+and the status word's settings bit.
 
 Floorplan
 ---------

@@ -6,7 +6,7 @@ base layout (whose whole sign-off passed, :doc:`closing_signoff`), then
 ``make eco`` on its routed database (``5_route.odb``) and the whole sign-off
 of ``pollino_mos_eco``. The figures below come from the change's own reports
 under ``build/pollino_mos_eco`` and from that sign-off run. The layout picture
-of the revision is ``eco_layout.png``.
+``eco_layout.png`` now shows the late change of release 1.7 (run61).
 
 Before the change
 -----------------

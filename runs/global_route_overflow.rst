@@ -283,3 +283,20 @@ not traced to a cause; the RTL change moves two flip-flops' reset, and
 synthesis gives 74 cells more (119,493 against 119,419).
 Detailed routing has no violation.
 
+
+Releases 1.6 and 1.7
+--------------------
+
+The release layout of 1.6, run59 (``make signoff`` in a clean clone of
+``21fc341``), overflows 23 tracks at the first route and at most 111 after
+the repairs. The release layout of 1.7, run61 (a clean clone of
+``0b3531c``, the RTL of ``27d189e`` with the same settings), overflows 19
+tracks at the first route, 32 after the design repair, 30 after the timing
+repair and 19 after power recovery (``make route-checks``), within the 204
+of release 1.2. ``final_congestion.png`` now marks run61's 18 overflowing
+gcells of the first route (``scripts/congestion_picture.py``), at the east
+mouths of the frame-bank channels and beside the west column of SRAMs; the
+layout pictures ``final_layout.png`` and ``eco_layout.png`` are run61's GDS
+of the base and of the late change (``scripts/gds_picture.py``). The moves
+between these layouts were not traced to a cause. Detailed routing has no
+violation on either.

@@ -121,10 +121,24 @@ the RTL of ``c97abfe`` with the tile cache's bands kept to their own cells
      - 55.5 ps
      - 147 ps
      - 99.3%, 99.6%
+   * - run61 (release 1.7)
+     - 65 ps
+     - 10,233
+     - 74.8 ps
+     - 165 ps
+     - 96.4%, 97.6%
 
-The shares covered on run59 were counted from the two reports of ``make
-hold-gap`` with the script's own reader, since the script prints the moves
-and not the shares.
+The shares covered on run59 and run61 were counted from the two reports of
+``make hold-gap`` with the script's own reader, since the script prints the
+moves and not the shares. Run61 was measured on the build in the checkout
+(run60), whose final DEF is run61's byte for byte. Its routed hold moves
+further than run59's: the largest moves are at a lane's scan input
+(``g_lane[3].u_warp_lane.trail[4][3]``, 165 ps) and at SRAM data inputs of
+the frame banks and the tile cache (114 to 139 ps). The route repair
+changed 106 cells in its first round, which started at -0.013 ns of hold
+and +0.067 ns of setup (flow, func), and 13 in its second, which started
+at +0.029 ns of hold; sign-off's hold slack is +0.0308 ns. Why this layout
+moves more was not analysed.
 
 The route repair added, resized or moved 77 cells in its first round and
 none in its second, which started at +0.085 ns of setup and +0.032 ns of

@@ -584,3 +584,13 @@ the flow's own timer.
      - 0 (router)
      - not measured
      - :doc:`reset_domain_crossings`
+   * - run61
+     - ``0b3531c``; ``make signoff`` in a clean clone, then ``--release`` of both revisions
+     - GDS of both revisions, whole sign-off of each with the lock check, both SIGNOFF OPEN on the mutant check's control draw alone; the base's final DEF is run60's byte for byte
+     - sign-off +0.2979; late change +0.0966
+     - 0
+     - sign-off +0.0308; late change +0.0285 at 60 ps
+     - 19 tracks at the first route, at most 32 after the repairs (``make route-checks``)
+     - 0 (router, sign-off's routing check and DRC deck)
+     - 2.280 (final); late change 2.289
+     - :doc:`reset_domain_crossings`, :doc:`hold_margin`, :doc:`power_and_area`, :doc:`global_route_overflow`

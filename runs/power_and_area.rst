@@ -647,3 +647,35 @@ during a reset only, and the workload has one reset at its start, so the
 change of RTL explains little of it; the tree differs (3,499 cells against
 3,383, skew 0.369 ns against 0.336 ns), and the cause was not traced.
 ``make area-table`` was not run on run59.
+
+Release 1.7
+-----------
+
+Release 1.7 is the RTL of ``27d189e`` (the status counters in
+``status_counters``, on the free-running ``clk``), laid out with release
+1.6's settings (run61, ``make signoff`` in a clean clone of ``0b3531c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run59 (1.6)
+     - run61 (1.7)
+   * - sign-off power, workload, typical corner
+     - 124.6 mW
+     - 123.3 mW
+   * - clock network, sequential, combinational, SRAMs
+     - 26.4, 69.3, 15.0, 14.0 mW
+     - 24.8, 69.4, 15.1, 14.0 mW
+   * - static drop, VDD and VSS
+     - 0.207%, 0.109%
+     - 0.256%, 0.105%
+   * - placed cells, cell area
+     - 137,408, 2.2801 mm2
+     - 137,902, 2.2803 mm2
+
+The 54 registers of ``status_counters`` run on the free-running clock; 32
+of them, the frame and drop counts, ran on the ingest unit's gated clock
+before. Sequential power is 0.1 mW higher, and was not split by register. The clock network draws 1.6 mW less than on run59 on a tree of
+3,513 cells against 3,499 (skew 0.318 ns against 0.369 ns); as with run59's
+rise, the cause was not traced. ``make area-table`` was not run on run61.
