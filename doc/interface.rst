@@ -332,7 +332,7 @@ range of bin 255 in cells, or the tile list can miss cells of the fan.
      - 0
 
 The counters and the settings bit change only at ``clk`` edges. A core reset
-clears the counters at the second or third ``clk`` edge after its assertion,
+clears the counters at the third or fourth ``clk`` edge after its assertion,
 so a copy holds either a count from before the reset or 0, and never some
 bits of each.
 

@@ -817,8 +817,8 @@ synchronized reset clears the ring's watch of it, a ``reset_sync`` on
      - leaves
    * - ``rst_n``
      - every control register on ``clk``: ``settings_pending``,
-       ``settings_active``, ingest, the status counters (at the second or
-       third ``clk`` edge, through ``live_stages``), pass control,
+       ``settings_active``, ingest, the status counters (at the third or
+       fourth ``clk`` edge, through ``live_stages``), pass control,
        ``has_reference``, pose, tile sequencer and slots, arbiters, lanes,
        skid buffers, the core side of the settings handshake, after which
        the core asks the ring for a resend, and the ring's watch of the core

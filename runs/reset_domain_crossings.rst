@@ -113,7 +113,7 @@ deliver that word whole.
 Release 1.7 moves the counters into ``status_counters`` on the free-running
 ``clk``. They have no asynchronous reset. The core's reset reaches them
 through a ``sync_cell`` (``live_stages``, reset tied off) that clears them at
-the second or third ``clk`` edge after the assertion, and each event and the
+the third or fourth ``clk`` edge after the assertion, and each event and the
 settings bit pass a register of their own first, so that a reset near an edge
 changes that one register and no bits of a count. The counters are held
 clear until the second edge after the core's reset ends; an assertion in
