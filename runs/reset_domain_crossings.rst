@@ -119,7 +119,10 @@ changes that one register and no bits of a count. The counters are held
 clear until the second edge after the core's reset ends; an assertion in
 ``status_counters`` holds that no event comes in those cycles, since frames
 wait for a set from the ring and writebacks for a frame, and the testbench
-and the unit testbenches pass with it. A count now follows its event one
+and the unit testbenches pass with it. With ``live_stages`` fed a constant 0
+in a copy of the RTL (``RTL_DIR`` of ``tests/unit/run_xbar.sh``, run by
+hand), the assertion fired in both ingest benches at their first frame's
+end, and both stopped without a verdict. A count now follows its event one
 cycle later than in release 1.6, still within the interface's 2 ``clk``
 cycles, and the settings bit one cycle later.
 
