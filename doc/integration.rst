@@ -21,7 +21,7 @@ the ring's registers at different times, and a deferred update was lost or
 delivered a mix of two sets. Commit ``8ba30e8`` opens every clock gate while
 the core's reset is asserted, so that registers behind a closed gate take
 their reset value in simulation from any start state, as the asynchronous
-reset gives them in silicon. Commit ``27d189e`` moves the status counters
+reset gives them in silicon. Commit ``1d19e3a`` moves the status counters
 into ``status_counters``, which a core reset clears only at a ``clk`` edge
 through a synchronizer: the core's status copy, which a core reset does not
 clear, took the counters straight from registers that the reset clears
@@ -34,7 +34,7 @@ run46 (layout inputs of ``cfd0236``) for release 1.3, of run52 (commit
 ``980707a``, layout inputs of ``fc50fa3``) for release 1.3.1, of run56
 (commit ``04c3d23``) for release 1.4, of run57 (commit ``4240274``) for
 release 1.5, of run59 (commit ``21fc341``) for release 1.6, and of run61
-(commit ``0b3531c``) for release 1.7, the layout of the RTL of ``27d189e``
+(commit ``0b3531c``) for release 1.7, the layout of the RTL of ``1d19e3a``
 with the same outline, pins and macros. Every release up to 1.5 ended
 SIGNOFF PASS. Releases 1.6 and 1.7 end SIGNOFF OPEN on one listed item, the
 mutant check's control draw, whose reason is a limit of that check's proof

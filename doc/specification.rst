@@ -1121,7 +1121,7 @@ project's utilization script measures:
 That is 66.0% of the frozen core (2.2824 mm2, 66.03%), within the limit of
 66.13%, and 0.0034 mm2 less than run56, with the same registers.
 
-Release 1.7 is the RTL of ``27d189e``, whose status counters change only at
+Release 1.7 is the RTL of ``1d19e3a``, whose status counters change only at
 ``clk`` edges (``status_counters``), laid out with release 1.6's settings.
 On the final layout of run61 the project's utilization script measures:
 

@@ -290,7 +290,7 @@ Releases 1.6 and 1.7
 The release layout of 1.6, run59 (``make signoff`` in a clean clone of
 ``21fc341``), overflows 23 tracks at the first route and at most 111 after
 the repairs. The release layout of 1.7, run61 (a clean clone of
-``0b3531c``, the RTL of ``27d189e`` with the same settings), overflows 19
+``0b3531c``, the RTL of ``1d19e3a`` with the same settings), overflows 19
 tracks at the first route, 32 after the design repair, 30 after the timing
 repair and 19 after power recovery (``make route-checks``), within the 204
 of release 1.2. ``final_congestion.png`` now marks run61's 18 overflowing

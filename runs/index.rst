@@ -575,7 +575,7 @@ the flow's own timer.
      - 2.280 (final); late change 2.287
      - :doc:`reset_states`, :doc:`hold_margin`, :doc:`power_and_area`
    * - run60 (checkout)
-     - RTL of ``27d189e`` (status counters); ``make final`` in the checkout
+     - RTL of ``1d19e3a`` (status counters); ``make final`` in the checkout
      - GDS of the base; sign-off design, structure, equivalence, crossings, constraints, exceptions and SDC checks pass
      - final timing +0.226
      - 0

@@ -651,7 +651,7 @@ change of RTL explains little of it; the tree differs (3,499 cells against
 Release 1.7
 -----------
 
-Release 1.7 is the RTL of ``27d189e`` (the status counters in
+Release 1.7 is the RTL of ``1d19e3a`` (the status counters in
 ``status_counters``, on the free-running ``clk``), laid out with release
 1.6's settings (run61, ``make signoff`` in a clean clone of ``0b3531c``).
 

@@ -46,7 +46,7 @@ that matches nothing or a netlist that cannot be read fails the check.
 Results
 -------
 
-On the RTL of commit ``27d189e`` (``make rdc``)::
+On the RTL of commit ``1d19e3a`` (``make rdc``)::
 
    register cells by reset domain: none 620, ring_rst_n 22, rst_n 306
    judged 337 register cells and 11 clock gates; 611 register cells without reset not named by the rules are not judged; 9 first stages take another domain
